@@ -1,0 +1,305 @@
+Specification
+=============
+
+The rasterizer-ordered write interlock sits between the GPU's four shader
+clusters and its four L2 banks. Fragment shaders that use rasterizer-ordered
+views finish out of order, and the interlock holds their writes until every
+older primitive's write to the same pixel quad has gone, so that L2 sees them in
+primitive order for each quad. The rasterizer hands us each 4x4-pixel stamp in
+primitive order, the ticket unit gives each of its four quads a ticket, and the
+shaders return the ticket with every write. The ports, registers and ordering
+rules are in the interface document, and this one describes how the block
+meets them.
+
+The block is built on ASAP7. It is signed off at 960 MHz and then taken to
+1.0 GHz by timing ECO on the routed databases, so every pipeline decision
+below is judged against a 1.0 ns period.
+
+Hierarchy
+---------
+
+========= ============== ========================== ==========================================
+level     module         instances                  contains
+========= ============== ========================== ==========================================
+top       ``rov_top``    1                          crossbar, register block, root clock
+                                                    gates and wake logic, reset
+                                                    synchronizers, retire and credit stages,
+                                                    event counters
+partition ``rov_ticket`` ``u_ticket``               stamp input, four ticket banks, ticket
+                                                    return
+partition ``rov_slice``  ``u_slice0`` to            input stage, tag table, drain counters,
+                         ``u_slice3``               three payload SRAMs, drain loop, merge,
+                                                    L2 output
+========= ============== ========================== ==========================================
+
+The planned sizes are 19,000 cells for a slice, 22,000 for the ticket unit and
+9,000 of the top's own, about 50,000 unique and 107,000 placed cells, with 12
+SRAMs. Each partition is hardened once. The slice is placed four times in the
+same orientation, so the top sees one pin order.
+
+The slice's sizing parameter is ``PENDING_ENTRIES``, the reordering bound of
+the interface, planned at 48 and allowed from 32 to 64. Its default value in
+``rov_pkg`` is the one that the first synthesis set, because the top
+instantiates the partitions without overrides. A slice holds
+``SLICE_SLOTS = PENDING_ENTRIES + SLOT_MARGIN`` writes, which must fit the
+SRAM's 64 words.
+
+Tickets and quads
+-----------------
+
+A tile is 32x32 pixels and two tiles are in flight, told apart by the slot
+bit. A stamp at position (x, y) inside its tile covers 2x2 quads, and the quad
+position ``p = {qy, qx}`` picks both the ticket bank and the slice. Every stamp
+therefore sends exactly one quad to each bank. A bank or a slice names a quad
+by ``{slot, y, x}``, which gives 128 quads.
+
+Tickets are 8 bits and wrap. Each bank keeps an issue counter for each of its
+128 quads and a copy of the slice's drain counter, which the slice's retire
+events advance. Outstanding tickets are the difference of the two, and a stamp
+waits while a quad that it covers has 255, so the slice's equality test
+between a write's ticket and its quad's drain counter never aliases.
+
+A slot is reused only after it has drained. The rasterizer marks the first
+stamp of each tile in a slot with ``rs_start``, and the ticket unit holds that
+stamp until the slot has no ticket outstanding. At that point every issue
+counter of the slot equals its drain copy, so the new tile starts from the old
+counts without clearing anything. Without the rule, a tile that returns in the
+other slot would use a second set of counters, and its new writes could reach
+L2 before its old ones.
+
+Ticket unit
+-----------
+
+The stamp is registered at the west edge (stage S0). In S1 every bank reads
+the issue counter and the drain copy of its quad, forms the outstanding count
+and checks it against 255. The unit also checks ``rs_start`` against the
+slot's outstanding count. The four verdicts are combined and registered, and
+in S2 the stamp is taken: each covered bank writes its incremented issue
+counter, and the tickets go to the ``td_`` skid buffer. The cross-bank verdict
+is a register, so it stays out of the counter's write-enable path.
+
+A stamp in S1 for the same quad as the stamp in S2 would read a counter that
+S2 is about to write, so S1 takes the incremented value from S2 instead. This
+bypass keeps back-to-back stamps at one per cycle.
+
+Each counter word has its own clock gate, which opens for a write to that word
+and during reset. A bank's words share one write-data bus, so the reset clears
+them through that bus rather than through a gate on every flop.
+
+Each bank takes one retire event per cycle from its slice, on a valid/ready
+link through the top's retire stage, and increments the drain copy. The unit
+also keeps the outstanding count of each slot (up to 128 x 255, 15 bits). It
+reports ``idle`` only when both counts are zero and no stamp or ticket is held
+in S0 to S2 or the skid buffer, so it keeps its clock while any ordered work is
+in flight.
+
+``rs_ready`` and ``td_valid`` come from registers.
+
+Interlock slice
+---------------
+
+Input and slots
+^^^^^^^^^^^^^^^
+
+A write enters through a register at the slice's north edge. The top sends a
+write only when it holds a credit for the slice, so the slice always has a free
+slot for it and needs no ready. A free slot is taken from a bitmap, and the slot
+number is also the SRAM word address. The payload goes to the three
+``fakeregfile_64x64`` macros behind the ``rov_sram_64x64`` wrapper:
+``data[63:0]``, ``data[127:64]``, and ``{4'b0, be, addr}``. Release tokens take
+a slot but write no payload.
+
+Each slot is free, waiting in the tag table, or held after its retire until its
+payload has been read. A slot goes back to the bitmap, and a credit goes back to
+the top on ``xw_credit``, only after its read, so no word is written and read in
+the same cycle.
+
+Tag table
+^^^^^^^^^
+
+For each slot the table holds valid, quad, ticket, ``last``, ``release`` and
+eligible, and an age matrix orders the slots by arrival. A write is eligible on
+insertion when its ticket equals its quad's drain counter, or when a retire in
+the same cycle advances that counter to its ticket.
+
+Drain loop
+^^^^^^^^^^
+
+The drain loop closes in one cycle. It picks the oldest eligible slot, retires
+it, and when that write is ``last`` or a release it advances the quad's drain
+counter and sets eligible on every slot of the same quad whose ticket is one
+higher. Writes to one quad from overlapping primitives therefore drain at one
+per cycle. The pick stops while the L2 output or the retire link could not take
+what it would start.
+
+Payload read and merge
+^^^^^^^^^^^^^^^^^^^^^^
+
+The payload read and the merge are pipelined behind the loop. The merge
+register holds one L2 write. A retired write of the same quad and line merges
+into it by byte enable, with the newer bytes winning, up to four writes. Any
+other write, a release, an empty cycle or a fourth write sends the register to
+the L2 output FIFO. Every stage after the pick is committed when L2 pushes
+back, so the FIFO has room for all of them, and the pick stops when its free
+count falls to that number.
+
+Each retire of a ``last`` write or a release token is sent on ``rt_`` to the
+ticket bank.
+
+Overflow
+^^^^^^^^
+
+When every slot holds a waiting write and none of them is eligible, nothing can
+retire and no credit can return. The slice then sets a sticky
+``order_overflow`` bit, which only a core reset clears.
+
+Top
+---
+
+Crossbar
+^^^^^^^^
+
+Each ``sw<k>_`` port has a two-entry input stage at the centre of the north
+edge, and ``sw<k>_ready`` comes from a register. The four ports' eight entries
+carry an age matrix in the order in which they were taken, writes taken in one
+cycle in port order. Each slice has an arbiter that grants, once per cycle, the
+oldest entry aimed at that slice, when the top holds a credit for it. A granted
+entry is muxed into the slice's output register, which is placed above the
+slice's north pins.
+
+Granting the oldest entry per slice, rather than the head of each port, has two
+effects. A slice takes its writes in exactly the order in which the ``sw`` ports
+took them, so the reordering bound that shader dispatch keeps at the ports is
+the bound that the slice sees, and a stalled L2 bank cannot let other ports'
+writes overtake an older one without limit. And a port's second entry can go to
+another slice while its first waits, so one busy slice does not stall the other
+slices' traffic in that port.
+
+The arbiters, the input stages and the credit counters sit together at the
+centre of the band, beside the ``sw`` pins. The request and grant loop is
+therefore short, and no grant waits for a signal from a distant slice. Each
+slice returns one credit per freed slot on ``xw_credit``, through a register
+stage at the top, and the top starts with ``SLICE_SLOTS`` credits per slice.
+
+Retire stage
+^^^^^^^^^^^^
+
+The top registers each slice's retire link on its way west to the ticket unit,
+in a stage with its own valid/ready handshake.
+
+Root clock gates
+^^^^^^^^^^^^^^^^
+
+One root gate serves each slice and one the ticket unit. They sit at the centre
+of the band beside the clock entry. A slice's gate opens when the slice is busy
+(its ``idle`` output is low), when a write for it is in the crossbar's input
+stage or output register, while the core reset is asserted, or when its
+``force_on`` bit is set. The ticket unit's gate opens on its own ``idle`` being
+low, on ``rs_valid``, on a retire in the top's retire stage, during reset, or on
+``force_on``. Every gate stays open for four cycles after its last wake term,
+which covers the round trip of ``idle`` through the partition's and the top's
+registers.
+
+The enable is registered in a flop beside the gate, clocked from a balanced
+leaf like every other top register, and reset to open. Each partition's
+registered ready outputs (``rs_ready`` and ``rt<j>_ready`` of the ticket unit)
+are ANDed with that partition's registered enable, so no transfer completes on
+an edge that the gate holds back. A write for a cold slice wakes it from the
+crossbar's input stage, two edges before the slice's input register needs its
+clock, so a cold slice costs no cycle.
+
+The top's own input stages, output registers, retire stage and counters are
+gated by their load enables.
+
+Register block
+^^^^^^^^^^^^^^
+
+The AXI4-Lite register block runs on ``aclk`` and is the only ``aclk`` logic.
+Its paths to and from ``clk`` logic are timed as synchronous, since ``aclk`` is
+``clk`` divided by two from the same source. ``CONTROL`` lives there. Status
+and event counters are ``clk`` registers at the top, which the block reads.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ======================= ============== ===================================
+clock      port       base period             ECO period     notes
+========== ========== ======================= ============== ===================================
+``clk``    ``clk``    1.04167 ns (960 MHz)    1.000 ns       core, every partition
+``aclk``   ``aclk``   2.08333 ns              2.000 ns       register block, half of ``clk``
+========== ========== ======================= ============== ===================================
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both are 1, and ``clk`` and ``aclk`` both run at 10 ns. Scan is full
+scan with mux-D flops (``SDFH``), which have no asynchronous reset, so every
+functional flop that needs a reset uses a synchronous one. Every clock gate is
+``rov_clock_gate``, a wrapper around ``ICGx1`` whose test enable is
+``scan_en``. No chain mixes ``clk`` and ``aclk``, no chain ends on a
+synchronizer, and chains are at most about 1,250 flops long: four in a slice,
+eight in the ticket unit and four of the top's own.
+
+``rst_n`` and ``aresetn`` each pass a two-flop synchronizer in ``rov_top``
+(``rov_reset_sync``), asserted at once and released on the clock, and in
+``test_mode`` the synchronized reset follows the port. The partitions receive
+the synchronized core reset through a register at the top, and register it
+again at their own pin.
+
+Timing budget
+-------------
+
+At the slow corner a 1,041.67 ps period loses 30 ps to uncertainty, about
+120 ps to the scan flop's clock-to-output, about 40 ps to setup and 5% to the
+OCV derates. That leaves about 810 ps of logic between flops at 960 MHz and
+770 ps at 1.0 GHz, and about 710 ps for a path that ends at a clock gate's
+enable. The single-cycle loops (the slice's pick, retire and wake, and the
+ticket bank's read, increment and write) are built for those figures.
+
+Latency
+-------
+
+============================================= =====================
+step                                          edges after the ``sw``
+                                              port takes the write
+============================================= =====================
+input stage at the top                        0
+crossbar output register                      1
+slice input register                          2
+tag table and SRAM write                      3
+pick and retire                               4
+SRAM read address                             5
+SRAM read data                                6
+merge register                                7
+L2 output register, ``l2b`` valid             8
+three writes merged behind it                 up to 11
+============================================= =====================
+
+Test plan
+---------
+
+The top-level testbench drives the ports as shader clusters, a rasterizer,
+shader dispatch, L2 banks and an AXI master, and checks every rule of the
+interface document. It has these runs:
+
+* the sustained workload: warp-order traffic from random start phases, which
+  prints ``FIGURE accepted_per_cycle`` and ``FIGURE issued_per_cycle`` over a
+  steady window of at least 2,000 cycles and gives the activity for power;
+* overlapping primitives on one quad per slice (``FIGURE
+  overlap_drain_per_cycle``);
+* lone writes to cold slices and with merges (``FIGURE
+  eligible_latency_cycles``);
+* random targets, which prints its rate;
+* reordering at exactly ``PENDING_ENTRIES`` places at full rate, and at
+  ``SLICE_SLOTS`` places, one beyond what a slice can hold, which sets
+  ``order_overflow`` and is cleared by a core reset;
+* release tokens and several writes under one ticket;
+* partial stamp masks and tile starts that wait for their slot to drain;
+* L2 and ticket-return backpressure held long and at random, and an L2 stall
+  on one bank with perfectly ordered traffic on the others;
+* the 255-outstanding guard with idle gaps during retires;
+* a core reset alone in mid-traffic while some partitions are gated, and an
+  AXI reset alone in mid-traffic, each with an access in the first cycle after
+  it ends;
+* idle with clocks running and no ordered traffic (activity for idle power);
+* every register.
+
+Each finding of the design review has its case, which the review table names.
