@@ -12,8 +12,8 @@ Every data link is valid/ready. A transfer happens on a rising edge of its
 clock where ``valid`` and ``ready`` are both high. The sender keeps ``valid``
 and the payload steady until the transfer, and ``valid`` never depends on
 ``ready``. The interlock drives every ``ready`` and ``valid`` output from a
-register, apart from the AND with the partition clock enable described under
-`Clock gating at the ports`_.
+register, apart from an AND with the partition's clock enable and its core
+reset, described under `Clock gating at the ports`_ and `Resets`_.
 
 ``clk`` times every port except ``axi_*``, which is timed by ``aclk``. ``aclk``
 runs at half the frequency of ``clk``, from the same source, and its rising
@@ -237,7 +237,7 @@ Registers
 Addresses are byte offsets. Fields not listed read as zero and ignore writes.
 An address that is not listed answers SLVERR to reads and writes, with
 ``axi_rdata`` zero. A write to a read-only register answers SLVERR and changes
-nothing. A write to ``CONTROL`` honours ``axi_wstrb``.
+nothing. Writes to ``CONTROL`` and ``CLEAR`` honour ``axi_wstrb``.
 
 ========= ================ ===== ==================================================
 address   name             type  contents

@@ -208,6 +208,16 @@ an edge that the gate holds back. A write for a cold slice wakes it from the
 crossbar's input stage, two edges before the slice's input register needs its
 clock, so a cold slice costs no cycle.
 
+Gating relies on each partition keeping its outputs quiet while it reports
+idle. A slice's ``idle`` falls within three of its own edges after it takes a
+write, and while it is high ``xw_credit``, ``st_merge``, ``rt_valid`` and
+``l2_valid`` are low. While the ticket unit reports idle, ``td_valid`` is low.
+A stopped partition holds its outputs, so the top counts a ``xw_credit`` or
+``st_merge`` pulse only in a cycle that follows an edge that reached the slice.
+The top also ANDs ``rs_ready``, ``td_valid`` and ``l2b<j>_valid`` with the
+partition's registered core reset, because a partition sees the reset two
+registers after the top does.
+
 The top's own input stages, output registers, retire stage and counters are
 gated by their load enables.
 

@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before any design work by three passes that had only the
+requirements and the plan, and a second review later added four cases. Each
+finding below was worked through a concrete case. The fixes are part of the
+specification, and the last column names the testbench run (``+test=NAME``) or
+the flow result that covers the finding.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The ticket unit idles and its gate closes while slices still retire its tickets, so every retire is lost and a quad hangs after 255 lost retires.
+     - The unit is idle only with no ticket outstanding, a retire in the top's retire stage wakes it, and ``rt_`` is a valid/ready link.
+     - ``gaps``: stamps stop for several hundred cycles while retires trickle in, then go on past 255 tickets on one quad
+   * - R2
+     - serious
+     - The first stamp after idle completes on an edge that the closed gate holds back, so it is lost, or its tickets leave twice.
+     - The top ANDs each partition's registered ready with its registered gate enable, and every gate stays open four cycles after its last wake term.
+     - ``gaps``: single stamps between idle gaps with ``td_ready`` dropped during the wake
+   * - R3
+     - serious
+     - A write reaches a cold slice, whose gate closes again before ``idle`` falls, and the write is stranded.
+     - A write for the slice in the crossbar's input stage or output register wakes it, and the four-cycle hold covers the ``idle`` round trip.
+     - ``latency``: lone writes to cold slices
+   * - R4
+     - serious
+     - With 48 entries, tickets 1 to 47 fill the table, the write for 48 cannot enter, and the write for 0 waits behind it for ever.
+     - The reordering bound is part of the interface, the slot pool has room for writes in flight and held after retire, and a full table with nothing eligible sets a sticky ``order_overflow``.
+     - ``reorder``: exactly ``PENDING_ENTRIES`` places at full rate, then ``SLICE_SLOTS`` places, which sets ``order_overflow``; slice pipeline model
+   * - R5
+     - serious
+     - One queue per port for four slices takes two writes a cycle for heads aimed at {0,0,1,1}, and random targets saturate near 2.6.
+     - The sustained workload is warp-order traffic. The crossbar grants the oldest entry for each slice from both entries of each port, so a port's second entry can go to another slice.
+     - ``workload`` from random start phases; ``random`` prints its rate
+   * - R6
+     - serious
+     - A gated slice misses the synchronous reset and keeps an old drain count, so later writes drain out of order or hang.
+     - An asserted core reset is a wake term of every root and word gate, and the enable flops reset to open.
+     - ``reset``: core reset in mid-traffic with partitions gated; four-state simulation
+   * - R7
+     - serious
+     - A gate enable flop on the ungated root sits about 200 ps early, against the skew limit and the port-register window.
+     - Enable flops sit on balanced leaves beside their gates, with about 500 ps of setup into the early gate clock.
+     - placed timing of the gate enables and the skew script (clock tree stage)
+   * - R8
+     - serious
+     - A 40 by 160 um ticket core cannot hold 58% with 8,192 scan flops and 1,024 gates.
+     - The outline is derived from the first synthesis.
+     - first synthesis and the floorplan check
+   * - R9
+     - serious
+     - A flop-to-flop path has about 770 ps at 1.0 GHz, not 800, and the bank's loop held the cross-bank accept and 1,024 enables.
+     - Budgets restated; the ticket bank's accept is registered out of the write-enable path.
+     - placed timing of both loops against 1.0 ns
+   * - R10
+     - moderate
+     - Backpressure stops only the pick while three picks are already committed, and a skid buffer overflows.
+     - The L2 output FIFO holds every committed stage plus the ready round trip, and the pick stops at that free count.
+     - ``backpressure``: long and random L2 stalls while streaming; FIFO assertion
+   * - R11
+     - moderate
+     - With root gates only, 89.6% of flops sit behind gates.
+     - The top's input stages, output registers, retire stage and counters are gated by their load enables.
+     - gated-flop count on the final netlists
+   * - R12
+     - moderate
+     - After a core reset alone, a write with an old ticket drains in place of a new one.
+     - The core reset is part of the GPU pipeline reset, and the shaders drop their tickets with it.
+     - ``reset``: the shader model drops its tickets, with a write in the first cycle after reset
+   * - R13
+     - moderate
+     - The crossbar's arbitration loop crosses the band twice.
+     - The arbiters, input stages and credit counters sit together at the band's centre.
+     - placed timing of the top against 1.0 ns
+   * - R14
+     - moderate
+     - Seven stages, merge hold and a band stage reach exactly 12 cycles.
+     - The latency is measured on lone writes to cold slices and with merges.
+     - ``latency``
+   * - R15
+     - minor
+     - Every bank increments on every stamp, so an uncovered quad's ticket is never released.
+     - Only covered quads take a ticket.
+     - ``masks``: partial stamp masks
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - L2 bank 1 stalls. Port 0 holds V for slice 1 and then W0 (ticket 0) for slice 0. Ports 1 to 3 send tickets 1 to 49 to slice 0, which fill its table while W0 waits behind V. The slice hangs, although the ports saw perfect order.
+     - Each slice's arbiter grants the oldest entry aimed at it across all ports, so a slice takes writes in the order the ``sw`` ports took them, and W0 passes V. The bound is stated at the ``sw`` ports.
+     - ``backpressure``: one bank stalls while ordered writes for one quad arrive on the other ports; message model
+   * - S2
+     - serious
+     - Tile A in slot 0 has ticket 5 outstanding. Tile C reuses slot 0 at once, and A comes back in slot 1 with fresh counters, so its new write passes ticket 5.
+     - ``rs_start`` marks a tile's first stamp in a slot, and the ticket unit holds it until that slot has no ticket outstanding.
+     - ``masks``: a tile returns in the other slot; message model
+   * - S3
+     - serious
+     - Tickets 1 to 48 of one quad fill 48 entries, and ticket 0, 48 places late and within the bound, finds no entry.
+     - The slice holds ``SLICE_SLOTS`` writes, more than ``PENDING_ENTRIES`` by the writes in flight and held after retire.
+     - ``reorder``; slice pipeline model
+   * - S4
+     - serious
+     - The grant waits for ``xw_ready`` from a distant slice and returns across the band, so the loop crosses it twice.
+     - Slices return credits instead of a ready, and the arbiters, entries and credit counters sit at the band's centre.
+     - placed timing of the top
