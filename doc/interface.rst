@@ -253,8 +253,8 @@ address   name             type  contents
                                  11:8 ``order_overflow`` of slices 0 to 3
 ``0x030`` ``PENDING0``     RO    bits 6:0 slots in use in slice 0; ``0x034``,
                                  ``0x038`` and ``0x03C`` for slices 1 to 3
-``0x040`` ``OUTSTANDING``  RO    bits 14:0 tickets outstanding in slot 0, bits
-                                 30:16 in slot 1
+``0x040`` ``OUTSTANDING``  RO    bits 15:0 tickets outstanding in slot 0, bits
+                                 31:16 in slot 1
 ``0x100`` ``STAMPS``       RO    stamps taken at ``rs_``
 ``0x110`` ``WRITES_IN0``   RO    writes and release tokens sent to slice 0;
                                  ``0x114`` to ``0x11C`` for slices 1 to 3
@@ -305,9 +305,10 @@ two ports take writes to one quad in one cycle  they count in port order, port 0
                                                 the reordering bound and for order within a ticket
 two ports' writes for one slice wait together   the slice takes the one that its port took first;
                                                 in a tie, the lower port
-a stamp and a retire on one quad in one cycle   the stamp sees the retire, or sees it one cycle
-                                                later; the order is free, and only the 255 guard
-                                                can hold the stamp one more cycle
+a stamp and a retire on one quad in one cycle   the order is free: the retire reaches the
+                                                ticket unit's drain copy a few cycles later, so
+                                                only the 255 guard and ``rs_start`` can hold a
+                                                stamp a few cycles longer
 back-to-back stamps on one quad                 the second stamp gets the first stamp's ticket
                                                 plus one
 a write arrives as its predecessor retires      it is eligible at once, and can drain on the next

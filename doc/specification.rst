@@ -88,7 +88,7 @@ them through that bus rather than through a gate on every flop.
 
 Each bank takes one retire event per cycle from its slice, on a valid/ready
 link through the top's retire stage, and increments the drain copy. The unit
-also keeps the outstanding count of each slot (up to 128 x 255, 15 bits). It
+also keeps the outstanding count of each slot (up to 256 quads x 255, 16 bits). It
 reports ``idle`` only when both counts are zero and no stamp or ticket is held
 in S0 to S2 or the skid buffer, so it keeps its clock while any ordered work is
 in flight.

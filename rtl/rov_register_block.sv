@@ -41,7 +41,7 @@ module rov_register_block
   input  logic             ticket_idle,
   input  logic [3:0]       order_overflow,
   input  logic [3:0][6:0]  pending,
-  input  logic [1:0][14:0] outstanding,
+  input  logic [1:0][15:0] outstanding,
   input  logic [31:0]      stamps,
   input  logic [3:0][31:0] writes_in,
   input  logic [3:0][31:0] writes_out,
@@ -129,7 +129,7 @@ module rov_register_block
       CONTROL_WORD:     read_data = {23'h0, merge_enable, 3'h0, force_on};
       CLEAR_WORD:       read_data = '0;
       STATUS_WORD:      read_data = {20'h0, order_overflow, 3'h0, ticket_idle, slice_idle};
-      OUTSTANDING_WORD: read_data = {1'b0, outstanding[1], 1'b0, outstanding[0]};
+      OUTSTANDING_WORD: read_data = {outstanding[1], outstanding[0]};
       STAMPS_WORD:      read_data = stamps;
       default: begin
         case (read_word[9:2])

@@ -10,7 +10,7 @@ module rov_status (
   input  logic             ticket_idle_in,
   input  logic [3:0]       order_overflow_in,
   input  logic [3:0][6:0]  pending_in,
-  input  logic [1:0][14:0] outstanding_in,
+  input  logic [1:0][15:0] outstanding_in,
 
   // Events
   input  logic             stamp_event,
@@ -23,7 +23,7 @@ module rov_status (
   output logic             ticket_idle,
   output logic [3:0]       order_overflow,
   output logic [3:0][6:0]  pending,
-  output logic [1:0][14:0] outstanding,
+  output logic [1:0][15:0] outstanding,
 
   // Counters
   output logic [31:0]      stamps,

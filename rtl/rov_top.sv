@@ -230,7 +230,7 @@ module rov_top
   logic             ticket_idle;
   logic [3:0]       order_overflow;
   logic [3:0][6:0]  pending;
-  logic [1:0][14:0] outstanding;
+  logic [1:0][15:0] outstanding;
   logic [31:0]      stamps;
   logic [3:0][31:0] writes_in;
   logic [3:0][31:0] writes_out;
@@ -287,7 +287,7 @@ module rov_top
   logic [3:0]                order_overflow_in;
   logic [3:0]                merge_pulse;
   logic [3:0]                slice_idle_in;
-  logic [1:0][14:0]          outstanding_in;
+  logic [1:0][15:0]          outstanding_in;
 
   assign l2_ready = {l2b3_ready, l2b2_ready, l2b1_ready, l2b0_ready};
 
