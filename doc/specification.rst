@@ -132,19 +132,33 @@ higher. Writes to one quad from overlapping primitives therefore drain at one
 per cycle. The pick stops while the L2 output or the retire link could not take
 what it would start.
 
+Muxing the picked slot's quad and ticket out of 56 slots and comparing them in
+every slot took about 1.2 ns, so the successor search happens at insert
+instead. A new write looks for the slot that holds the ending write of its
+quad's previous ticket and records that slot's index. A new ending write
+records its own index in the slots that already wait for it. Inside the loop
+the one-hot pick is only encoded to six bits and compared with each slot's
+stored index. The ticket-plus-one tests use a carry-free equality, so the loop
+has no adder. Two ending writes for one ticket are a fault of the sender, with
+undefined effect.
+
+The drain counter is written one edge after the retire, and the insert reads it
+through a bypass for that edge.
+
 Payload read and merge
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The payload read and the merge are pipelined behind the loop. The merge
 register holds one L2 write. A retired write of the same quad and line merges
 into it by byte enable, with the newer bytes winning, up to four writes. Any
-other write, a release, an empty cycle or a fourth write sends the register to
-the L2 output FIFO. Every stage after the pick is committed when L2 pushes
-back, so the FIFO has room for all of them, and the pick stops when its free
-count falls to that number.
+other write, a release, a cycle in which no payload reaches the merge register,
+or a fourth write sends the register to the L2 output FIFO; a held write of four
+leaves on the next edge. Three stages are committed behind the pick when L2
+pushes back, so the pick needs a free count above three, and the FIFO has five
+entries.
 
-Each retire of a ``last`` write or a release token is sent on ``rt_`` to the
-ticket bank.
+Each retire of a ``last`` write or a release token is queued one edge after the
+retire in a three-entry FIFO and sent on ``rt_`` to the ticket bank.
 
 Overflow
 ^^^^^^^^
@@ -267,21 +281,25 @@ ticket bank's read, increment and write) are built for those figures.
 Latency
 -------
 
-============================================= =====================
-step                                          edges after the ``sw``
-                                              port takes the write
-============================================= =====================
-input stage at the top                        0
-crossbar output register                      1
-slice input register                          2
-tag table and SRAM write                      3
-pick and retire                               4
-SRAM read address                             5
-SRAM read data                                6
-merge register                                7
-L2 output register, ``l2b`` valid             8
-three writes merged behind it                 up to 11
-============================================= =====================
+======================================================= =====================
+step                                                    edges after the ``sw``
+                                                        port takes the write
+======================================================= =====================
+input stage at the top                                  0
+crossbar output register                                1
+slice input register                                    2
+tag table insert and SRAM write                         3
+pick and retire register                                4
+SRAM read; slot freed, ``xw_credit`` and retire event   5
+merge register                                          6
+L2 output register, ``l2b`` valid                       7
+with three writes merged behind it                      10
+======================================================= =====================
+
+A slot freed at edge 5 sends its credit on ``xw_credit`` from a register. The
+top registers the pulse once and adds it to the slice's counter, so the credit
+can be granted again 7 cycles after the grant that used it. ``SLOT_MARGIN`` is
+8, which covers those 7 slots and one more.
 
 Test plan
 ---------
