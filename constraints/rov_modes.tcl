@@ -1,0 +1,72 @@
+# Mode and port budgets shared by every level's constraints
+
+# A Tcl global wins over the environment variable of the same name, so that both signoff's [[mode]]
+# vars and the flow's exported make variables reach the SDC.
+proc rov_setting {name default} {
+    if {[info exists ::$name]} {
+        return [set ::$name]
+    }
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Mode
+set rov_mode [rov_setting ROV_MODE func]
+if {$rov_mode ni {func shift}} {
+    error "ROV_MODE is '$rov_mode', expected func or shift"
+}
+
+# The flow sets ROV_FREE_TEST_PINS to 1, which leaves scan_en and test_mode free so that the shift
+# paths get hold repair. Sign-off holds both pins by case analysis.
+set rov_free_test_pins [rov_setting ROV_FREE_TEST_PINS 0]
+
+# Partition timing views are written with ROV_TIMING_VIEW set to 1, which drops the driving cells,
+# because write_timing_model adds a driving cell's delay to every arc of the view.
+set rov_timing_view [rov_setting ROV_TIMING_VIEW 0]
+
+# Uncertainty
+set setup_uncertainty 30
+set hold_uncertainty 8
+
+# Budgets at the top's ports
+if {$rov_mode eq "func"} {
+    array set budget {shader 450 stamp 400 ticket 450 l2 550 register 800 other 400}
+} else {
+    array set budget {shader 3000 stamp 3000 ticket 3000 l2 3000 register 3000 other 3000}
+}
+set port_driver BUFx4_ASAP7_75t_R
+set port_load 10
+
+# Budgets at the partitions' pins
+# A pin between a partition and the top has a register within a few cells of it on both sides, so
+# each side gets half the period: 521 ps at 960 MHz, which leaves the inside 491 ps after the 30 ps
+# of setup uncertainty for a scan flop's clock-to-output or setup (about 120 or 40 ps at SS) and a
+# few cells. A pin that leads straight to a top port gives the outside that port's budget and
+# 75 ps for the port buffer, a gate and at most a channel's width of wire. The test pins come from
+# the east edge, so the outside also gets 300 ps for up to 400 um of buffered wire across the top.
+set boundary_share 0.5
+set port_margin 75
+set test_budget [expr {$budget(other) + 300}]
+
+# Input and output delays for the ports that the patterns name, with minimum delays of 0
+proc set_port_budget {reference patterns delay} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $delay $inputs
+        set_input_delay {*}$reference -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $delay $outputs
+        set_output_delay {*}$reference -min 0 $outputs
+    }
+}

@@ -1,0 +1,90 @@
+# rov_ticket: files, modes and test structures from the implementation
+
+[files]
+synth = "build/rov_ticket/synth.v"
+odb = "build/rov_ticket/final.odb"
+gds = "build/rov_ticket/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rov_ticket.sdc"]
+vars = { ROV_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rov_ticket.sdc"]
+vars = { ROV_MODE = "shift" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# Pin budgets, derived with the constraints: half the period where registers stand on both sides,
+# the top port's budget and 75 ps where a pin leads straight to a port, and 300 ps more for the
+# test pins, which come across the top from the east edge
+
+[[timing.port]]
+name = "rs_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "td_*"
+modes = ["func"]
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rs_*"
+modes = ["shift"]
+input_ns = [0.0, 3.075]
+output_ns = [0.0, 3.075]
+
+[[timing.port]]
+name = "td_*"
+modes = ["shift"]
+input_ns = [0.0, 3.075]
+output_ns = [0.0, 3.075]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
