@@ -1,0 +1,138 @@
+# Physical flow of rov_slice, rov_ticket and rov_top on OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(CURDIR)/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_CORES ?= 4
+PYTHON ?= python3
+
+# Sources, overridable for bring-up runs on files outside the tree
+RTL_DIR ?= $(CURDIR)/rtl
+SDC_DIR ?= $(CURDIR)/constraints
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+PARTITIONS := rov_slice rov_ticket
+
+# Settings of every level. DONT_USE_CELLS must be given here, because the
+# platform's config.mk assigns it after the design's. DFFHQx4 has no scan twin.
+# The constraints leave scan_en and test_mode free in the flow, so that shift
+# paths get hold repair.
+FLOW_SETTINGS := \
+  CORNER=WC \
+  ROV_FREE_TEST_PINS=1 \
+  'ASAP7_USE_VT=RVT LVT SLVT' \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*' \
+  ADDER_MAP_FILE= \
+  SKIP_REPORT_METRICS=1
+
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/build RTL_DIR=$(RTL_DIR) SDC_DIR=$(SDC_DIR) \
+  NUM_CORES=$(FLOW_CORES) $(FLOW_SETTINGS)
+
+# A stage reruns when the content of its inputs changes, not their dates. Each
+# stamp lists the hashes of its inputs, upstream stamps included, and is
+# rewritten only when that list differs, so a fresh checkout over a kept build
+# folder reruns nothing that is still valid.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_SETTINGS)"; yosys -V; openroad -version; sha256sum $(patsubst $(CURDIR)/%,%,$(1)); $(2) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis reads only the part of a level's config.mk ahead of its floorplan settings
+synth_settings = awk '/^\# Floorplan/ {exit} {print}' $(FLOW_DIR)/$(1)/config.mk | sha256sum | sed 's|-$$|$(1) synthesis settings|';
+
+.PHONY: FORCE
+FORCE:
+
+# Inputs beyond a level's own. The ticket unit's height follows the slice's,
+# and the top is built around both partitions' abstracts.
+floorplan_needs_rov_slice :=
+floorplan_needs_rov_ticket := build/rov_slice/synth.v $(FLOW_WORK)/rov_slice/stamps/synth
+floorplan_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef $(FLOW_WORK)/$(level)/stamps/abstract)
+synth_hooks_rov_top := $(FLOW_DIR)/synth_blackboxes.tcl
+pdn_script_rov_slice := $(FLOW_DIR)/pdn_partition.tcl
+pdn_script_rov_ticket := $(FLOW_DIR)/pdn_partition.tcl
+pdn_script_rov_top := $(FLOW_DIR)/pdn_top.tcl
+
+define level_rules
+
+# Synthesis
+$(FLOW_WORK)/$(1)/stamps/synth: FORCE
+	$$(call stamp,$$(RTL_FILES) $(SDC_DIR)/$(1).sdc $(SDC_DIR)/rov_modes.tcl $(synth_hooks_$(1)),$$(call synth_settings,$(1)))
+
+build/$(1)/synth.v: $(FLOW_WORK)/$(1)/stamps/synth
+	rm -f $(call flow_results,$(1))/clock_period.txt
+	$$(call flow_make,$(1)) do-yosys-canonicalize do-yosys
+	@mkdir -p $$(@D)
+	cp $(call flow_results,$(1))/1_2_yosys.v $$@
+
+# Floorplan, macros, pins, scan swap and power grid
+$(FLOW_WORK)/$(1)/stamps/floorplan: $(FLOW_WORK)/$(1)/stamps/synth $(filter %/stamps/synth %/stamps/abstract,$(floorplan_needs_$(1))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(pdn_script_$(1)))
+
+build/$(1)/floorplan.odb: $(FLOW_WORK)/$(1)/stamps/floorplan build/$(1)/synth.v $(filter build/%,$(floorplan_needs_$(1)))
+	$$(call flow_make,$(1)) do-1_synth
+	$(PYTHON) $(FLOW_DIR)/floorplan.py $(1) --work $(FLOW_WORK) --build build
+	$$(call flow_make,$(1)) do-floorplan
+	cp $(call flow_results,$(1))/2_floorplan.odb $$@
+
+# Placement: timing-driven global placement, pins by edge, setup repair before
+# legalization, detailed placement
+$(FLOW_WORK)/$(1)/stamps/place: $(FLOW_WORK)/$(1)/stamps/floorplan FORCE
+	$$(call stamp,$$< $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/place_report.tcl)
+
+build/$(1)/global_place.odb: $(FLOW_WORK)/$(1)/stamps/place build/$(1)/floorplan.odb
+	$$(call flow_make,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(call flow_results,$(1))/3_3_place_gp.odb $$@
+
+build/$(1)/placed.odb: build/$(1)/global_place.odb
+	$$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(call flow_results,$(1))/3_place.odb $$@
+
+endef
+
+# Partition views for the top, from the placed partition for now. Each corner
+# is written in a session of its own, since with both loaded the fast view gets
+# the slow clock-to-output.
+define abstract_rules
+
+$(FLOW_WORK)/$(1)/stamps/abstract: $(FLOW_WORK)/$(1)/stamps/place FORCE
+	$$(call stamp,$$< $(FLOW_DIR)/abstract.tcl)
+
+build/$(1)/$(1).lef: $(FLOW_WORK)/$(1)/stamps/abstract build/$(1)/placed.odb
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  CORNERS=slow ROV_TIMING_VIEW=1
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  CORNERS=fast ROV_TIMING_VIEW=1
+	cp $(call flow_results,$(1))/$(1)_slow.lib $(call flow_results,$(1))/$(1)_fast.lib build/$(1)/
+	cp $(call flow_results,$(1))/$(1).lef $$@
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+.PHONY: synth floorplan place abstracts
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
+place: $(foreach level,$(LEVELS),build/$(level)/placed.odb)
+abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+
+# CI: the slice through global placement, failing on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected supply
+.PHONY: ci-place
+ci-place: build/rov_slice/global_place.odb
+	$(call flow_make,rov_slice) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_ODB=3_3_place_gp.odb
+
+# Pictures of the placed levels for the run records
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+
+runs/%_placed.png: build/%/placed.odb
+	$(call flow_make,$*) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=3_place.odb PICTURE_FILE=$(CURDIR)/$@
+	magick $@ -colors 32 PNG8:$@

@@ -1,0 +1,10 @@
+# Partial blockages only steer global placement. The legalizer takes the cells in
+# their area as lying outside any row (DPL-0004), so they are removed before it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Supply pins of the port buffers added in global placement
+global_connect

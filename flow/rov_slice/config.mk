@@ -1,0 +1,36 @@
+# Interlock slice, hardened once and placed four times at the top
+
+export PLATFORM = asap7
+export DESIGN_NAME = rov_slice
+export DESIGN_NICKNAME = rov_slice
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SDC_DIR)/rov_slice.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Timing corners; the register file has a typical view only, so it serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan, written by flow/floorplan.py from the synthesized area
+-include $(WORK_HOME)/floorplan/outline.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(WORK_HOME)/floorplan/hold_room.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -1,0 +1,29 @@
+# Ticket unit, hardened once, at the west end of the top
+
+export PLATFORM = asap7
+export DESIGN_NAME = rov_ticket
+export DESIGN_NICKNAME = rov_ticket
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SDC_DIR)/rov_ticket.sdc
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan, written by flow/floorplan.py from the synthesized area
+-include $(WORK_HOME)/floorplan/outline.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PLACE_DENSITY = 0.66
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

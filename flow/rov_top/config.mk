@@ -1,0 +1,41 @@
+# Interlock top: crossbar, register block, root clock gates, and the partitions as macros
+
+export PLATFORM = asap7
+export DESIGN_NAME = rov_top
+export DESIGN_NICKNAME = rov_top
+
+# Synthesis; the partitions are black boxes here and macros from their abstracts on
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rov_slice rov_ticket
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_blackboxes.tcl
+# The front end still elaborates the black boxes' bodies, which reach the register file
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SDC_FILE = $(SDC_DIR)/rov_top.sdc
+export ADDITIONAL_LEFS = $(BUILD_DIR)/rov_slice/rov_slice.lef $(BUILD_DIR)/rov_ticket/rov_ticket.lef
+export GDS_ALLOW_EMPTY = fake.* rov_slice rov_ticket
+
+# Timing corners, with the partitions' views written one corner per session
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BUILD_DIR)/rov_slice/rov_slice_slow.lib $(BUILD_DIR)/rov_ticket/rov_ticket_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/rov_slice/rov_slice_fast.lib $(BUILD_DIR)/rov_ticket/rov_ticket_fast.lib
+
+# Floorplan, written by flow/floorplan.py around the partitions' outlines
+-include $(WORK_HOME)/floorplan/outline.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
+# The macro placer checks the fixed partitions and this halo against the core,
+# and the ticket unit stands within 4.32 um of its north and south edges
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 0.864
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+
+# Placement; the top's signals may use M7, which crosses the partitions
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

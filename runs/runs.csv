@@ -1,0 +1,8 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+slice_place_1,722bf89,rov_slice,setup repair (detailed placement failed),-14.8,-3251.6,,,,
+slice_place_2,722bf89,rov_slice,detailed placement,0.6,0.0,-0.4,0.099,,3747
+ticket_place_1,722bf89,rov_ticket,detailed placement,-27.5,-1289.4,-0.2,0.098,,5389
+top_place_1,722bf89,rov_top,detailed placement,27.3,0.0,1.6,0.099,,2276
+slice_place_3,d351ef5,rov_slice,detailed placement,7.9,0.0,-0.3,0.099,,3950
+ticket_place_2,d351ef5,rov_ticket,detailed placement,0.2,0.0,-0.4,0.099,,5423
+top_place_2,d351ef5,rov_top,detailed placement,14.0,0.0,1.6,0.100,,2271
