@@ -38,11 +38,23 @@ SRAMs. Each partition is hardened once. The slice is placed four times in the
 same orientation, so the top sees one pin order.
 
 The slice's sizing parameter is ``PENDING_ENTRIES``, the reordering bound of
-the interface, planned at 48 and allowed from 32 to 64. Its default value in
-``rov_pkg`` is the one that the first synthesis set, because the top
-instantiates the partitions without overrides. A slice holds
+the interface, planned at 48 and allowed from 32 to 64. A slice holds
 ``SLICE_SLOTS = PENDING_ENTRIES + SLOT_MARGIN`` writes, which must fit the
-SRAM's 64 words.
+SRAM's 64 words, so with ``SLOT_MARGIN`` at 8 the largest value is 56. The
+first synthesis of the slice, at the slow corner with the flow's settings, gave
+these counts of standard cells:
+
+=================== ======= ======= ======= ======= ======= ======= =======
+``PENDING_ENTRIES`` 32      36      37      38      40      48      56
+=================== ======= ======= ======= ======= ======= ======= =======
+cells               17,167  18,841  19,154  19,070  20,116  23,159  29,150
+=================== ======= ======= ======= ======= ======= ======= =======
+
+``PENDING_ENTRIES`` is therefore 38, which brings the slice nearest the
+estimate of 19,000 cells, and ``SLICE_SLOTS`` is 46. The value is the default
+in ``rov_pkg``, because the top instantiates the partitions without
+overrides. The ticket unit came to 26,206 cells against 22,000 and the top's
+own logic to 12,364 against 9,000, before the scan swap and placement.
 
 Tickets and quads
 -----------------
@@ -132,8 +144,8 @@ higher. Writes to one quad from overlapping primitives therefore drain at one
 per cycle. The pick stops while the L2 output or the retire link could not take
 what it would start.
 
-Muxing the picked slot's quad and ticket out of 56 slots and comparing them in
-every slot took about 1.2 ns, so the successor search happens at insert
+Muxing the picked slot's quad and ticket out of every slot and comparing them
+in every slot took about 1.2 ns at 56 slots, so the successor search happens at insert
 instead. A new write looks for the slot that holds the ending write of its
 quad's previous ticket and records that slot's index. A new ending write
 records its own index in the slots that already wait for it. Inside the loop

@@ -1,7 +1,7 @@
 package rov_pkg;
 
   // Slice sizing, set from the first synthesis
-  localparam int PENDING_ENTRIES = 48;
+  localparam int PENDING_ENTRIES = 38;
   localparam int SLOT_MARGIN = 8;
   localparam int SLICE_SLOTS = PENDING_ENTRIES + SLOT_MARGIN;
 

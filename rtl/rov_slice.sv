@@ -73,6 +73,13 @@ module rov_slice
 
   assign rst = ~rst_q;
 
+  // Merge control, registered at the pin
+  logic merge_enable;
+
+  always_ff @(posedge clk) begin
+    merge_enable <= cf_merge_enable;
+  end
+
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
@@ -294,7 +301,7 @@ module rov_slice
   rov_slice_merge u_merge (
     .clk         (clk),
     .rst         (rst),
-    .merge_enable(cf_merge_enable),
+    .merge_enable(merge_enable),
     .in_valid    (s5_valid),
     .in_quad     (s5_quad),
     .in_addr     (rdata_tag[ADDR_BITS-1:0]),
