@@ -281,8 +281,9 @@ follows the port directly.
 
 A core reset alone drops every stamp, ticket and write inside the interlock,
 sets every ticket sequence and drain count to zero, clears the status and the
-event counters, and keeps ``CONTROL``. While it lasts, ``sw<k>_ready``,
-``rs_ready``, ``td_valid`` and ``l2b<j>_valid`` are low. The rasterizer and
+event counters, and keeps ``CONTROL``. ``sw<k>_ready``, ``rs_ready``,
+``td_valid`` and ``l2b<j>_valid`` fall as soon as ``rst_n`` falls and stay low
+while it lasts. The rasterizer and
 the shaders drop their own tickets with it, because it is part of the GPU
 pipeline reset. A sender may offer a transfer in the first cycle after
 ``rst_n`` rises. ``sw<k>_ready`` and ``rs_ready`` rise at most 8 ``clk``
@@ -290,8 +291,8 @@ cycles after ``rst_n`` rises, and the offered transfer is then taken.
 
 A register reset alone sets ``CONTROL`` to its reset value, drops a transfer
 that the register block has not answered, and holds ``axi_awready``,
-``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low while it
-lasts. Traffic on the other ports goes on. A request may be offered in the
+``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from the
+moment ``aresetn`` falls until it ends. Traffic on the other ports goes on. A request may be offered in the
 first ``aclk`` cycle after ``aresetn`` rises, and is taken at most 4 ``aclk``
 cycles later.
 
@@ -318,8 +319,9 @@ merge candidates                                as in `Merging`_; the newer writ
 AXI write and read of one register, one cycle   the read returns the value before the write
 AXI write of ``CLEAR`` while a counter counts   the counter reads zero afterwards; the event in
                                                 that cycle may or may not count
-core reset during a transfer                    the transfer on the edge where reset is first
-                                                seen may be taken or dropped; the interlock
-                                                forgets it either way
-register reset during a transfer                the transfer is dropped without a response
+core reset during a transfer                    readies and valids fall as soon as ``rst_n``
+                                                falls, so no transfer completes on an edge that
+                                                sees it low; what is already inside is dropped
+register reset during a transfer                the same with ``aresetn``; a request that was
+                                                taken gets no response
 =============================================== ==================================================

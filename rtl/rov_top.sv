@@ -181,7 +181,8 @@ module rov_top
   assign sw_addr = {sw3_addr, sw2_addr, sw1_addr, sw0_addr};
   assign sw_data = {sw3_data, sw2_data, sw1_data, sw0_data};
   assign sw_be = {sw3_be, sw2_be, sw1_be, sw0_be};
-  assign {sw3_ready, sw2_ready, sw1_ready, sw0_ready} = sw_ready;
+  // The synchronized reset asserts at once, so readies fall with rst_n and not one edge later
+  assign {sw3_ready, sw2_ready, sw1_ready, sw0_ready} = sw_ready & {4{core_rst_n}};
 
   // Crossbar
   logic [3:0]                xw_valid;
@@ -416,7 +417,7 @@ module rov_top
   );
 
   // Slices drive the L2 ports, and a core reset drops the valids from the first edge that sees it
-  assign l2_valid = slice_l2_valid & slice_rst_n;
+  assign l2_valid = slice_l2_valid & slice_rst_n & {4{core_rst_n}};
   assign {l2b3_valid, l2b2_valid, l2b1_valid, l2b0_valid} = l2_valid;
   assign {l2b3_addr, l2b2_addr, l2b1_addr, l2b0_addr} = l2_addr;
   assign {l2b3_data, l2b2_data, l2b1_data, l2b0_data} = l2_data;
@@ -489,8 +490,8 @@ module rov_top
   );
 
   // A stamp is taken only on an edge that reaches the ticket unit
-  assign rs_ready = ticket_rs_ready & ticket_enable & ticket_rst_n;
-  assign td_valid = ticket_td_valid & ticket_rst_n;
+  assign rs_ready = ticket_rs_ready & ticket_enable & ticket_rst_n & core_rst_n;
+  assign td_valid = ticket_td_valid & ticket_rst_n & core_rst_n;
 
   // Status and event counters
   rov_status u_status (
@@ -518,25 +519,37 @@ module rov_top
     .merges           (merges)
   );
 
-  // Register block
+  // Register block, whose handshakes fall with aresetn at once
+  logic register_awready;
+  logic register_wready;
+  logic register_bvalid;
+  logic register_arready;
+  logic register_rvalid;
+
+  assign axi_awready = register_awready & register_rst_n;
+  assign axi_wready = register_wready & register_rst_n;
+  assign axi_bvalid = register_bvalid & register_rst_n;
+  assign axi_arready = register_arready & register_rst_n;
+  assign axi_rvalid = register_rvalid & register_rst_n;
+
   rov_register_block u_registers (
     .aclk          (aclk),
     .rst_n         (register_rst_n),
     .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
-    .axi_awready   (axi_awready),
+    .axi_awready   (register_awready),
     .axi_awaddr    (axi_awaddr),
     .axi_wvalid    (axi_wvalid),
-    .axi_wready    (axi_wready),
+    .axi_wready    (register_wready),
     .axi_wdata     (axi_wdata),
     .axi_wstrb     (axi_wstrb),
-    .axi_bvalid    (axi_bvalid),
+    .axi_bvalid    (register_bvalid),
     .axi_bready    (axi_bready),
     .axi_bresp     (axi_bresp),
     .axi_arvalid   (axi_arvalid),
-    .axi_arready   (axi_arready),
+    .axi_arready   (register_arready),
     .axi_araddr    (axi_araddr),
-    .axi_rvalid    (axi_rvalid),
+    .axi_rvalid    (register_rvalid),
     .axi_rready    (axi_rready),
     .axi_rdata     (axi_rdata),
     .axi_rresp     (axi_rresp),
