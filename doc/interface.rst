@@ -292,9 +292,9 @@ cycles after ``rst_n`` rises, and the offered transfer is then taken.
 A register reset alone sets ``CONTROL`` to its reset value, drops a transfer
 that the register block has not answered, and holds ``axi_awready``,
 ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from the
-moment ``aresetn`` falls until it ends. Traffic on the other ports goes on. A request may be offered in the
-first ``aclk`` cycle after ``aresetn`` rises, and is taken at most 4 ``aclk``
-cycles later.
+moment ``aresetn`` falls until it ends. Traffic on the other ports goes on.
+A request may be offered in the first ``aclk`` cycle after ``aresetn`` rises,
+and is taken at most 4 ``aclk`` cycles later.
 
 Where requests meet
 -------------------
