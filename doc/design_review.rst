@@ -23,12 +23,12 @@ Plan review
      - serious
      - The ticket unit idles and its gate closes while slices still retire its tickets, so every retire is lost and a quad hangs after 255 lost retires.
      - The unit is idle only with no ticket outstanding, a retire in the top's retire stage wakes it, and ``rt_`` is a valid/ready link.
-     - ``gaps``: stamps stop for several hundred cycles while retires trickle in, then go on past 255 tickets on one quad
+     - ``guard``: long gaps between retires while the ticket unit may idle, then past 255 tickets on one quad
    * - R2
      - serious
      - The first stamp after idle completes on an edge that the closed gate holds back, so it is lost, or its tickets leave twice.
      - The top ANDs each partition's registered ready with its registered gate enable, and every gate stays open four cycles after its last wake term.
-     - ``gaps``: single stamps between idle gaps with ``td_ready`` dropped during the wake
+     - ``latency``: lone stamps after idle gaps, with ``td_ready`` low during the wake
    * - R3
      - serious
      - A write reaches a cold slice, whose gate closes again before ``idle`` falls, and the write is stranded.
@@ -43,12 +43,12 @@ Plan review
      - serious
      - One queue per port for four slices takes two writes a cycle for heads aimed at {0,0,1,1}, and random targets saturate near 2.6.
      - The sustained workload is warp-order traffic. The crossbar grants the oldest entry for each slice from both entries of each port, so a port's second entry can go to another slice.
-     - ``workload`` from random start phases; ``random`` prints its rate
+     - ``workload`` from random start phases; ``random`` prints its rate; ``backpressure``: other slices pass a stuck port
    * - R6
      - serious
      - A gated slice misses the synchronous reset and keeps an old drain count, so later writes drain out of order or hang.
      - An asserted core reset is a wake term of every root and word gate, and the enable flops reset to open.
-     - ``reset``: core reset in mid-traffic with partitions gated; four-state simulation
+     - ``core_reset``: core reset in mid-traffic with idle, gated slices
    * - R7
      - serious
      - A gate enable flop on the ungated root sits about 200 ps early, against the skew limit and the port-register window.
@@ -58,12 +58,12 @@ Plan review
      - serious
      - A 40 by 160 um ticket core cannot hold 58% with 8,192 scan flops and 1,024 gates.
      - The outline is derived from the first synthesis.
-     - first synthesis and the floorplan check
+     - first synthesis and the floorplan check; no bench case
    * - R9
      - serious
      - A flop-to-flop path has about 770 ps at 1.0 GHz, not 800, and the bank's loop held the cross-bank accept and 1,024 enables.
      - Budgets restated; the ticket bank's accept is registered out of the write-enable path.
-     - placed timing of both loops against 1.0 ns
+     - placed timing of both loops against 1.0 ns; ``overlap``: one drain per cycle per slice and back-to-back stamps on one quad
    * - R10
      - moderate
      - Backpressure stops only the pick while three picks are already committed, and a skid buffer overflows.
@@ -73,12 +73,12 @@ Plan review
      - moderate
      - With root gates only, 89.6% of flops sit behind gates.
      - The top's input stages, output registers, retire stage and counters are gated by their load enables.
-     - gated-flop count on the final netlists
+     - gated-flop count on the final netlists; ``idle`` gives the idle activity
    * - R12
      - moderate
      - After a core reset alone, a write with an old ticket drains in place of a new one.
      - The core reset is part of the GPU pipeline reset, and the shaders drop their tickets with it.
-     - ``reset``: the shader model drops its tickets, with a write in the first cycle after reset
+     - ``core_reset``: the shaders drop their tickets, numbering restarts at 0, with a write offered in the first cycle after the reset
    * - R13
      - moderate
      - The crossbar's arbitration loop crosses the band twice.
@@ -93,7 +93,7 @@ Plan review
      - minor
      - Every bank increments on every stamp, so an uncovered quad's ticket is never released.
      - Only covered quads take a ticket.
-     - ``masks``: partial stamp masks
+     - ``ordering``: partial masks; ``guard``: a partial stamp passes a full quad
 
 Second review
 -------------
@@ -116,7 +116,7 @@ Second review
      - serious
      - Tile A in slot 0 has ticket 5 outstanding. Tile C reuses slot 0 at once, and A comes back in slot 1 with fresh counters, so its new write passes ticket 5.
      - ``rs_start`` marks a tile's first stamp in a slot, and the ticket unit holds it until that slot has no ticket outstanding.
-     - ``masks``: a tile returns in the other slot; message model
+     - ``ordering``: tile starts wait for their slot, and a tile returns in the other slot; message model
    * - S3
      - serious
      - Tickets 1 to 48 of one quad fill 48 entries, and ticket 0, 48 places late and within the bound, finds no entry.
@@ -127,3 +127,24 @@ Second review
      - The grant waits for ``xw_ready`` from a distant slice and returns across the band, so the loop crosses it twice.
      - Slices return credits instead of a ready, and the arbiters, entries and credit counters sit at the band's centre.
      - placed timing of the top
+
+Model checking
+--------------
+
+The Murphi models of the specification's model-checking section found two
+more faults in the rules, after the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - M1
+     - serious
+     - Tile A in slot 0 still has a ticket outstanding, and A is placed again in slot 1, which is empty. Its start stamp does not wait, and its new write retires before its old one.
+     - A tile that is the latest in a slot continues there without ``rs_start``, and moves to the other slot only after another tile has been placed in its old one.
+     - message model; ``ordering``: a tile returns in the other slot
+   * - M2
+     - serious
+     - With a bound of 4 and 6 slots, the order t2, t2, t2, t1, t1 (last), t2 (last), t3 (last), t0 (last) keeps every write within 4 places of the ending write of the ticket before it, yet 7 writes wait and the slice overflows.
+     - The bound counts from the last ending write of all older tickets of the quad, and then at most ``PENDING_ENTRIES`` writes wait.
+     - slice pipeline model; ``reorder``

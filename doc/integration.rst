@@ -10,12 +10,15 @@ What the GPU must guarantee
 
 The interlock keeps primitive order only if its neighbours keep three rules.
 
-* Shader dispatch keeps every slice's writes within ``PENDING_ENTRIES`` places
-  of ticket order, counted in the order in which the ``sw`` ports take them
-  (interface document, Reordering bound). A slice that is pushed beyond what it
-  can hold sets ``STATUS.order_overflow`` and needs a core reset.
+* Shader dispatch keeps every write within ``PENDING_ENTRIES`` places ahead of
+  the ending writes of all older tickets of its quad, counted among the writes
+  to its slice in the order in which the ``sw`` ports take them (interface
+  document, Reordering bound). A slice that is pushed beyond what it can hold
+  sets ``STATUS.order_overflow`` and needs a core reset.
 * The rasterizer sets ``rs_start`` on the first stamp of every tile that it
-  places in a slot, and sends no other stamp of that tile before it.
+  places in a slot, and sends no other stamp of that tile before it. A tile
+  that is the latest one in a slot stays in that slot, and moves to the other
+  slot only after another tile has been placed in its old one.
 * ``rst_n`` is part of the GPU pipeline reset. The rasterizer and the shaders
   drop every ticket that they hold when it asserts.
 

@@ -161,8 +161,15 @@ waits at ``rs_`` while any quad that it covers has 255 tickets outstanding.
 A stamp with ``rs_start`` set waits at ``rs_`` until no ticket of its slot is
 outstanding. The rasterizer sets ``rs_start`` on the first stamp of every tile
 that it places in a slot, and it must not send a stamp of that tile before it.
-Without this rule a tile that comes back in the other slot would have a second
-set of counters, and its new writes could pass its old ones.
+A tile that is the latest one placed in a slot continues in that slot, without
+``rs_start``. It may move to the other slot, with ``rs_start``, only after
+another tile has been placed in its old slot. Without these rules a tile that
+comes back in the other slot would have a second set of counters, and its new
+writes could pass its old ones. For example, tile A in slot 0 still has ticket
+5 of a quad outstanding. If A were placed again in slot 1, which is empty, its
+start stamp would not wait, and its new write could reach L2 before ticket 5.
+Because A must first be followed by another tile in slot 0, whose start waits
+for ticket 5, that cannot happen.
 
 Order at L2
 ^^^^^^^^^^^
@@ -193,10 +200,18 @@ Reordering bound
 
 Count the writes and release tokens that go to one slice in the order in which
 the ``sw`` ports take them, as above. A write with ticket ``t`` of quad ``q``
-may be taken at most ``PENDING_ENTRIES`` places before the ending write of
-ticket ``t-1`` of quad ``q``. Shader dispatch must keep every slice's writes
-within this bound. Within it, every slice accepts and drains one write per
-cycle, and a write never waits for one that is behind it.
+may be taken at most ``PENDING_ENTRIES`` places before the last of the ending
+writes of tickets older than ``t`` of quad ``q``. Shader dispatch must keep
+every slice's writes within this bound. Within it, at most
+``PENDING_ENTRIES`` writes ever wait in a slice, every slice accepts and
+drains one write per cycle, and a write never waits for one that is behind
+it.
+
+Counting only from the ending write of ticket ``t-1`` is not enough, because
+chains of waiting writes then add up. With a bound of 4, the order t2, t2, t2,
+t1, t1 (last), t2 (last), t3 (last), t0 (last) keeps every write within 4
+places of the ending write of the ticket before it, yet 7 writes wait at
+once.
 
 A slice can hold ``SLICE_SLOTS`` writes, which is more than
 ``PENDING_ENTRIES`` by the writes on their way in and the slots that retired

@@ -165,12 +165,18 @@ register holds one L2 write. A retired write of the same quad and line merges
 into it by byte enable, with the newer bytes winning, up to four writes. Any
 other write, a release, a cycle in which no payload reaches the merge register,
 or a fourth write sends the register to the L2 output FIFO; a held write of four
-leaves on the next edge. Three stages are committed behind the pick when L2
-pushes back, so the pick needs a free count above three, and the FIFO has five
-entries.
+leaves on the next edge. The pick stops unless the FIFO's registered free
+count exceeds the number of writes already committed behind the pick (at most
+three), and the FIFO has five entries; four lose full rate. A release token
+takes the same pick, read and slot-free timing as a write, so its credit also
+returns at edge 5.
 
 Each retire of a ``last`` write or a release token is queued one edge after the
-retire in a three-entry FIFO and sent on ``rt_`` to the ticket bank.
+retire in a three-entry FIFO and sent on ``rt_`` to the ticket bank. The pick
+stops unless the FIFO has room for the event in the retire register and one
+more. The ticket unit's guard and ``rs_start`` test use its drain copy, which
+lags the slice's retire by a few cycles and so only errs on the side of
+waiting.
 
 Overflow
 ^^^^^^^^
@@ -312,6 +318,39 @@ A slot freed at edge 5 sends its credit on ``xw_credit`` from a register. The
 top registers the pulse once and adds it to the slice's counter, so the credit
 can be granted again 7 cycles after the grant that used it. ``SLOT_MARGIN`` is
 8, which covers those 7 slots and one more.
+
+Model checking
+--------------
+
+Two Murphi models check the ordering rules before and alongside the RTL
+(``make model``). Each runs in under five minutes on two threads.
+
+The message model has three stamps, shaders that finish in any order, the
+crossbar's oldest-first grant, one slice per quad position and the ticket
+unit's guard at a reduced ticket width. Any message that a state does not
+expect is an error, and it checks order per quad at L2, ticket aliasing, slot
+reuse and deadlock. It found that ``rs_start`` alone lets a tile that returns
+in the other slot pass its own old writes, which led to the slot rule of the
+interface document. It sends one message per invocation, one step at a time,
+and has no crossbar output register and instant credits.
+
+The pipeline model follows one slice cycle by cycle: slots, tag table, drain
+counter, eligibility with the insert bypass, oldest-eligible pick, wake, slot
+free after read, the L2 and retire FIFOs with their stop rules, and credits
+with the top's seven-cycle loop. It checks order, that no slot is written
+before its read, slot ownership, full rate within the bound and that the slice
+deadlocks only with every slot waiting. It found that the reordering bound
+must count from the last ending write of all older tickets, and it confirmed
+the slot margin of 7 (8 leaves one spare), five L2 FIFO entries and three
+retire FIFO entries as the smallest that keep full rate. It has one quad, so
+wake by quad and the order between quads rest on the message model, and it
+holds tickets relative to the drain counter, so wrap-around rests on the
+message model too.
+
+Neither model proves liveness, which rumur checks too slowly at these sizes.
+Deadlock is found as a state with no move (messages) or that only repeats
+itself (pipeline). The models' counterexamples are kept as cases of the Python
+reference model's tests.
 
 Test plan
 ---------
