@@ -153,13 +153,19 @@ After a core reset the first ticket of every quad is 0, and tickets count up by
 one and wrap at 256. A stamp that the ticket unit takes gives each covered
 quad the next ticket of that quad. An uncovered quad keeps its sequence.
 
-A ticket is outstanding from the edge at which its stamp is taken until the
-edge at which its ending write retires in the slice. The ending write is the
-write with ``last`` set, or the release token, that carries the ticket. A stamp
-waits at ``rs_`` while any quad that it covers has 255 tickets outstanding.
+The ticket unit takes stamps into a two-entry input queue and issues their
+tickets in order. A ticket is outstanding from the moment it is issued until
+its ending write retires in the slice. The ending write is the write with
+``last`` set, or the release token, that carries the ticket. A stamp is not
+issued while any quad that it covers has 255 tickets outstanding, and waits in
+the ticket unit, so ``rs_ready`` falls once the queue is full.
 
-A stamp with ``rs_start`` set waits at ``rs_`` until no ticket of its slot is
-outstanding. The rasterizer sets ``rs_start`` on the first stamp of every tile
+A stamp with ``rs_start`` set is not issued until no ticket of its slot is
+outstanding. Neither rule is visible at ``rs_`` directly. Seen from the ports,
+a stamp's tickets leave on ``td_`` only after the ending writes of all but 254
+older tickets of each covered quad have been taken at the ``sw`` ports, and
+after those of every older ticket of the slot for a stamp with
+``rs_start``. The rasterizer sets ``rs_start`` on the first stamp of every tile
 that it places in a slot, and it must not send a stamp of that tile before it.
 A tile that is the latest one placed in a slot continues in that slot, without
 ``rs_start``. It may move to the other slot, with ``rs_start``, only after
