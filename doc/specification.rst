@@ -82,24 +82,32 @@ L2 before its old ones.
 Ticket unit
 -----------
 
-The stamp is registered at the west edge (stage S0). In S1 every bank reads
-the issue counter and the drain copy of its quad, forms the outstanding count
-and checks it against 255. The unit also checks ``rs_start`` against the
-slot's outstanding count. The four verdicts are combined and registered, and
-in S2 the stamp is taken: each covered bank writes its incremented issue
-counter, and the tickets go to the ``td_`` skid buffer. The cross-bank verdict
-is a register, so it stays out of the counter's write-enable path.
+The stamp is registered at the west edge (S0) in a two-entry queue that also
+keeps its quad decoded. Every bank reads the issue counter and the drain copy
+of the quad at the head of the queue into S1, and takes a counter that S2
+writes in the same cycle from S2 instead. In S1 each bank compares the ticket
+to give (again from S2 when S2 writes the same quad) with its drain copy minus
+one, and the four full flags, the ``rs_start`` rule and the room in the
+``td_`` queue form the verdict that S2 registers as take or retry. In S2 each
+covered bank of a taken stamp writes its incremented issue counter, and the
+tickets go to the three-entry ``td_`` queue.
 
-A stamp in S1 for the same quad as the stamp in S2 would read a counter that
-S2 is about to write, so S1 takes the incremented value from S2 instead. This
-bypass keeps back-to-back stamps at one per cycle.
+The quads of S1 and S2 are compared a cycle ahead, so the only single-cycle
+loop is take and retry through the bypass mux, an 8-bit equality and the
+cross-bank combine. A stamp that fails stays in S2 and is checked again from
+per-bank full flags, which a drain write to its quad clears, while S0 and S1
+hold and their drain values follow every drain write. Back-to-back stamps on
+one quad therefore run at one per cycle. After placement at the slow corner the
+loop has 321 ps of slack at 1.0 ns, where the first version, which read and
+compared in one step, had -33 ps.
 
 Each counter word has its own clock gate, which opens for a write to that word
 and during reset. A bank's words share one write-data bus, so the reset clears
 them through that bus rather than through a gate on every flop.
 
 Each bank takes one retire event per cycle from its slice, on a valid/ready
-link through the top's retire stage, and increments the drain copy. The unit
+link through the top's retire stage. The quad is decoded at the pin register,
+and the drain copy is incremented in the following write cycle. The unit
 also keeps the outstanding count of each slot (up to 256 quads x 255, 16 bits). It
 reports ``idle`` only when both counts are zero and no stamp or ticket is held
 in S0 to S2 or the skid buffer, so it keeps its clock while any ordered work is

@@ -1,8 +1,9 @@
 // Ticket unit. Each rasterizer stamp gets, for every covered quad, the next
 // ticket of that quad from the quad's issue counter, and the tickets return to
-// shader dispatch in stamp order. A stamp is registered in S0, looked up in the
-// four banks in S1 and taken in S2, and it waits while a covered quad has 255
-// tickets outstanding or, for a tile start, while its slot has any.
+// shader dispatch in stamp order. A stamp is registered in S0, where the banks
+// read its counters from the head of the queue, is checked in S1 and is taken
+// in S2. It waits in S2 while a covered quad has 255 tickets outstanding or,
+// for a tile start, while its slot has any.
 module rov_ticket
   import rov_pkg::*;
 (
@@ -55,7 +56,7 @@ module rov_ticket
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam int STAMP_BITS = 12;
+  localparam int STAMP_BITS = 36;
   localparam int RETURN_BITS = 43;
 
   // Pin reset
@@ -68,15 +69,20 @@ module rov_ticket
 
   assign reset = ~rst_n_q;
 
-  // S0 stamp input
+  // S0 stamp input. The queue also holds the quad decoded as one-hot row and
+  // column, so that the banks read from its head without a decoder.
   logic                  rs_ready_q;
   logic                  stamp_push;
   logic                  stamp_pop;
   logic                  stamp_full_next;
+  logic [15:0]           rs_row;
+  logic [7:0]            rs_column;
   logic [1:0]            stamp_occupied;
   logic [STAMP_BITS-1:0] stamp_head;
 
   assign stamp_push = rs_valid & rs_ready_q;
+  assign rs_row = 16'd1 << {rs_slot, rs_y};
+  assign rs_column = 8'd1 << rs_x;
 
   rov_ticket_fifo #(
     .WIDTH(STAMP_BITS),
@@ -85,7 +91,7 @@ module rov_ticket
     .clk      (clk),
     .reset    (reset),
     .push     (stamp_push),
-    .push_data({rs_start, rs_mask, rs_slot, rs_y, rs_x}),
+    .push_data({rs_start, rs_mask, rs_slot, rs_y, rs_x, rs_row, rs_column}),
     .pop      (stamp_pop),
     .occupied (stamp_occupied),
     .head     (stamp_head)
@@ -100,6 +106,17 @@ module rov_ticket
 
   assign rs_ready = rs_ready_q;
 
+  // Head of the queue
+  logic        s0_start;
+  logic [3:0]  s0_mask;
+  logic        s0_slot;
+  logic [2:0]  s0_y;
+  logic [2:0]  s0_x;
+  logic [15:0] s0_row;
+  logic [7:0]  s0_column;
+
+  assign {s0_start, s0_mask, s0_slot, s0_y, s0_x, s0_row, s0_column} = stamp_head;
+
   // S1 and S2 stamp registers
   logic        s1_valid;
   logic        s1_start;
@@ -107,26 +124,25 @@ module rov_ticket
   logic        s1_slot;
   logic [2:0]  s1_y;
   logic [2:0]  s1_x;
-  logic [15:0] s1_row;
-  logic [7:0]  s1_column;
+  logic        take;
+  logic        retry;
   logic        s2_start;
   logic [3:0]  s2_mask;
   logic        s2_slot;
   logic [2:0]  s2_y;
   logic [2:0]  s2_x;
-  logic [15:0] s2_row;
-  logic [7:0]  s2_column;
-  logic        take;
-  logic        retry;
-  logic        lookup_valid;
+  logic [2:0]  s2_tickets;
+  logic        s1_load;
+  logic        check_valid;
   logic        verdict;
 
-  // S2 holds the looked-up stamp, marked as taken or to be retried. A stamp
-  // whose registered verdict failed stays in S2 and is looked up again while
-  // S1 holds. Every stage enable is then a register, and the late verdict
-  // reaches only these two flops and the bank ticket registers.
-  assign lookup_valid = retry | s1_valid;
-  assign stamp_pop = stamp_occupied[0] & (~s1_valid | ~retry);
+  // S2 holds the checked stamp, marked as taken or to be retried. A stamp
+  // whose verdict failed stays in S2 and is checked again while S0 and S1
+  // hold. Every stage enable then comes from registers, and the verdict
+  // reaches only take, retry and the banks' full flags.
+  assign s1_load = ~retry | ~s1_valid;
+  assign stamp_pop = stamp_occupied[0] & s1_load;
+  assign check_valid = retry | s1_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -134,20 +150,21 @@ module rov_ticket
       take <= 1'b0;
       retry <= 1'b0;
     end else begin
-      if (~retry) begin
+      if (s1_load) begin
         s1_valid <= stamp_occupied[0];
       end
-      take <= lookup_valid & verdict;
-      retry <= lookup_valid & ~verdict;
+      take <= check_valid & verdict;
+      retry <= check_valid & ~verdict;
     end
   end
 
-  // The quad is also kept decoded, which takes the decoder out of the lookup loop.
   always_ff @(posedge clk) begin
-    if (stamp_pop) begin
-      {s1_start, s1_mask, s1_slot, s1_y, s1_x} <= stamp_head;
-      s1_row <= 16'd1 << stamp_head[6:3];
-      s1_column <= 8'd1 << stamp_head[2:0];
+    if (s1_load) begin
+      s1_start <= s0_start;
+      s1_mask <= s0_mask;
+      s1_slot <= s0_slot;
+      s1_y <= s0_y;
+      s1_x <= s0_x;
     end
   end
 
@@ -158,32 +175,36 @@ module rov_ticket
       s2_slot <= s1_slot;
       s2_y <= s1_y;
       s2_x <= s1_x;
-      s2_row <= s1_row;
-      s2_column <= s1_column;
+      s2_tickets <= 3'(s1_mask[0]) + 3'(s1_mask[1]) + 3'(s1_mask[2]) + 3'(s1_mask[3]);
     end
   end
 
-  // Lookup target
-  logic        lookup_start;
-  logic [3:0]  lookup_mask;
-  logic        lookup_slot;
-  logic [15:0] lookup_row;
-  logic [7:0]  lookup_column;
-  logic        same_quad;
+  // Stamp under check
+  logic       check_start;
+  logic [3:0] check_mask;
+  logic       check_slot;
 
-  assign lookup_start = retry ? s2_start : s1_start;
-  assign lookup_mask = retry ? s2_mask : s1_mask;
-  assign lookup_slot = retry ? s2_slot : s1_slot;
-  assign lookup_row = retry ? s2_row : s1_row;
-  assign lookup_column = retry ? s2_column : s1_column;
-  assign same_quad = {s2_slot, s2_y, s2_x} == {s1_slot, s1_y, s1_x};
+  assign check_start = retry ? s2_start : s1_start;
+  assign check_mask = retry ? s2_mask : s1_mask;
+  assign check_slot = retry ? s2_slot : s1_slot;
+
+  // Quads of the three stages
+  logic [6:0] read_quad;
+  logic [6:0] check_quad;
+  logic [6:0] take_quad;
+
+  assign read_quad = {s0_slot, s0_y, s0_x};
+  assign check_quad = {s1_slot, s1_y, s1_x};
+  assign take_quad = {s2_slot, s2_y, s2_x};
 
   // Retire links, registered at the pins
-  logic [3:0]      rt_valid_in;
-  logic [3:0][6:0] rt_quad_in;
-  logic            rt_ready_q;
-  logic [3:0]      retire_q;
-  logic [3:0][6:0] retire_quad_q;
+  logic [3:0]       rt_valid_in;
+  logic [3:0][6:0]  rt_quad_in;
+  logic             rt_ready_q;
+  logic [3:0]       retire_q;
+  logic [3:0][6:0]  retire_quad_q;
+  logic [3:0][15:0] retire_row_q;
+  logic [3:0][7:0]  retire_column_q;
 
   assign rt_valid_in = {rt3_valid, rt2_valid, rt1_valid, rt0_valid};
   assign rt_quad_in = {rt3_quad, rt2_quad, rt1_quad, rt0_quad};
@@ -191,6 +212,14 @@ module rov_ticket
   always_ff @(posedge clk) begin
     rt_ready_q <= rst_n_q;
     retire_quad_q <= rt_quad_in;
+  end
+
+  // The retire quads are also kept decoded, which takes the decoders out of the drain read.
+  for (genvar p = 0; p < 4; p++) begin : g_retire
+    always_ff @(posedge clk) begin
+      retire_row_q[p] <= 16'd1 << rt_quad_in[p][6:3];
+      retire_column_q[p] <= 8'd1 << rt_quad_in[p][2:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -207,8 +236,23 @@ module rov_ticket
   assign rt2_ready = rt_ready_q;
   assign rt3_ready = rt_ready_q;
 
+  // Bypasses from S2. The quads of S2 and S1 are compared a cycle ahead, so
+  // that the check's bypass select comes from registers.
+  logic       read_same_quad;
+  logic [6:0] checked_quad;
+  logic [6:0] s1_quad_next;
+  logic [3:0] check_same_q;
+
+  assign read_same_quad = take_quad == read_quad;
+  assign checked_quad = retry ? take_quad : check_quad;
+  assign s1_quad_next = s1_load ? read_quad : check_quad;
+
+  always_ff @(posedge clk) begin
+    check_same_q <= check_mask & {4{checked_quad == s1_quad_next}};
+  end
+
   // Ticket banks
-  logic [3:0]      quad_full;
+  logic [3:0]      bank_full;
   logic [3:0][7:0] bank_ticket;
 
   for (genvar p = 0; p < 4; p++) begin : g_bank
@@ -216,62 +260,70 @@ module rov_ticket
       .clk          (clk),
       .reset        (reset),
       .scan_en      (scan_en),
-      .lookup_row   (lookup_row),
-      .lookup_column(lookup_column),
-      .lookup_bypass(take & s2_mask[p] & same_quad),
-      .lookup_full  (quad_full[p]),
+      .read_row     (s0_row),
+      .read_column  (s0_column),
+      .read_quad    (read_quad),
+      .read_bypass  (take & s2_mask[p] & read_same_quad),
+      .read_load    (s1_load),
+      .check_quad   (check_quad),
+      .check_bypass (take & check_same_q[p]),
+      .check_again  (retry),
+      .check_full   (bank_full[p]),
       .take         (take & s2_mask[p]),
-      .take_quad    ({s2_slot, s2_y, s2_x}),
+      .take_quad    (take_quad),
       .take_ticket  (bank_ticket[p]),
       .retire       (retire_q[p]),
+      .retire_row   (retire_row_q[p]),
+      .retire_column(retire_column_q[p]),
       .retire_quad  (retire_quad_q[p])
     );
   end
 
-  // Outstanding tickets per slot
+  // Outstanding tickets per slot. Retires are counted a cycle late, which only
+  // holds a tile start a cycle longer.
   logic [1:0][15:0] outstanding_q;
+  logic [1:0][2:0]  retired_q;
   logic [1:0]       slot_empty;
-  logic [2:0]       stamp_tickets;
   logic [3:0]       retire_slot;
 
-  assign stamp_tickets = 3'(s2_mask[0]) + 3'(s2_mask[1]) + 3'(s2_mask[2]) + 3'(s2_mask[3]);
   assign retire_slot = {retire_quad_q[3][6], retire_quad_q[2][6], retire_quad_q[1][6], retire_quad_q[0][6]};
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic [2:0] issued;
     logic [3:0] slot_retire;
-    logic [2:0] retired;
+    logic [2:0] issued;
+    logic [3:0] change;
 
-    assign issued = (take & (s2_slot == 1'(s))) ? stamp_tickets : 3'd0;
     assign slot_retire = retire_q & (s == 1 ? retire_slot : ~retire_slot);
-    assign retired = 3'(slot_retire[0]) + 3'(slot_retire[1]) + 3'(slot_retire[2]) + 3'(slot_retire[3]);
+    assign issued = (take & (s2_slot == 1'(s))) ? s2_tickets : 3'd0;
+    assign change = 4'(issued) - 4'(retired_q[s]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        retired_q[s] <= '0;
         outstanding_q[s] <= '0;
       end else begin
-        outstanding_q[s] <= outstanding_q[s] + 16'(issued) - 16'(retired);
+        retired_q[s] <= 3'(slot_retire[0]) + 3'(slot_retire[1]) + 3'(slot_retire[2]) + 3'(slot_retire[3]);
+        outstanding_q[s] <= outstanding_q[s] + {{12{change[3]}}, change};
       end
     end
 
     assign slot_empty[s] = outstanding_q[s] == '0;
   end
 
-  // A slot can hold 256 x 255 tickets, more than 15 bits can count. The
-  // register fields saturate rather than wrap.
+  // A slot holds at most 256 quads with 255 tickets each, which 16 bits count.
   assign st_outstanding0 = outstanding_q[0];
   assign st_outstanding1 = outstanding_q[1];
 
-  // Verdict
+  // Verdict on the stamp in S1, or on the stamp in S2 once more
   logic [2:0] return_occupied;
   logic       guard_clear;
   logic       slot_clear;
   logic       return_room;
 
-  assign guard_clear = ~|(quad_full & lookup_mask);
+  assign guard_clear = ~|(bank_full & check_mask);
 
   // A new tile also waits for a stamp of its slot that S2 is taking now.
-  assign slot_clear = ~lookup_start | (slot_empty[lookup_slot] & ~(take & (s2_slot == lookup_slot) & |s2_mask));
+  assign slot_clear = ~check_start | (slot_empty[check_slot] & ~(take & (s2_slot == check_slot) & |s2_mask));
 
   // The return queue must hold this stamp two edges from now, without counting on a pop.
   assign return_room = take ? ~return_occupied[1] : ~return_occupied[2];
