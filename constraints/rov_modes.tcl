@@ -18,10 +18,6 @@ if {$rov_mode ni {func shift}} {
     error "ROV_MODE is '$rov_mode', expected func or shift"
 }
 
-# The flow sets ROV_FREE_TEST_PINS to 1, which leaves scan_en and test_mode free so that the shift
-# paths get hold repair. Sign-off holds both pins by case analysis.
-set rov_free_test_pins [rov_setting ROV_FREE_TEST_PINS 0]
-
 # Partition timing views are written with ROV_TIMING_VIEW set to 1, which drops the driving cells,
 # because write_timing_model adds a driving cell's delay to every arc of the view.
 set rov_timing_view [rov_setting ROV_TIMING_VIEW 0]

@@ -27,10 +27,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-if {!$rov_free_test_pins} {
-    # scan_en and test_mode are 0 in func and 1 in shift, which is what sets the two modes apart.
-    set_case_analysis [expr {$rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
-}
+# scan_en and test_mode are 0 in func and 1 in shift, which is what sets the two modes apart. The
+# scan flops' SI setup and hold checks carry no condition on SE, so func still times the shift paths
+# for hold, and the flow repairs them in that mode.
+set_case_analysis [expr {$rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
 
 # Port electrical
 if {!$rov_timing_view} {

@@ -15,18 +15,17 @@ PARTITIONS := rov_slice rov_ticket
 
 # Settings of every level. DONT_USE_CELLS must be given here, because the
 # platform's config.mk assigns it after the design's. DFFHQx4 has no scan twin.
-# The constraints leave scan_en and test_mode free in the flow, so that shift
-# paths get hold repair.
 FLOW_SETTINGS := \
   CORNER=WC \
-  ROV_FREE_TEST_PINS=1 \
   'ASAP7_USE_VT=RVT LVT SLVT' \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*' \
   ADDER_MAP_FILE= \
   SKIP_REPORT_METRICS=1
 
+# ORFS's do- targets name no prerequisites, so under make -j its sub-make would run
+# a stage beside the one that writes its input. It is held to one job.
 flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
-flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+flow_make = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
   FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/build RTL_DIR=$(RTL_DIR) SDC_DIR=$(SDC_DIR) \
   NUM_CORES=$(FLOW_CORES) $(FLOW_SETTINGS)
@@ -34,7 +33,9 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage reruns when the content of its inputs changes, not their dates. Each
 # stamp lists the hashes of its inputs, upstream stamps included, and is
 # rewritten only when that list differs, so a fresh checkout over a kept build
-# folder reruns nothing that is still valid.
+# folder reruns nothing that is still valid. The floorplan hashes the netlists
+# and the constraints rather than the synthesis stamps, so that an RTL change
+# that leaves a partition's netlist as it was stops at its synthesis.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo "$(FLOW_SETTINGS)"; yosys -V; openroad -version; sha256sum $(patsubst $(CURDIR)/%,%,$(1)); $(2) } > $@.new
@@ -50,12 +51,13 @@ FORCE:
 # Inputs beyond a level's own. The ticket unit's height follows the slice's,
 # and the top is built around both partitions' abstracts.
 floorplan_needs_rov_slice :=
-floorplan_needs_rov_ticket := build/rov_slice/synth.v $(FLOW_WORK)/rov_slice/stamps/synth
+floorplan_needs_rov_ticket := build/rov_slice/synth.v
 floorplan_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef $(FLOW_WORK)/$(level)/stamps/abstract)
-synth_hooks_rov_top := $(FLOW_DIR)/synth_blackboxes.tcl
+synth_hooks_rov_top := $(FLOW_DIR)/synth_top.tcl
 pdn_script_rov_slice := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_ticket := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_top := $(FLOW_DIR)/pdn_top.tcl
+place_hooks_rov_top := $(FLOW_DIR)/reset_place.tcl
 
 define level_rules
 
@@ -70,19 +72,20 @@ build/$(1)/synth.v: $(FLOW_WORK)/$(1)/stamps/synth
 	cp $(call flow_results,$(1))/1_2_yosys.v $$@
 
 # Floorplan, macros, pins, scan swap and power grid
-$(FLOW_WORK)/$(1)/stamps/floorplan: $(FLOW_WORK)/$(1)/stamps/synth $(filter %/stamps/synth %/stamps/abstract,$(floorplan_needs_$(1))) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(pdn_script_$(1)))
+$(FLOW_WORK)/$(1)/stamps/floorplan: build/$(1)/synth.v $(filter %/synth.v %/stamps/abstract,$(floorplan_needs_$(1))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(SDC_DIR)/$(1).sdc $(SDC_DIR)/rov_modes.tcl $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(pdn_script_$(1)))
 
-build/$(1)/floorplan.odb: $(FLOW_WORK)/$(1)/stamps/floorplan build/$(1)/synth.v $(filter build/%,$(floorplan_needs_$(1)))
+build/$(1)/floorplan.odb: $(FLOW_WORK)/$(1)/stamps/floorplan $(filter %.lef,$(floorplan_needs_$(1)))
 	$$(call flow_make,$(1)) do-1_synth
 	$(PYTHON) $(FLOW_DIR)/floorplan.py $(1) --work $(FLOW_WORK) --build build
 	$$(call flow_make,$(1)) do-floorplan
 	cp $(call flow_results,$(1))/2_floorplan.odb $$@
 
-# Placement: timing-driven global placement, pins by edge, setup repair before
-# legalization, detailed placement
+# Placement: global placement without pins, scan stitching by location, pins by
+# edge, timing-driven global placement, setup repair before legalization,
+# detailed placement
 $(FLOW_WORK)/$(1)/stamps/place: $(FLOW_WORK)/$(1)/stamps/floorplan FORCE
-	$$(call stamp,$$< $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/place_report.tcl)
+	$$(call stamp,$$< $(place_hooks_$(1)) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/place_report.tcl)
 
 build/$(1)/global_place.odb: $(FLOW_WORK)/$(1)/stamps/place build/$(1)/floorplan.odb
 	$$(call flow_make,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -95,8 +98,8 @@ build/$(1)/placed.odb: build/$(1)/global_place.odb
 endef
 
 # Partition views for the top, from the placed partition for now. Each corner
-# is written in a session of its own, since with both loaded the fast view gets
-# the slow clock-to-output.
+# is written in a session of its own, since with several loaded the fast view
+# gets the slow clock-to-output.
 define abstract_rules
 
 $(FLOW_WORK)/$(1)/stamps/abstract: $(FLOW_WORK)/$(1)/stamps/place FORCE
@@ -105,9 +108,11 @@ $(FLOW_WORK)/$(1)/stamps/abstract: $(FLOW_WORK)/$(1)/stamps/place FORCE
 build/$(1)/$(1).lef: $(FLOW_WORK)/$(1)/stamps/abstract build/$(1)/placed.odb
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ROV_TIMING_VIEW=1
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  CORNERS=typical ROV_TIMING_VIEW=1
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	  CORNERS=fast ROV_TIMING_VIEW=1
-	cp $(call flow_results,$(1))/$(1)_slow.lib $(call flow_results,$(1))/$(1)_fast.lib build/$(1)/
+	cp $(foreach corner,slow typical fast,$(call flow_results,$(1))/$(1)_$(corner).lib) build/$(1)/
 	cp $(call flow_results,$(1))/$(1).lef $$@
 
 endef
@@ -128,11 +133,12 @@ ci-place: build/rov_slice/global_place.odb
 	$(call flow_make,rov_slice) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CHECK_ODB=3_3_place_gp.odb
 
-# Pictures of the placed levels for the run records
+# Pictures of the placed levels for the run records. The top's also serves the
+# README, so it is drawn wider.
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
 
 runs/%_placed.png: build/%/placed.odb
 	$(call flow_make,$*) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=3_place.odb PICTURE_FILE=$(CURDIR)/$@
+	  PICTURE_ODB=3_place.odb PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=$(if $(filter rov_top,$*),600,480)
 	magick $@ -colors 32 PNG8:$@

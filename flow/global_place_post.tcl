@@ -8,3 +8,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Supply pins of the port buffers added in global placement
 global_connect
+
+# Flops held beside their pins through global placement go back to the legalizer
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus PLACED
+  }
+}

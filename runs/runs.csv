@@ -6,3 +6,9 @@ top_place_1,722bf89,rov_top,detailed placement,27.3,0.0,1.6,0.099,,2276
 slice_place_3,d351ef5,rov_slice,detailed placement,7.9,0.0,-0.3,0.099,,3950
 ticket_place_2,d351ef5,rov_ticket,detailed placement,0.2,0.0,-0.4,0.099,,5423
 top_place_2,d351ef5,rov_top,detailed placement,14.0,0.0,1.6,0.100,,2271
+slice_place_4,ff5f90e,rov_slice,detailed placement,42.4,0.0,-2.9,0.099,,3270
+ticket_place_3,ff5f90e,rov_ticket,detailed placement,8.3,0.0,-0.4,0.100,,5341
+top_place_3,ff5f90e,rov_top,detailed placement,109.6,0.0,-1.2,0.099,,2278
+top_place_4,f23f406,rov_top,detailed placement,25.3,0.0,-1.1,0.099,,2248
+ticket_place_4,dd2b360,rov_ticket,detailed placement,49.3,0.0,-1.1,0.099,,5168
+top_place_5,dd2b360,rov_top,detailed placement,4.3,0.0,-1.2,0.099,,2245

@@ -316,9 +316,12 @@ def partitions_by_slice(block):
         if name == "rov_ticket":
             tickets.append(inst)
         elif name == "rov_slice":
-            iterm = inst.findITerm("l2_valid")
-            ports = ports_reached(iterm.getNet() if iterm else None)
-            match = [re.fullmatch(r"l2b(\d+)_valid", p) for p in ports]
+            # l2_valid is gated by the reset at the top, so the bank is read from the other L2 outputs
+            ports = []
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getName().startswith("l2_") and iterm.isOutputSignal():
+                    ports += ports_reached(iterm.getNet())
+            match = [re.match(r"l2b(\d+)_", p) for p in ports]
             index = next((int(m.group(1)) for m in match if m), None)
             slices[index if index is not None else inst.getName()] = inst
     return slices, tickets
@@ -477,7 +480,7 @@ def check_pins(report, block, level):
     stray = []
     for j in range(4):
         if j not in slices:
-            stray.append(f"no slice drives l2b{j}_valid")
+            stray.append(f"no slice drives the l2b{j}_ ports")
             continue
         x0, _, x1, _ = box_um(block, slices[j].getBBox())
         for bterm in signal_bterms(block):

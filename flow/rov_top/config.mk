@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = rov_top
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = rov_slice rov_ticket
-export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_blackboxes.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_top.tcl
 # The front end still elaborates the black boxes' bodies, which reach the register file
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export SDC_FILE = $(SDC_DIR)/rov_top.sdc
@@ -34,8 +34,16 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 # Placement; the top's signals may use M7, which crosses the partitions
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# The top's own scan chains, out from the east edge and back. Chains 4 to 27 pass
+# through to the partitions in the RTL.
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_CLOCKS = clk clk clk aclk
+export SCAN_EDGE = east

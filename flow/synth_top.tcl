@@ -1,0 +1,22 @@
+# Partition black boxes
+# Their instances would carry the modules' parameters into the netlist, which the timer's
+# Verilog reader refuses, so they go.
+foreach cell_type $::env(SYNTH_BLACKBOXES) {
+  set names {}
+  foreach line [split [tee -q -s result.string dump t:$cell_type] "\n"] {
+    if {[regexp {^\s+parameter \\(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$cell_type
+  }
+}
+
+# Partition resets
+# The five registered resets hold the same value, and synthesis would merge them into one flop
+# that drives every partition across the die. Each is kept apart, to stand beside its partition.
+# The flops are split into single bits first, because wreduce folds equal bits of one cell
+# whatever its keep attribute.
+simplemap w:slice_rst_n %ci1 w:ticket_rst_n %ci1
+setattr -set keep 1 w:slice_rst_n %ci1 w:ticket_rst_n %ci1
