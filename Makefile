@@ -2,9 +2,36 @@
 
 LEVELS := rov_slice rov_ticket rov_top
 
-.PHONY: all test model model-test signoff
+.PHONY: all test ci function model model-test signoff
 
 all: test
+
+# Function checks of every level: the top's bench, run where each partition stands
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
+
+.PHONY: $(FUNCTION_TARGETS)
+
+function: $(FUNCTION_TARGETS)
+
+$(FUNCTION_TARGETS): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS)
+
+test: model-test function
+
+# What CI runs on every landing: the slice through global placement, and the
+# other levels' constraints on their synthesized netlists
+ci: test ci-place ci-early ci-floorplan
+
+.PHONY: ci-early ci-floorplan
+
+ci-early: build/rov_slice/global_place.odb build/rov_ticket/synth.v build/rov_top/synth.v
+	signoff run signoff/rov_slice.toml --early build/rov_slice/global_place.odb
+	signoff run signoff/rov_ticket.toml --early build/rov_ticket/synth.v
+	signoff run signoff/rov_top.toml --early build/rov_top/synth.v
+
+ci-floorplan: build/rov_slice/global_place.odb
+	openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/rov_slice/global_place.odb
 
 include model/model.mk
 include flow/flow.mk

@@ -83,7 +83,9 @@
   "spec": "doc/specification.rst",
   "model": "model/rov_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rov_slice",
+    "rov_ticket"
   ],
   "platform": "asap7",
   "flow": {

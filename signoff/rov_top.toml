@@ -11,3 +11,10 @@ model = "sim/fakeregfile_64x64.v"
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Hardened partitions; their views come from each level's own run
+[[macro]]
+name = "rov_slice"
+
+[[macro]]
+name = "rov_ticket"
