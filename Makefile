@@ -19,19 +19,22 @@ $(FUNCTION_TARGETS): function-%:
 
 test: model-test function
 
-# What CI runs on every landing: the slice through global placement, and the
-# other levels' constraints on their synthesized netlists
-ci: test ci-place ci-early ci-floorplan
+# What CI runs on every landing: the slice through global placement with its
+# checks, then legalized for the floorplan check, and the other levels'
+# constraints on their synthesized netlists
+ci: test ci-place ci-early ci-floorplan check-floorplan-bad
 
 .PHONY: ci-early ci-floorplan
 
-ci-early: build/rov_slice/global_place.odb build/rov_ticket/synth.v build/rov_top/synth.v
-	signoff run signoff/rov_slice.toml --early build/rov_slice/global_place.odb
+ci-early: build/rov_slice/placed.odb build/rov_ticket/synth.v build/rov_top/synth.v
+	signoff run signoff/rov_slice.toml --early build/rov_slice/placed.odb
 	signoff run signoff/rov_ticket.toml --early build/rov_ticket/synth.v
 	signoff run signoff/rov_top.toml --early build/rov_top/synth.v
 
-ci-floorplan: build/rov_slice/global_place.odb
-	openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/rov_slice/global_place.odb
+# Cells still overlap the SRAM keep-outs before legalization, so the check reads
+# the placed database
+ci-floorplan: build/rov_slice/placed.odb
+	openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/rov_slice/placed.odb
 
 include model/model.mk
 include flow/flow.mk

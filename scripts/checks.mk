@@ -28,3 +28,15 @@ check-floorplan:
 
 $(FLOORPLAN_TARGETS): check-floorplan-%:
 	openroad -python -exit scripts/check_floorplan.py $*
+
+# The floorplan check must fail on a copy of the placed slice with its SRAMs,
+# a pin and a chain moved out of place
+.PHONY: check-floorplan-bad
+check-floorplan-bad: build/rov_slice/placed.odb
+	@mkdir -p build/checks
+	openroad -python -exit tests/cases/floorplan_slice_misplaced.py $< build/checks/slice_misplaced.odb
+	@if openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/checks/slice_misplaced.odb > build/checks/slice_misplaced.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a misplaced slice"; exit 1; fi
+	@for item in sram_orientation sram_column keepouts pin_sides chain2 stitched; do \
+	  grep -q "^FAIL  $$item:" build/checks/slice_misplaced.log || { echo "check-floorplan-bad: $$item did not fail"; exit 1; }; done
+	@echo "check-floorplan-bad: the check failed the misplaced slice on every expected item"

@@ -34,6 +34,9 @@ pin.setPlacementStatus("PLACED")
 
 # One flop of chain 2 takes its scan input from its own D again
 net = block.findBTerm("scan_in[2]").getNet()
+port_buffer = next((t.getInst() for t in net.getITerms() if t.getInst().getMaster().getName().startswith("BUF")), None) if net else None
+if port_buffer is not None:
+    net = port_buffer.findITerm("Y").getNet()
 flop = next((t.getInst() for t in net.getITerms() if t.getMTerm().getName() == "SI"), None) if net else None
 if flop is None:
     sys.exit("scan_in[2] reaches no scan input: start from a database with stitched chains")
