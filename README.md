@@ -43,7 +43,7 @@ records are in [runs](runs/runs.csv).
 | channels between partitions | at most 12 um | 10.4 um | `top_place_5` |
 | SLVT share | at most 35% | slice 14.4%, ticket unit 7.3%, top 11.7% | the three runs above |
 | scan chain length | about 1,250 flops | 1,204 (slice), 1,100 (ticket unit), 1,050 (top) | the three runs above |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27/30 and 16/20; slice 25/30 (open); ticket unit 24/30 (open) | bench on commit e9abad7 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27/30 and 15/20; slice 25/30 (open), 16/20; ticket unit 24/30 (open), 16/20 | `signoff --only mutants` on commit 3998c2f |
 | hold, clock skew, IR drop, idle power, gated flops, DRC, LVS | as the requirements set them | not measured yet | clock tree and routing not run |
 
 ## Open items
