@@ -294,6 +294,14 @@ eight in the ticket unit and four of the top's own.
 the synchronized core reset through a register at the top, and register it
 again at their own pin.
 
+The core reset's synchronizer has seven second stages, all loaded from the
+same first stage. One serves the logic inside the top, and the others each
+stand beside a group of ports that the reset gates at once: the shader
+ports, the rasterizer and ticket ports, and each of the four L2 bank ports.
+With a single second stage, the path from it to the farthest L2 bank valid
+crossed the die and missed 1.0 ns by 37 ps at placement. Synthesis is told to
+keep the copies apart.
+
 Timing budget
 -------------
 

@@ -135,15 +135,22 @@ module rov_top
   input  logic                        test_mode
 );
 
-  // Core and register resets
-  logic core_rst_n;
-  logic register_rst_n;
+  // Core and register resets. The core reset's synchronizer has a second stage for the
+  // logic inside and one beside each group of ports that the reset gates: the shader
+  // ports, the rasterizer and ticket ports, and each L2 bank port.
+  logic       core_rst_n;
+  logic       core_rst_sw_n;
+  logic       core_rst_td_n;
+  logic [3:0] core_rst_l2_n;
+  logic       register_rst_n;
 
-  rov_reset_sync u_core_reset (
+  rov_reset_sync #(
+    .COPIES(7)
+  ) u_core_reset (
     .clk         (clk),
     .reset_n     (rst_n),
     .test_mode   (test_mode),
-    .sync_reset_n(core_rst_n)
+    .sync_reset_n({core_rst_l2_n, core_rst_td_n, core_rst_sw_n, core_rst_n})
   );
 
   rov_reset_sync u_register_reset (
@@ -182,7 +189,7 @@ module rov_top
   assign sw_data = {sw3_data, sw2_data, sw1_data, sw0_data};
   assign sw_be = {sw3_be, sw2_be, sw1_be, sw0_be};
   // The synchronized reset asserts at once, so readies fall with rst_n and not one edge later
-  assign {sw3_ready, sw2_ready, sw1_ready, sw0_ready} = sw_ready & {4{core_rst_n}};
+  assign {sw3_ready, sw2_ready, sw1_ready, sw0_ready} = sw_ready & {4{core_rst_sw_n}};
 
   // Crossbar
   logic [3:0]                xw_valid;
@@ -417,7 +424,7 @@ module rov_top
   );
 
   // Slices drive the L2 ports, and a core reset drops the valids from the first edge that sees it
-  assign l2_valid = slice_l2_valid & slice_rst_n & {4{core_rst_n}};
+  assign l2_valid = slice_l2_valid & slice_rst_n & core_rst_l2_n;
   assign {l2b3_valid, l2b2_valid, l2b1_valid, l2b0_valid} = l2_valid;
   assign {l2b3_addr, l2b2_addr, l2b1_addr, l2b0_addr} = l2_addr;
   assign {l2b3_data, l2b2_data, l2b1_data, l2b0_data} = l2_data;
@@ -490,8 +497,8 @@ module rov_top
   );
 
   // A stamp is taken only on an edge that reaches the ticket unit
-  assign rs_ready = ticket_rs_ready & ticket_enable & ticket_rst_n & core_rst_n;
-  assign td_valid = ticket_td_valid & ticket_rst_n & core_rst_n;
+  assign rs_ready = ticket_rs_ready & ticket_enable & ticket_rst_n & core_rst_td_n;
+  assign td_valid = ticket_td_valid & ticket_rst_n & core_rst_td_n;
 
   // Status and event counters
   rov_status u_status (
