@@ -78,6 +78,13 @@ set_port_budget $clk_reference {scan_en test_mode} $budget(other)
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# In shift mode the synchronizer passes rst_n straight to the output gates of the ports that the
+# core reset holds, and the bound above would leave no room for those ports' output budgets. The
+# tester holds rst_n steady through a shift and reads only scan_out, so these paths are false there.
+if {$rov_mode eq "shift"} {
+    set_false_path -from [get_ports rst_n] -to [get_ports {sw*_ready rs_ready td_valid l2b*_valid}]
+}
+
 # aclk interfaces
 set aclk_reference [at_mean_arrival aclk]
 
@@ -92,3 +99,8 @@ set_port_budget $aclk_reference {scan_in[3] scan_out[3]} $budget(other)
 # releases it on aclk.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
+
+# The register port's handshakes meet aresetn the same way in shift mode
+if {$rov_mode eq "shift"} {
+    set_false_path -from [get_ports aresetn] -to [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]
+}
