@@ -299,12 +299,16 @@ def check_utilization(report, block, level):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        # Fillers and decaps of the routed database are not counted
+        if master.isFiller():
+            continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * used / core_area
     target = UTILIZATION[level]
     report.item("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                 f"{utilization:.1f}% of the core, cells and macros, against {target:.0f}% "
                 f"within {UTILIZATION_TOLERANCE:.0f} points")
+    return utilization
 
 
 def partitions_by_slice(block):
@@ -341,7 +345,7 @@ def check_top_outline(report, block):
                 f"slices driving l2b{sorted(k for k in slices if isinstance(k, int))}, "
                 f"{len(tickets)} ticket unit(s), against slices 0 to 3 and one ticket unit")
     if not order_ok:
-        return
+        return aspect, None
     boxes = {f"u_slice{j}": box_um(block, slices[j].getBBox()) for j in range(4)}
     boxes["u_ticket"] = box_um(block, tickets[0].getBBox())
     core = box_um(block, block.getCoreArea())
@@ -383,6 +387,7 @@ def check_top_outline(report, block):
                 "; ".join(problems + too_wide) if problems or too_wide else
                 f"{len(gaps)} channels, widest {widest[0]:.2f} um ({widest[1]}-{widest[2]}), "
                 f"against {CHANNEL_LIMIT:.0f} um")
+    return aspect, widest[0] if widest and not problems else None
 
 
 def check_keepouts(report, block, settings):

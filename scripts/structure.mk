@@ -1,0 +1,97 @@
+# Scan shift, four-state reset, utilization, SLVT share and clock gating of every level
+
+# The checks read the databases as the flow left them and never start the flow. A missing
+# database fails the check. CHECK_STAGE=placed runs them before routing.
+CHECK_STAGE ?= final
+SCAN_SIMULATOR ?= icarus
+CHECK_LOGS := build/checks
+
+SCAN_TARGETS := $(addprefix check-scan-,$(LEVELS))
+STRUCTURE_TARGETS := $(addprefix check-structure-,$(LEVELS))
+
+.PHONY: structure-checks structure-checks-bad check-scan check-scan-bad check-fourstate check-fourstate-bad
+.PHONY: check-structure check-structure-bad $(SCAN_TARGETS) $(STRUCTURE_TARGETS)
+
+structure-checks: check-scan check-fourstate check-structure
+structure-checks-bad: check-scan-bad check-fourstate-bad check-structure-bad
+
+# Runs a check into its log, shows its verdicts and figures, and keeps its status
+define logged
+	@mkdir -p $(CHECK_LOGS)
+	@$(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|FIGURE|note|[a-z_]+ rov_[a-z]+:|rov_[a-z]+: )' $(2); \
+	echo "log: $(2)"; exit $$status
+endef
+
+# Scan shift through every chain, the top with its partitions' netlists
+check-scan: $(SCAN_TARGETS)
+
+$(SCAN_TARGETS): check-scan-%:
+	$(call logged,openroad -python -exit scripts/scan_shift.py $* --odb build/$*/$(CHECK_STAGE).odb \
+	  --simulator $(SCAN_SIMULATOR) --work $(CHECK_LOGS)/scan_$*_$(CHECK_STAGE),$(CHECK_LOGS)/scan_$*_$(CHECK_STAGE).log)
+
+# The shift must fail on a copy of the slice with chain 1 cut halfway, and on that chain only,
+# and on a copy of the top whose chains 2 (clk) and 3 (aclk) have traded a flop
+check-scan-bad:
+	@mkdir -p $(CHECK_LOGS)
+	openroad -python -exit tests/cases/scan_chain_cut.py build/rov_slice/$(CHECK_STAGE).odb \
+	  $(CHECK_LOGS)/slice_chain_cut.odb
+	@if openroad -python -exit scripts/scan_shift.py rov_slice --odb $(CHECK_LOGS)/slice_chain_cut.odb \
+	  --simulator $(SCAN_SIMULATOR) --work $(CHECK_LOGS)/scan_bad_cut > $(CHECK_LOGS)/scan_bad_cut.log 2>&1; then \
+	  echo "check-scan-bad: the shift passed a cut chain"; exit 1; fi
+	@for item in FAIL.trace_chain1 FAIL.shift_chain1 PASS.shift_chain0 PASS.shift_chain2 PASS.shift_chain3; do \
+	  grep -q "^$${item%%.*}  $${item#*.}:" $(CHECK_LOGS)/scan_bad_cut.log || { \
+	    echo "check-scan-bad: no $${item%%.*} for $${item#*.} of the cut slice"; exit 1; }; done
+	@echo "check-scan-bad: the shift failed chain 1 of the cut slice and passed the others"
+	openroad -python -exit tests/cases/scan_clock_swap.py build/rov_top/$(CHECK_STAGE).odb \
+	  $(CHECK_LOGS)/top_clock_swap.odb
+	@if openroad -python -exit scripts/scan_shift.py rov_top --odb $(CHECK_LOGS)/top_clock_swap.odb \
+	  --slice-odb build/rov_slice/$(CHECK_STAGE).odb --ticket-odb build/rov_ticket/$(CHECK_STAGE).odb \
+	  --simulator $(SCAN_SIMULATOR) --work $(CHECK_LOGS)/scan_bad_swap > $(CHECK_LOGS)/scan_bad_swap.log 2>&1; then \
+	  echo "check-scan-bad: the shift passed chains that mix clk and aclk"; exit 1; fi
+	@for item in FAIL.trace_chain2 FAIL.trace_chain3 FAIL.shift_chain2 FAIL.shift_chain3 PASS.shift_chain1; do \
+	  grep -q "^$${item%%.*}  $${item#*.}:" $(CHECK_LOGS)/scan_bad_swap.log || { \
+	    echo "check-scan-bad: no $${item%%.*} for $${item#*.} of the swapped top"; exit 1; }; done
+	@echo "check-scan-bad: the shift failed chains 2 and 3 of the top once they mixed clk and aclk"
+
+# Four-state run of the top RTL from reset
+check-fourstate:
+	$(call logged,python3 scripts/fourstate.py,$(CHECK_LOGS)/fourstate.log)
+
+# It must fail on a copy of the RTL whose shader port entries lose their reset
+check-fourstate-bad:
+	@mkdir -p $(CHECK_LOGS)
+	python3 tests/cases/fourstate_reset_removed.py rtl $(CHECK_LOGS)/fourstate_bad_rtl
+	@if python3 scripts/fourstate.py --rtl-dir $(CHECK_LOGS)/fourstate_bad_rtl \
+	  --work $(CHECK_LOGS)/fourstate_bad > $(CHECK_LOGS)/fourstate_bad.log 2>&1; then \
+	  echo "check-fourstate-bad: the run passed RTL with a reset removed"; exit 1; fi
+	@for port in sw0_ready sw1_ready sw2_ready sw3_ready; do \
+	  grep -q "^FAIL  defined_$$port:" $(CHECK_LOGS)/fourstate_bad.log || { \
+	    echo "check-fourstate-bad: $$port did not fail"; exit 1; }; done
+	@echo "check-fourstate-bad: the run found the shader port readies unknown after reset"
+
+# Utilization or outline, SLVT share and gated flops; the design's figures come with the top
+check-structure: $(STRUCTURE_TARGETS)
+
+$(STRUCTURE_TARGETS): check-structure-%:
+	$(call logged,openroad -python -exit scripts/check_structure.py $* --odb build/$*/$(CHECK_STAGE).odb,$(CHECK_LOGS)/structure_$*_$(CHECK_STAGE).log)
+
+# They must fail on a slice turned to SLVT in half its core, and on a top whose slices 2 and 3
+# bypass their root gates with slice 3 moved 10 um east
+check-structure-bad:
+	@mkdir -p $(CHECK_LOGS)/structure_bad
+	openroad -python -exit tests/cases/structure_bad.py rov_top build/rov_top/$(CHECK_STAGE).odb \
+	  $(CHECK_LOGS)/structure_bad/rov_top.odb
+	openroad -python -exit tests/cases/structure_bad.py rov_slice build/rov_slice/$(CHECK_STAGE).odb \
+	  $(CHECK_LOGS)/structure_bad/rov_slice.odb
+	@if openroad -python -exit scripts/check_structure.py rov_top --odb $(CHECK_LOGS)/structure_bad/rov_top.odb \
+	  --slice-odb build/rov_slice/$(CHECK_STAGE).odb --ticket-odb build/rov_ticket/$(CHECK_STAGE).odb \
+	  > $(CHECK_LOGS)/structure_bad_top.log 2>&1; then \
+	  echo "check-structure-bad: the check passed the bad top"; exit 1; fi
+	@if openroad -python -exit scripts/check_structure.py rov_slice --odb $(CHECK_LOGS)/structure_bad/rov_slice.odb \
+	  --top-odb $(CHECK_LOGS)/structure_bad/rov_top.odb > $(CHECK_LOGS)/structure_bad_slice.log 2>&1; then \
+	  echo "check-structure-bad: the check passed the bad slice"; exit 1; fi
+	@for item in top:channels top:gated_flops_design slice:utilization slice:slvt_share slice:gated_flops; do \
+	  grep -q "^FAIL  $${item#*:}:" $(CHECK_LOGS)/structure_bad_$${item%%:*}.log || { \
+	    echo "check-structure-bad: $${item#*:} did not fail on the bad $${item%%:*}"; exit 1; }; done
+	@echo "check-structure-bad: the check failed every expected item of the bad slice and top"
