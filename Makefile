@@ -6,8 +6,10 @@ LEVELS := rov_slice rov_ticket rov_top
 
 all: test
 
-# Function checks of every level: the top's bench, run where each partition stands
+# Function checks of every level: the top's bench, run where each partition stands.
+# Coverage is judged once, at the top, whose bench reaches every module.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
+TOP_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),coverage
 FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
 
 .PHONY: $(FUNCTION_TARGETS)
@@ -15,14 +17,14 @@ FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
 function: $(FUNCTION_TARGETS)
 
 $(FUNCTION_TARGETS): function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/$*.toml --only $(if $(filter rov_top,$*),$(TOP_FUNCTION_CHECKS),$(FUNCTION_CHECKS))
 
 test: model-test function
 
 # What CI runs on every landing: the slice through global placement with its
 # checks, then legalized for the floorplan check, and the other levels'
-# constraints on their synthesized netlists
-ci: test ci-place ci-early ci-floorplan check-floorplan-bad
+# constraints on their synthesized netlists, and the four-state reset run with its bad case
+ci: test ci-place ci-early ci-floorplan check-floorplan-bad check-fourstate check-fourstate-bad
 
 .PHONY: ci-early ci-floorplan
 
@@ -39,3 +41,5 @@ ci-floorplan: build/rov_slice/placed.odb
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/structure.mk
+include scripts/timing.mk

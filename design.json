@@ -64,7 +64,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=overlap +seed=2",

@@ -52,7 +52,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 30,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",

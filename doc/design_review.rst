@@ -23,7 +23,7 @@ Plan review
      - serious
      - The ticket unit idles and its gate closes while slices still retire its tickets, so every retire is lost and a quad hangs after 255 lost retires.
      - The unit is idle only with no ticket outstanding, a retire in the top's retire stage wakes it, and ``rt_`` is a valid/ready link.
-     - ``guard``: long gaps between retires while the ticket unit may idle, then past 255 tickets on one quad
+     - ``guard``: long gaps between retires while the ticket unit may idle, then past 255 tickets on one quad, and every quad position taken to the guard
    * - R2
      - serious
      - The first stamp after idle completes on an edge that the closed gate holds back, so it is lost, or its tickets leave twice.
@@ -68,7 +68,7 @@ Plan review
      - moderate
      - Backpressure stops only the pick while three picks are already committed, and a skid buffer overflows.
      - The L2 output FIFO holds every committed stage plus the ready round trip, and the pick stops at that free count.
-     - ``backpressure``: long and random L2 stalls while streaming; FIFO assertion
+     - ``backpressure``: long and random L2 stalls while streaming, and every slot held by chained writes; FIFO assertion
    * - R11
      - moderate
      - With root gates only, 89.6% of flops sit behind gates.
@@ -78,7 +78,7 @@ Plan review
      - moderate
      - After a core reset alone, a write with an old ticket drains in place of a new one.
      - The core reset is part of the GPU pipeline reset, and the shaders drop their tickets with it.
-     - ``core_reset``: the shaders drop their tickets, numbering restarts at 0, with a write offered in the first cycle after the reset
+     - ``core_reset``: the shaders drop their tickets, numbering restarts at 0, with a stamp offered in the first cycle after the reset
    * - R13
      - moderate
      - The crossbar's arbitration loop crosses the band twice.

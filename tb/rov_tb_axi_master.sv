@@ -90,9 +90,9 @@ module rov_tb_axi_master
     rready = 1'b1;
   endtask
 
-  // Register write; dropped is set when a register reset ends it unanswered
-  task automatic write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobes,
-                       output logic [1:0] response, output bit dropped, input bit now = 1'b0);
+  // Bus sequences
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                           output logic [1:0] response, output bit dropped, input bit now);
     int waited;
     longint unsigned handshake_edge;
     dropped = 1'b0;
@@ -166,9 +166,8 @@ module rov_tb_axi_master
     drop_requests();
   endtask
 
-  // Register read
-  task automatic read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response,
-                      output bit dropped, input bit now = 1'b0);
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response,
+                          output bit dropped, input bit now);
     int waited;
     longint unsigned handshake_edge;
     dropped = 1'b0;
@@ -243,11 +242,11 @@ module rov_tb_axi_master
   // A write and a read offered in the same aclk cycle. The edges of both
   // address handshakes come back, since the read sees the old value only
   // when it is taken no later than the write.
-  task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] value,
-                                input logic [3:0] strobes, input logic [11:0] read_address,
-                                output logic [1:0] write_response, output logic [31:0] read_value,
-                                output logic [1:0] read_response, output longint write_edge,
-                                output longint read_edge);
+  task automatic bus_write_and_read(input logic [11:0] write_address, input logic [31:0] value,
+                                    input logic [3:0] strobes, input logic [11:0] read_address,
+                                    output logic [1:0] write_response, output logic [31:0] read_value,
+                                    output logic [1:0] read_response, output longint write_edge,
+                                    output longint read_edge);
     bit write_open;
     bit read_open;
     bit write_done;
@@ -307,7 +306,7 @@ module rov_tb_axi_master
 
   // A second request waits while the first one's response is held back,
   // for writes and then for reads. The writes leave CONTROL at its reset value.
-  task automatic one_at_a_time(input logic [11:0] write_address, input logic [11:0] read_address);
+  task automatic bus_one_at_a_time(input logic [11:0] write_address, input logic [11:0] read_address);
     int waited;
     int held;
     bit first_answered;
@@ -416,6 +415,102 @@ module rov_tb_axi_master
     drop_requests();
   endtask
 
+  // Every access runs in the one process below, so that each caller waits
+  // on a flag instead of carrying its own copy of the bus sequence
+  typedef enum int {
+    ACCESS_WRITE,
+    ACCESS_READ,
+    ACCESS_WRITE_AND_READ,
+    ACCESS_ONE_AT_A_TIME
+  } access_t;
+
+  bit busy;
+  access_t access;
+  logic [11:0] request_address;
+  logic [11:0] request_read_address;
+  logic [31:0] request_value;
+  logic [3:0] request_strobes;
+  bit request_now;
+  logic [1:0] answer_write_response;
+  logic [1:0] answer_read_response;
+  logic [31:0] answer_value;
+  bit answer_dropped;
+  longint answer_write_edge;
+  longint answer_read_edge;
+
+  initial begin
+    busy = 1'b0;
+  end
+
+  task automatic request(access_t kind);
+    access = kind;
+    busy = 1'b1;
+    wait (!busy);
+  endtask
+
+  always begin
+    wait (busy);
+    case (access)
+      ACCESS_WRITE: bus_write(request_address, request_value, request_strobes, answer_write_response,
+                              answer_dropped, request_now);
+      ACCESS_READ: bus_read(request_address, answer_value, answer_read_response, answer_dropped, request_now);
+      ACCESS_WRITE_AND_READ: bus_write_and_read(request_address, request_value, request_strobes,
+                                                request_read_address, answer_write_response, answer_value,
+                                                answer_read_response, answer_write_edge, answer_read_edge);
+      default: bus_one_at_a_time(request_address, request_read_address);
+    endcase
+    busy = 1'b0;
+  end
+
+  // Register write; dropped is set when a register reset ends it unanswered
+  task automatic write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                       output logic [1:0] response, output bit dropped, input bit now = 1'b0);
+    wait (!busy);
+    request_address = address;
+    request_value = value;
+    request_strobes = strobes;
+    request_now = now;
+    request(ACCESS_WRITE);
+    response = answer_write_response;
+    dropped = answer_dropped;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response,
+                      output bit dropped, input bit now = 1'b0);
+    wait (!busy);
+    request_address = address;
+    request_now = now;
+    request(ACCESS_READ);
+    value = answer_value;
+    response = answer_read_response;
+    dropped = answer_dropped;
+  endtask
+
+  task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] value,
+                                input logic [3:0] strobes, input logic [11:0] read_address,
+                                output logic [1:0] write_response, output logic [31:0] read_value,
+                                output logic [1:0] read_response, output longint write_edge,
+                                output longint read_edge);
+    wait (!busy);
+    request_address = write_address;
+    request_value = value;
+    request_strobes = strobes;
+    request_read_address = read_address;
+    request(ACCESS_WRITE_AND_READ);
+    write_response = answer_write_response;
+    read_value = answer_value;
+    read_response = answer_read_response;
+    write_edge = answer_write_edge;
+    read_edge = answer_read_edge;
+  endtask
+
+  task automatic one_at_a_time(input logic [11:0] write_address, input logic [11:0] read_address);
+    wait (!busy);
+    request_address = write_address;
+    request_read_address = read_address;
+    request(ACCESS_ONE_AT_A_TIME);
+  endtask
+
   // Protocol monitor, sampled before every aclk rising edge
   always begin
     to_drive_point();
@@ -425,7 +520,6 @@ module rov_tb_axi_master
       reset_edges++;
     end else begin
       reset_edges = 0;
-    powered_up = 1'b0;
       powered_up = 1'b1;
     end
 

@@ -68,11 +68,8 @@ package rov_tb_pkg;
   // its upper half, so up to sixteen successive writes of one quad never
   // agree on an enabled byte and a merge always shows which writes it took.
   function automatic logic [127:0] write_data(logic [31:0] serial);
-    logic [127:0] data;
-    for (int b = 0; b < 16; b++) begin
-      data[8*b +: 8] = {serial[3:0], 4'($urandom)};
-    end
-    return data;
+    logic [127:0] noise = {$urandom, $urandom, $urandom, $urandom};
+    return {16{serial[3:0], 4'h0}} | (noise & {16{8'h0F}});
   endfunction
 
   function automatic logic [15:0] random_enables();

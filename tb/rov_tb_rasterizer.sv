@@ -32,7 +32,6 @@ module rov_tb_rasterizer
   logic [31:0] offered_edge;
   logic [31:0] taken_edge;
   logic [31:0] returned_edge;
-  longint unsigned stamps_taken;
   longint unsigned tickets_returned;
 
   initial begin
@@ -50,7 +49,6 @@ module rov_tb_rasterizer
     offered_edge = '0;
     taken_edge = '0;
     returned_edge = '0;
-    stamps_taken = 0;
     tickets_returned = 0;
   end
 
@@ -59,7 +57,7 @@ module rov_tb_rasterizer
   endfunction
 
   function automatic int pending();
-    return stamps.size() + int'(rs_valid);
+    return stamps.size();
   endfunction
 
   function automatic bit next_return(output ticket_return_t tickets);
@@ -100,7 +98,6 @@ module rov_tb_rasterizer
 
     if (rs_taken) begin
       void'(stamps.pop_front());
-      stamps_taken++;
       taken_edge = cycle;
       rs_valid = 1'b0;
       rs_taken = 1'b0;

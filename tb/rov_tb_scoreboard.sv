@@ -2,7 +2,6 @@
 module rov_tb_scoreboard
   import rov_tb_pkg::*;
 (
-  input  logic              clk,
   input  logic              strobe,
   input  logic [31:0]       cycle,
   input  logic              rst_n,
@@ -79,7 +78,6 @@ module rov_tb_scoreboard
   // Ticket model
   int unsigned issued [QUADS];
   int unsigned endings_taken [QUADS];
-  int unsigned slot_outstanding [2];
   int unsigned slot_issued [2];
   int unsigned slot_endings [2];
   td_expect_t expected_td [$];
@@ -93,6 +91,7 @@ module rov_tb_scoreboard
   int unsigned low_unended [QUADS];
   bit ended_early [longint];
   int unsigned pixel_stamp [longint];
+  int unsigned waiting_on [4];
   bit merge_forbidden;
 
   // Reordering bound, in places of each slice's input order: the place of
@@ -176,7 +175,6 @@ module rov_tb_scoreboard
       first_place[q].delete();
     end
     for (int slot = 0; slot < 2; slot++) begin
-      slot_outstanding[slot] = 0;
       slot_issued[slot] = 0;
       slot_endings[slot] = 0;
     end
@@ -188,6 +186,7 @@ module rov_tb_scoreboard
     stamp_count = 0;
     for (int j = 0; j < 4; j++) begin
       places[j] = 0;
+      waiting_on[j] = 0;
       max_distance[j] = 0;
       appear_edge[j] = '0;
     end
@@ -196,43 +195,35 @@ module rov_tb_scoreboard
     clear_counts();
   endfunction
 
+  function automatic int unsigned outstanding_in(int slot);
+    return slot_issued[slot] - slot_endings[slot];
+  endfunction
+
   function automatic bit ended(logic [8:0] quad, int unsigned number);
     return number < low_unended[quad] || ended_early.exists({32'(quad), number});
   endfunction
 
   // Writes taken at the sw ports but not yet seen at L2
   function automatic int unsigned writes_waiting();
-    int unsigned waiting = 0;
-    for (int q = 0; q < QUADS; q++) begin
-      foreach (stream[q][i]) begin
-        if (!stream[q][i].token) begin
-          waiting++;
-        end
-      end
-    end
-    return waiting;
+    return waiting_on[0] + waiting_on[1] + waiting_on[2] + waiting_on[3];
   endfunction
 
   function automatic int unsigned writes_waiting_on(int slice);
-    int unsigned waiting = 0;
-    for (int q = slice; q < QUADS; q += 4) begin
-      foreach (stream[q][i]) begin
-        if (!stream[q][i].token) begin
-          waiting++;
-        end
-      end
-    end
-    return waiting;
+    return waiting_on[slice];
   endfunction
 
   // Release tokens never reach L2; once nothing else waits they have retired
+  function automatic void drop_retired_tokens(logic [8:0] quad);
+    while (stream[quad].size() > 0 && stream[quad][0].token && stream[quad][0].number == drain_number[quad]) begin
+      stamp_of.delete({32'(quad), drain_number[quad]});
+      void'(stream[quad].pop_front());
+      drain_number[quad]++;
+    end
+  endfunction
+
   function automatic void settle_tokens();
     for (int q = 0; q < QUADS; q++) begin
-      while (stream[q].size() > 0 && stream[q][0].token && stream[q][0].number == drain_number[q]) begin
-        stamp_of.delete({32'(q), drain_number[q]});
-        void'(stream[q].pop_front());
-        drain_number[q]++;
-      end
+      drop_retired_tokens(9'(q));
     end
   endfunction
 
@@ -260,7 +251,6 @@ module rov_tb_scoreboard
         stamp_of[{32'(quad), issued[quad]}] = stamp_count;
         issued[quad]++;
         slot_issued[rs_slot]++;
-        slot_outstanding[rs_slot]++;
       end
     end
     expected_td.push_back(expect_td);
@@ -350,7 +340,6 @@ module rov_tb_scoreboard
     if (sw_last[k] || sw_token[k]) begin
       endings_taken[quad]++;
       slot_endings[quad[8]]++;
-      slot_outstanding[quad[8]]--;
       if (number == low_unended[quad]) begin
         low_unended[quad]++;
         while (ended_early.exists({32'(quad), low_unended[quad]})) begin
@@ -388,6 +377,9 @@ module rov_tb_scoreboard
       at--;
     end
     stream[quad].insert(at, entry);
+    if (!entry.token) begin
+      waiting_on[slice]++;
+    end
   endfunction
 
   // One write taken at L2 bank j: it must be the next one or up to four
@@ -408,10 +400,18 @@ module rov_tb_scoreboard
       fail($sformatf("l2b%0d carried a write of quad 0x%03x, which belongs to bank %0d", j, quad, quad[1:0]));
       return;
     end
-    while (stream[quad].size() > 0 && stream[quad][0].token && stream[quad][0].number == drain_number[quad]) begin
-      stamp_of.delete({32'(quad), drain_number[quad]});
-      void'(stream[quad].pop_front());
-      drain_number[quad]++;
+    drop_retired_tokens(quad);
+
+    // A line shared by two quads names only one of them; the other is found
+    // by its oldest write
+    if (stream[quad].size() == 0 || stream[quad][0].token || stream[quad][0].addr != l2_addr[j]) begin
+      for (int other = j; other < QUADS; other += 4) begin
+        drop_retired_tokens(9'(other));
+        if (stream[other].size() > 0 && !stream[other][0].token && stream[other][0].addr == l2_addr[j]) begin
+          quad = 9'(other);
+          break;
+        end
+      end
     end
     if (stream[quad].size() == 0 || stream[quad][0].token) begin
       fail($sformatf("l2b%0d wrote line 0x%011x, which no shader sent or which already went", j, l2_addr[j]));
@@ -484,6 +484,7 @@ module rov_tb_scoreboard
     count_merges[j] += matched - 1;
     for (int n = 0; n < matched; n++) begin
       entry_t done = stream[quad].pop_front();
+      waiting_on[j]--;
       pixel_stamp[pixel] = done.stamp;
       if (done.last) begin
         stamp_of.delete({32'(quad), done.number});

@@ -44,7 +44,7 @@ module rov_tb_shaders
   endfunction
 
   function automatic int pending(int port);
-    return queue[port].size() + int'(valid[port]);
+    return queue[port].size();
   endfunction
 
   function automatic int pending_for(int slice);

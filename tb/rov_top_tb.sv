@@ -7,19 +7,25 @@
 //   R4  ordering deadlock at a full tag table       reorder: PENDING_ENTRIES places at full rate, SLICE_SLOTS overflows
 //   R5  head-of-line blocking in the crossbar       workload, random: rates; backpressure: other slices pass a stuck port
 //   R6  reset of a gated partition                  core_reset: reset in mid-traffic with idle slices
-//   R7  gate enable timing at the gated ports       latency: transfers on the first cycles after a wake
+//   R7  gate enable flop on the ungated root        no bench case; placed timing of the gate enables
 //   R8  ticket unit outline                         no bench case; the first synthesis sets the outline
 //   R9  single-cycle loops                          overlap: one drain per cycle per slice, back-to-back stamps on one quad
 //   R10 L2 backpressure and the output FIFO         backpressure: long and random L2 stalls while streaming
 //   R11 flops behind clock gates                    idle: activity with clocks running and no ordered traffic
-//   R12 stale tickets after a core reset            core_reset: shaders drop their tickets, numbering restarts at 0
-//   R13 crossbar band stage                         latency and workload: figures hold with or without the stage
+//   R12 stale tickets after a core reset            core_reset: tickets dropped, numbering from 0, a stamp in the first cycle
+//   R13 crossbar band stage                         no bench case; placed timing, and latency shows a stage if one is added
 //   R14 latency margin with merges                  latency: lone writes merged two to four deep
 //   R15 uncovered quads take tickets                ordering: partial masks; guard: a partial stamp passes a full quad
+//   S1  older write behind a stalled bank           backpressure: ticket 0 behind a write for a full slice
+//   S2  tile back in the other slot                 ordering: tile starts wait for their slot
+//   S3  ticket 0 late within the bound              reorder: PENDING_ENTRIES places at full rate
+//   S4  grant loop across the band                  no bench case; placed timing of the top
+//   M1  returning tile placed in an empty slot      ordering: a tile returns only after another took its slot
+//   M2  chains of waiting writes                    reorder: runs sent newest first; bound counted from all older tickets
 module rov_top_tb;
   import rov_tb_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 120000;
   localparam int DRAIN_LIMIT = 4000;
 
   localparam int PORT_WARP = 0;
@@ -284,7 +290,6 @@ module rov_top_tb;
   );
 
   rov_tb_scoreboard u_scoreboard (
-    .clk       (clk),
     .strobe    (strobe),
     .cycle     (cycle),
     .rst_n     (rst_n),
@@ -497,6 +502,10 @@ module rov_top_tb;
     dispatch_count++;
   endfunction
 
+  function automatic logic [8:0] quad_at(logic [6:0] position, logic [1:0] p);
+    return {position, p};
+  endfunction
+
   function automatic stamp_t make_stamp(logic [6:0] position, logic [3:0] mask);
     stamp_t stamp;
     stamp.slot = position[6];
@@ -672,11 +681,11 @@ module rov_top_tb;
     logic [31:0] expected;
     wait_cycles(16);
     expected = 32'h0000_000F;
-    if (u_scoreboard.slot_outstanding[0] == 0 && u_scoreboard.slot_outstanding[1] == 0) begin
+    if (u_scoreboard.outstanding_in(0) == 0 && u_scoreboard.outstanding_in(1) == 0) begin
       expected[4] = 1'b1;
     end
     expect_register(REG_STATUS, expected, {what, " STATUS"});
-    expect_register(REG_OUTSTANDING, {16'(u_scoreboard.slot_outstanding[1]), 16'(u_scoreboard.slot_outstanding[0])},
+    expect_register(REG_OUTSTANDING, {16'(u_scoreboard.outstanding_in(1)), 16'(u_scoreboard.outstanding_in(0))},
                     {what, " OUTSTANDING"});
     for (int j = 0; j < 4; j++) begin
       expect_register(REG_PENDING0 + 12'(4 * j), 32'h0, $sformatf("%s PENDING%0d", what, j));
@@ -722,13 +731,37 @@ module rov_top_tb;
     if (u_rasterizer.taken_edge - released > 9) begin
       fail("stamp offered as a core reset ended waited more than eight cycles");
     end
+    if (!dispatch_auto) begin
+      ticket_return_t tickets;
+      wait_stamp_return(tickets);
+      note_return(tickets);
+      end_open_tickets();
+    end
   endtask
 
   // Run setup
+  typedef enum int {
+    RUN_NONE,
+    RUN_WORKLOAD,
+    RUN_OVERLAP,
+    RUN_LATENCY,
+    RUN_RANDOM,
+    RUN_REORDER,
+    RUN_ORDERING,
+    RUN_BACKPRESSURE,
+    RUN_GUARD,
+    RUN_CORE_RESET,
+    RUN_AXI_RESET,
+    RUN_REGISTERS,
+    RUN_IDLE
+  } run_t;
+
   string test_name;
   int unsigned seed;
+  run_t run;
 
   initial begin
+    run = RUN_NONE;
     rst_n = 1'b0;
     aresetn = 1'b0;
     errors = 0;
@@ -758,20 +791,97 @@ module rov_top_tb;
     wait_cycles(16);
 
     case (test_name)
-      "workload": test_workload();
-      "overlap": test_overlap();
-      "latency": test_latency();
-      "random": test_random();
-      "reorder": test_reorder();
-      "ordering": test_ordering();
-      "backpressure": test_backpressure();
-      "guard": test_guard();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "registers": test_registers();
-      "idle": test_idle();
-      default: fail($sformatf("no test named %s", test_name));
+      "workload": run = RUN_WORKLOAD;
+      "overlap": run = RUN_OVERLAP;
+      "latency": run = RUN_LATENCY;
+      "random": run = RUN_RANDOM;
+      "reorder": run = RUN_REORDER;
+      "ordering": run = RUN_ORDERING;
+      "backpressure": run = RUN_BACKPRESSURE;
+      "guard": run = RUN_GUARD;
+      "core_reset": run = RUN_CORE_RESET;
+      "axi_reset": run = RUN_AXI_RESET;
+      "registers": run = RUN_REGISTERS;
+      "idle": run = RUN_IDLE;
+      default: begin
+        fail($sformatf("no test named %s", test_name));
+        finish_run();
+      end
     endcase
+  end
+
+  // Every run is a process of its own, which Verilator builds as a coroutine
+  // of its own. With all runs in one process the bench took 15 to 20 minutes
+  // to compile.
+  initial begin
+    wait (run == RUN_WORKLOAD);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_OVERLAP);
+    test_overlap();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_LATENCY);
+    test_latency();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_RANDOM);
+    test_random();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_REORDER);
+    test_reorder();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_ORDERING);
+    test_ordering();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_BACKPRESSURE);
+    test_backpressure();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_GUARD);
+    test_guard();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_CORE_RESET);
+    test_core_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_AXI_RESET);
+    test_axi_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_REGISTERS);
+    test_registers();
+    finish_run();
+  end
+
+  initial begin
+    wait (run == RUN_IDLE);
+    test_idle();
     finish_run();
   end
 
@@ -1178,57 +1288,49 @@ module rov_top_tb;
     check_counters("reorder");
     check_quiet_status("reorder");
 
-    // SLICE_SLOTS writes that all wait fill slices 0 and 2 for good
-    for (int g = 0; g < 2; g++) begin
-      for (int i = 0; i < slice_slots; i++) begin
-        get_tickets(7'(i), 4'b0101);
+    // Runs of two to four tickets sent newest first, so that waiting writes
+    // and their successors land in every slot with ticket numbers around the
+    // whole 8-bit range. Each round interleaves a third of PENDING_ENTRIES
+    // quads from a pool of 24 positions, which keeps the order in bound.
+    for (int round = 0; round < 170; round++) begin
+      logic [6:0] chosen [$];
+      int run_length [$];
+      get_runs(pending_entries / 3, 64, 87, 4, chosen, run_length);
+      for (int k = 0; k < 4; k++) begin
+        int order [$];
+        foreach (chosen[r]) begin
+          order.push_back(r);
+        end
+        order.shuffle();
+        for (int step = 0; step < 4; step++) begin
+          foreach (order[n]) begin
+            int r = order[n];
+            logic [8:0] quad = quad_at(chosen[r], 2'(k));
+            if (step < run_length[r]) begin
+              u_shaders.push(k, make_write(quad, unused[quad][run_length[r] - 1 - step], 1'b1, fresh_line(quad),
+                                           random_enables()));
+            end
+          end
+        end
+        foreach (chosen[r]) begin
+          logic [8:0] quad = quad_at(chosen[r], 2'(k));
+          repeat (run_length[r]) begin
+            void'(unused[quad].pop_front());
+          end
+        end
       end
     end
-    get_tickets(7'(127), 4'b1010);
-    get_tickets(7'(127), 4'b1010);
-    for (int i = 0; i < slice_slots; i++) begin
-      for (int k = 0; k < 4; k += 2) begin
-        logic [8:0] quad = quad_of(1'b0, 3'(i / 8), 3'(i % 8), 2'(k));
-        u_shaders.push(k, make_write(quad, unused[quad][1], 1'b1, fresh_line(quad), random_enables()));
+    wait_drained("reversed runs");
+    for (int j = 0; j < 4; j++) begin
+      $display("slice %0d saw writes up to %0d places ahead", j, u_scoreboard.max_distance[j]);
+      if (u_scoreboard.max_distance[j] > pending_entries) begin
+        fail($sformatf("bench reordered slice %0d by %0d places", j, u_scoreboard.max_distance[j]));
       end
     end
-    for (int k = 0; k < 4; k += 2) begin
-      logic [8:0] quad = quad_of(1'b0, 3'd0, 3'd0, 2'(k));
-      u_shaders.push(k, make_write(quad, unused[quad][0], 1'b1, fresh_line(quad), random_enables()));
-    end
+    check_quiet_status("reversed runs");
 
-    // The stuck port still carries writes for other slices
-    for (int n = 0; n < 2; n++) begin
-      for (int p = 1; p < 4; p += 2) begin
-        logic [8:0] quad = quad_of(1'b1, 3'd7, 3'd7, 2'(p));
-        u_shaders.push(0, make_write(quad, next_ticket(quad), 1'b1, fresh_line(quad), random_enables()));
-      end
-    end
-    status = '0;
-    for (int tries = 0; tries < 40 && status[11:8] != 4'b0101; tries++) begin
-      wait_cycles(10);
-      read_register(REG_STATUS, status);
-    end
-    if (status[11:8] != 4'b0101 || status[2] || status[0]) begin
-      fail($sformatf("STATUS reads 0x%08x after slices 0 and 2 were overfilled", status));
-    end
-    expect_register(REG_PENDING0, 32'(slice_slots), "PENDING0 when overfilled");
-    expect_register(REG_PENDING0 + 12'h8, 32'(slice_slots), "PENDING2 when overfilled");
-    wait_writes_on(1, 200, "port 0 behind an overfilled slice");
-    wait_writes_on(3, 200, "port 0 behind an overfilled slice");
-    issued_start = u_scoreboard.issued_on[0] + u_scoreboard.issued_on[2];
-    wait_cycles(200);
-    if (u_scoreboard.issued_on[0] + u_scoreboard.issued_on[2] != issued_start) begin
-      fail("an overfilled slice issued writes");
-    end
-    if (u_scoreboard.writes_waiting_on(0) != slice_slots + 1) begin
-      fail($sformatf("slice 0 holds %0d writes, expected %0d", u_scoreboard.writes_waiting_on(0), slice_slots + 1));
-    end
-
-    // A core reset clears the overflow
-    core_reset(12, 7'(100));
-    wait_cycles(16);
-    expect_register(REG_STATUS, 32'h0000_0000, "STATUS overflow after a core reset", 32'h0000_0F00);
+    overfill(0);
+    overfill(1);
     dispatch_auto = 1'b1;
     u_shaders.in_order = 1'b1;
     engine_on = 1'b1;
@@ -1237,6 +1339,69 @@ module rov_top_tb;
     wait_drained("after overflow");
     check_counters("after overflow");
     check_quiet_status("after overflow");
+  endtask
+
+  // SLICE_SLOTS writes that all wait fill two slices for good. The port of
+  // the first one still carries writes for the other two, and a core reset
+  // then clears the overflow.
+  task automatic overfill(int first);
+    int full [2] = '{first, first + 2};
+    int other [2] = '{1 - first, 3 - first};
+    logic [3:0] flags = 4'(5 << first);
+    logic [31:0] status;
+    longint unsigned issued_start;
+
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < slice_slots; i++) begin
+        get_tickets(7'(i), flags);
+      end
+    end
+    get_tickets(7'd127, ~flags);
+    get_tickets(7'd127, ~flags);
+    for (int i = 0; i < slice_slots; i++) begin
+      foreach (full[n]) begin
+        logic [8:0] quad = quad_of(1'b0, 3'(i / 8), 3'(i % 8), 2'(full[n]));
+        u_shaders.push(full[n], make_write(quad, unused[quad][1], 1'b1, fresh_line(quad), random_enables()));
+      end
+    end
+    foreach (full[n]) begin
+      logic [8:0] quad = quad_of(1'b0, 3'd0, 3'd0, 2'(full[n]));
+      u_shaders.push(full[n], make_write(quad, unused[quad][0], 1'b1, fresh_line(quad), random_enables()));
+    end
+    for (int i = 0; i < 2; i++) begin
+      foreach (other[n]) begin
+        logic [8:0] quad = quad_of(1'b1, 3'd7, 3'd7, 2'(other[n]));
+        u_shaders.push(first, make_write(quad, next_ticket(quad), 1'b1, fresh_line(quad), random_enables()));
+      end
+    end
+
+    status = '0;
+    for (int tries = 0; tries < 40 && status[11:8] != flags; tries++) begin
+      wait_cycles(10);
+      read_register(REG_STATUS, status);
+    end
+    if (status[11:8] != flags || status[full[0]] || status[full[1]]) begin
+      fail($sformatf("STATUS reads 0x%08x after slices %0d and %0d were overfilled", status, full[0], full[1]));
+    end
+    foreach (full[n]) begin
+      expect_register(REG_PENDING0 + 12'(4 * full[n]), 32'(slice_slots), $sformatf("PENDING%0d when overfilled", full[n]));
+    end
+    foreach (other[n]) begin
+      wait_writes_on(other[n], 200, "a port behind an overfilled slice");
+    end
+    issued_start = u_scoreboard.issued_on[full[0]] + u_scoreboard.issued_on[full[1]];
+    wait_cycles(200);
+    if (u_scoreboard.issued_on[full[0]] + u_scoreboard.issued_on[full[1]] != issued_start) begin
+      fail("an overfilled slice issued writes");
+    end
+    if (u_scoreboard.writes_waiting_on(first) != slice_slots + 1) begin
+      fail($sformatf("slice %0d holds %0d writes, expected %0d", first, u_scoreboard.writes_waiting_on(first),
+                     slice_slots + 1));
+    end
+
+    core_reset(12, 7'(100 + first));
+    wait_cycles(16);
+    expect_register(REG_STATUS, 32'h0000_0000, "STATUS overflow after a core reset", 32'h0000_0F00);
   endtask
 
   // Directed ordering cases
@@ -1366,6 +1531,53 @@ module rov_top_tb;
       end
     end
     wait_drained("back-to-back stamps");
+
+    // Two quads writing one line never merge
+    get_tickets(7'd15, 4'b0100);
+    get_tickets(7'd16, 4'b0100);
+    begin
+      logic [8:0] first = quad_of(1'b0, 3'd1, 3'd7, 2'd2);
+      logic [8:0] second = quad_of(1'b0, 3'd2, 3'd0, 2'd2);
+      longint unsigned issued_before = u_scoreboard.issued_on[2];
+      line = fresh_line(first);
+      number = next_ticket(first);
+      u_shaders.push(1, make_write(first, number, 1'b1, line, 16'h00FF));
+      number = next_ticket(second);
+      u_shaders.push(1, make_write(second, number, 1'b0, line, 16'hFF00));
+      u_shaders.push(1, make_write(second, number, 1'b1, line, 16'h0FF0));
+      wait_drained("two quads on one line");
+      if (u_scoreboard.issued_on[2] - issued_before != 2) begin
+        fail($sformatf("writes of two quads to one line gave %0d L2 writes", u_scoreboard.issued_on[2] - issued_before));
+      end
+    end
+
+    // The same for quads that differ in one bit only, every bit both ways
+    for (int b = 0; b < 7; b++) begin
+      for (int high_first = 0; high_first < 2; high_first++) begin
+        logic [6:0] first = 7'($urandom_range(0, 127));
+        logic [6:0] second;
+        longint unsigned issued_before [4];
+        first[b] = 1'(high_first);
+        second = first ^ 7'(1 << b);
+        get_tickets(first, 4'hF);
+        get_tickets(second, 4'hF);
+        for (int j = 0; j < 4; j++) begin
+          logic [8:0] quad = quad_at(first, 2'(j));
+          logic [8:0] other = quad_at(second, 2'(j));
+          issued_before[j] = u_scoreboard.issued_on[j];
+          line = fresh_line(quad);
+          u_shaders.push(j, make_write(quad, next_ticket(quad), 1'b1, line, 16'h00FF));
+          u_shaders.push(j, make_write(other, next_ticket(other), 1'b1, line, 16'hFF00));
+        end
+        wait_drained("quads one bit apart on one line");
+        for (int j = 0; j < 4; j++) begin
+          if (u_scoreboard.issued_on[j] - issued_before[j] != 2) begin
+            fail($sformatf("quads 0x%02x and 0x%02x on one line gave %0d L2 writes on l2b%0d", first, second,
+                           u_scoreboard.issued_on[j] - issued_before[j], j));
+          end
+        end
+      end
+    end
 
     // A write with no enabled byte goes to L2 as it is
     get_tickets(7'd14, 4'b0100);
@@ -1581,9 +1793,123 @@ module rov_top_tb;
     end
     u_l2.stall(0, 0);
     wait_drained("one slice full");
+
+    chained_slots(40);
+    wait_drained("chained slots");
     check_counters("backpressure");
     check_quiet_status("backpressure");
   endtask
+
+  // Runs of two to longest tickets at distinct positions between lowest and
+  // highest. A position whose next ticket ends in 111 gets a run of two.
+  task automatic get_runs(int runs, int lowest, int highest, int longest, output logic [6:0] chosen [$],
+                          output int length [$]);
+    int stamps = 0;
+    chosen.delete();
+    length.delete();
+    while (chosen.size() < runs) begin
+      logic [6:0] position = 7'($urandom_range(lowest, highest));
+      if (!(position inside {chosen})) begin
+        chosen.push_back(position);
+        length.push_back((received[quad_at(position, 2'd0)] % 8 == 7) ? 2 : $urandom_range(2, longest));
+        stamps += length[$];
+      end
+    end
+    foreach (chosen[r]) begin
+      for (int n = 0; n < length[r]; n++) begin
+        u_rasterizer.push(make_stamp(chosen[r], 4'hF));
+      end
+    end
+    for (int n = 0; n < stamps; n++) begin
+      ticket_return_t tickets;
+      wait_stamp_return(tickets);
+      note_return(tickets);
+    end
+  endtask
+
+  // Chains of writes in every slot of every slice. Each slice takes chains of
+  // two to five tickets of one quad, interleaved, so that a write's
+  // predecessor waits in some other slot when it arrives. A chain of two now
+  // and then comes newest first, which links the older write later. The banks
+  // take a write in most cycles and stall often and at random, so each table
+  // stays nearly full while it drains, and its free slots open anywhere among
+  // the taken ones.
+  task automatic chained_slots(int rounds);
+    u_shaders.in_order = 1'b0;
+    u_l2.set_percent(60);
+    u_l2.burst_percent = 40;
+    u_l2.burst_cycles = 80;
+    for (int round = 0; round < rounds; round++) begin
+      logic [6:0] chosen [$];
+      int length [$];
+      get_runs(14, 0, 127, 5, chosen, length);
+      for (int j = 0; j < 4; j++) begin
+        push_chains(j, chosen, length);
+      end
+      while (u_shaders.pending_all() > 160) begin
+        @(negedge clk);
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      wait_writes_on(j, 1000, "chained writes");
+    end
+    u_l2.set_percent(100);
+    u_l2.burst_percent = 0;
+    u_shaders.in_order = 1'b1;
+  endtask
+
+  // Chains go out in ticket order, interleaved. A chain of two may instead
+  // come newest first, and most of those wait for the end of the round so
+  // that they take the high slots. Older tickets that end in 111 carry into
+  // bit 3 and beyond of the ticket-plus-one test, so their chains are always
+  // of two and always newest first. A longer chain may go out whole with its
+  // oldest ticket last, so that its writes link to a predecessor that is not
+  // eligible yet, and a link that points at the wrong slot wakes a write
+  // while its predecessor still waits.
+  function automatic void push_chains(int j, logic [6:0] chosen [$], int length [$]);
+    int left [$] = length;
+    int open [$];
+    int reversed [$];
+    foreach (chosen[r]) begin
+      logic [8:0] quad = quad_at(chosen[r], 2'(j));
+      if (length[r] == 2 && (unused[quad][0] % 8 == 7 || $urandom_range(0, 2) == 0)) begin
+        reversed.push_back(r);
+      end else begin
+        open.push_back(r);
+      end
+    end
+    while (open.size() > 0) begin
+      int pick = $urandom_range(0, open.size() - 1);
+      int r = open[pick];
+      logic [8:0] quad = quad_at(chosen[r], 2'(j));
+      if (left[r] == length[r] && length[r] > 2 && $urandom_range(0, 2) == 0) begin
+        push_oldest_last(j, quad, length[r]);
+        left[r] = 0;
+      end else begin
+        u_shaders.push(j, make_write(quad, next_ticket(quad), 1'b1, fresh_line(quad), random_enables()));
+        left[r]--;
+      end
+      if (left[r] == 0) begin
+        open.delete(pick);
+      end
+      if (reversed.size() > 0 && $urandom_range(0, 9) == 0) begin
+        push_oldest_last(j, quad_at(chosen[reversed[0]], 2'(j)), 2);
+        void'(reversed.pop_front());
+      end
+    end
+    foreach (reversed[n]) begin
+      push_oldest_last(j, quad_at(chosen[reversed[n]], 2'(j)), 2);
+    end
+  endfunction
+
+  // Tickets of one quad with the oldest sent last; with two, newest first
+  function automatic void push_oldest_last(int j, logic [8:0] quad, int count);
+    int unsigned oldest = next_ticket(quad);
+    for (int n = 1; n < count; n++) begin
+      u_shaders.push(j, make_write(quad, next_ticket(quad), 1'b1, fresh_line(quad), random_enables()));
+    end
+    u_shaders.push(j, make_write(quad, oldest, 1'b1, fresh_line(quad), random_enables()));
+  endfunction
 
   // The 255-outstanding guard, with long gaps between retires
   task automatic test_guard();
@@ -1683,9 +2009,101 @@ module rov_top_tb;
       wait_cycles(50);
     end
     wait_drained("past 255 tickets");
+
+    // Every quad of every bank up to the guard with its drain copy at 127.
+    // Each quad takes 128 tickets and its 127 oldest end before it is filled
+    // up to the guard, which it reaches before its issue counter wraps. A
+    // copy that lags behind, or a bit of it that cannot rise, then shows as
+    // 255 tickets outstanding too early, even where another bank still lets
+    // the stamp pass. The guard reads a copy from the table only once the
+    // quad's retires have stopped, so two positions take turns: one takes
+    // stamps while the other's tickets end. Tickets end in two bursts with a
+    // gap, so the second burst starts from the table as well.
+    dispatch_auto = 1'b0;
+    for (int i = 0; i < 128; i += 2) begin
+      logic [6:0] first = 7'(i);
+      logic [6:0] second = 7'(i + 1);
+      int unsigned first_start = received[quad_at(first, 2'd0)];
+      int unsigned second_start = received[quad_at(second, 2'd0)];
+
+      push_stamps(first, 128);
+      wait_issued(first, first_start + 128);
+      if (i > 0) begin
+        end_position(7'(i - 1), TICKET_LIMIT);
+      end
+      end_position(first, 127);
+      push_stamps(second, 128);
+      wait_issued(second, second_start + 128);
+      while (u_shaders.pending_all() > 0) begin
+        @(negedge clk);
+      end
+      wait_cycles(4);
+
+      push_stamps(first, TICKET_LIMIT);
+      end_position(second, 127);
+      wait_issued(first, first_start + 128 + TICKET_LIMIT - 1);
+      push_stamps(second, TICKET_LIMIT);
+      end_position(first, TICKET_LIMIT);
+      wait_issued(second, second_start + 128 + TICKET_LIMIT - 1);
+      end_position(first, TICKET_LIMIT);
+      end_position(second, TICKET_LIMIT);
+      u_scoreboard.settle_tokens();
+    end
+    begin
+      ticket_return_t tickets;
+      wait_stamp_return(tickets);
+      note_return(tickets);
+    end
+    end_position(7'd127, TICKET_LIMIT);
+    wait_drained("every quad at the guard");
     check_counters("guard");
     check_quiet_status("guard");
   endtask
+
+  function automatic void push_stamps(logic [6:0] position, int stamps);
+    for (int n = 0; n < stamps; n++) begin
+      u_rasterizer.push(make_stamp(position, 4'hF));
+    end
+  endfunction
+
+  // Until the position has taken expected tickets in all, counted from the
+  // start of the run; then no more may come while the guard holds its stamp
+  task automatic wait_issued(logic [6:0] position, int unsigned expected);
+    logic [8:0] quad = quad_at(position, 2'd0);
+    int waited = 0;
+    int quiet = 0;
+    while (quiet < 8 && waited < 2000) begin
+      ticket_return_t tickets;
+      @(negedge clk);
+      waited++;
+      quiet = (received[quad] >= expected) ? quiet + 1 : 0;
+      while (u_rasterizer.next_return(tickets)) begin
+        note_return(tickets);
+      end
+    end
+    if (received[quad] != expected) begin
+      fail($sformatf("position %0d took %0d tickets where %0d fit under the guard", position, received[quad],
+                     expected));
+    end
+  endtask
+
+  // Release tokens for up to count of the oldest tickets that each quad of
+  // the position holds, in two bursts. The second one waits for the port to
+  // send the first, since a retire right behind another of its quad bypasses
+  // the drain-copy table.
+  function automatic void end_position(logic [6:0] position, int count);
+    for (int p = 0; p < 4; p++) begin
+      logic [8:0] quad = quad_at(position, 2'(p));
+      int tokens = (unused[quad].size() < count) ? unused[quad].size() : count;
+      for (int n = 0; n < tokens; n++) begin
+        shader_write_t token = make_token(quad, next_ticket(quad));
+        if (n == tokens / 2) begin
+          token.not_before = cycle + u_shaders.pending(p) + 8;
+        end
+        u_shaders.push(p, token);
+      end
+    end
+  endfunction
 
   // Core reset alone in mid-traffic, with some partitions idle
   task automatic test_core_reset();
@@ -1760,7 +2178,7 @@ module rov_top_tb;
     engine_on = 1'b1;
     wait_cycles(300);
     write_register(REG_CONTROL, 32'h0000_011F);
-    expect_register(REG_CONTROL, 32'h0000_011F, "CONTROL previous_value a register reset");
+    expect_register(REG_CONTROL, 32'h0000_011F, "CONTROL before a register reset");
 
     // A read whose response waits is dropped by the reset
     u_axi.rready_delay = 12;
@@ -1886,7 +2304,7 @@ module rov_top_tb;
     end
     expect_register(REG_CONTROL, 32'h0000_0115, "CONTROL after unmapped writes");
 
-    // A write and a read in one cycle: the read sees the value previous_value the write
+    // A write and a read in one cycle: the read sees the value before the write
     u_axi.write_and_read(REG_CONTROL, 32'h0000_0003, 4'hF, REG_CONTROL, write_response, read_value, read_response,
                          write_edge, read_edge);
     $display("write taken at aclk edge %0d, read at %0d", write_edge, read_edge);
@@ -2014,8 +2432,8 @@ module rov_top_tb;
     engine_writes_max = 2;
     engine_on = 1'b1;
     wait_cycles(300);
-    wait_drained("previous_value idle");
-    check_quiet_status("previous_value idle");
+    wait_drained("before idle");
+    check_quiet_status("before idle");
     wait_cycles(100);
     $display("FIGURE idle_start_ns %.1f", $realtime);
     wait_cycles(3000);
