@@ -38,6 +38,17 @@ ci-early: build/rov_slice/placed.odb build/rov_ticket/synth.v build/rov_top/synt
 ci-floorplan: build/rov_slice/placed.odb
 	openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/rov_slice/placed.odb
 
+# Sign-off: every level built to GDS, then the command on each level, the partitions
+# first because the top's check of levels reads their runs, then the project's own checks.
+# A failing level or check does not stop the others.
+OWN_CHECKS ?= structure-checks timing-checks
+
+signoff: gds abstracts
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk

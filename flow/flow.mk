@@ -45,11 +45,19 @@ endef
 # Synthesis reads only the part of a level's config.mk ahead of its floorplan settings
 synth_settings = awk '/^\# Floorplan/ {exit} {print}' $(FLOW_DIR)/$(1)/config.mk | sha256sum | sed 's|-$$|$(1) synthesis settings|';
 
+# The stages after placement read the end of config.mk, one section each under these
+# exact headings, in this order. The floorplan and placement take what lies above them.
+# A stage's stamp holds its section and the hashes of the hook scripts that it names.
+late_stages := Clock tree|Global route|Detailed route|Finishing
+place_settings = awk '/^\# ($(late_stages))$$/ {exit} {print}' $(FLOW_DIR)/$(1)/config.mk | sha256sum | sed 's|-$$|$(1) floorplan and placement settings|';
+stage_settings = awk '/^\# ($(late_stages))$$/ {inside = ($$0 == "\# $(2)")} inside' $(FLOW_DIR)/$(1)/config.mk > $@.section; \
+  cat $@.section; sha256sum $$(sed -n 's|.*FLOW_DIR)/\([A-Za-z0-9_]*\.tcl\).*|flow/\1|p' $@.section) < /dev/null; rm $@.section;
+
 .PHONY: FORCE
 FORCE:
 
 # Inputs beyond a level's own. The ticket unit's height follows the slice's,
-# and the top is built around both partitions' abstracts.
+# and the top is built around both partitions' abstracts and holds their GDS.
 floorplan_needs_rov_slice :=
 floorplan_needs_rov_ticket := build/rov_slice/synth.v
 floorplan_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef $(FLOW_WORK)/$(level)/stamps/abstract)
@@ -58,6 +66,7 @@ pdn_script_rov_slice := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_ticket := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_top := $(FLOW_DIR)/pdn_top.tcl
 place_hooks_rov_top := $(FLOW_DIR)/reset_place.tcl
+gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
 define level_rules
 
@@ -73,7 +82,7 @@ build/$(1)/synth.v: $(FLOW_WORK)/$(1)/stamps/synth
 
 # Floorplan, macros, pins, scan swap and power grid
 $(FLOW_WORK)/$(1)/stamps/floorplan: build/$(1)/synth.v $(filter %/synth.v %/stamps/abstract,$(floorplan_needs_$(1))) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(SDC_DIR)/$(1).sdc $(SDC_DIR)/rov_modes.tcl $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(pdn_script_$(1)))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(SDC_DIR)/$(1).sdc $(SDC_DIR)/rov_modes.tcl $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(pdn_script_$(1)),$$(call place_settings,$(1)))
 
 build/$(1)/floorplan.odb: $(FLOW_WORK)/$(1)/stamps/floorplan $(filter %.lef,$(floorplan_needs_$(1)))
 	$$(call flow_make,$(1)) do-1_synth
@@ -95,17 +104,54 @@ build/$(1)/placed.odb: build/$(1)/global_place.odb
 	$$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(call flow_results,$(1))/3_place.odb $$@
 
+# Clock tree, then setup and hold repair against the constraints read again over it
+$(FLOW_WORK)/$(1)/stamps/cts: $(FLOW_WORK)/$(1)/stamps/place FORCE
+	$$(call stamp,$$<,$$(call stage_settings,$(1),Clock tree))
+
+build/$(1)/cts.odb: $(FLOW_WORK)/$(1)/stamps/cts build/$(1)/placed.odb
+	$$(call flow_make,$(1)) do-4_1_cts do-4_cts
+	cp $(call flow_results,$(1))/4_cts.odb $$@
+
+# Global route, with repair on its parasitics
+$(FLOW_WORK)/$(1)/stamps/grt: $(FLOW_WORK)/$(1)/stamps/cts FORCE
+	$$(call stamp,$$<,$$(call stage_settings,$(1),Global route))
+
+build/$(1)/grt.odb: $(FLOW_WORK)/$(1)/stamps/grt build/$(1)/cts.odb
+	$$(call flow_make,$(1)) do-5_1_grt
+	cp $(call flow_results,$(1))/5_1_grt.odb $$@
+
+# Detailed route
+$(FLOW_WORK)/$(1)/stamps/route: $(FLOW_WORK)/$(1)/stamps/grt FORCE
+	$$(call stamp,$$<,$$(call stage_settings,$(1),Detailed route))
+
+build/$(1)/routed.odb: $(FLOW_WORK)/$(1)/stamps/route build/$(1)/grt.odb
+	$$(call flow_make,$(1)) do-5_2_route
+	cp $(call flow_results,$(1))/5_2_route.odb $$@
+
+# Filler cells, extraction and the final report, then the GDS
+$(FLOW_WORK)/$(1)/stamps/final: $(FLOW_WORK)/$(1)/stamps/route FORCE
+	$$(call stamp,$$<,$$(call stage_settings,$(1),Finishing))
+
+build/$(1)/final.odb: $(FLOW_WORK)/$(1)/stamps/final build/$(1)/routed.odb
+	$$(call flow_make,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report
+	cp $(call flow_results,$(1))/6_final.odb $$@
+
+build/$(1)/final.gds: build/$(1)/final.odb $(gds_needs_$(1))
+	$$(call flow_make,$(1)) do-gds
+	cp $(call flow_results,$(1))/6_final.gds $$@
+
 endef
 
-# Partition views for the top, from the placed partition for now. Each corner
+# Partition views for the top, from the routed and extracted partition. Each corner
 # is written in a session of its own, since with several loaded the fast view
 # gets the slow clock-to-output.
 define abstract_rules
 
-$(FLOW_WORK)/$(1)/stamps/abstract: $(FLOW_WORK)/$(1)/stamps/place FORCE
+$(FLOW_WORK)/$(1)/stamps/abstract: $(FLOW_WORK)/$(1)/stamps/final FORCE
 	$$(call stamp,$$< $(FLOW_DIR)/abstract.tcl)
 
-build/$(1)/$(1).lef: $(FLOW_WORK)/$(1)/stamps/abstract build/$(1)/placed.odb
+build/$(1)/$(1).lef: $(FLOW_WORK)/$(1)/stamps/abstract build/$(1)/final.odb
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ROV_TIMING_VIEW=1
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
@@ -120,10 +166,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
-.PHONY: synth floorplan place abstracts
+.PHONY: synth floorplan place cts grt route final gds abstracts
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),build/$(level)/placed.odb)
+cts: $(foreach level,$(LEVELS),build/$(level)/cts.odb)
+grt: $(foreach level,$(LEVELS),build/$(level)/grt.odb)
+route: $(foreach level,$(LEVELS),build/$(level)/routed.odb)
+final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
+gds: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
 # CI: the slice through global placement, failing on an unconstrained endpoint,
@@ -133,12 +184,17 @@ ci-place: build/rov_slice/global_place.odb
 	$(call flow_make,rov_slice) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CHECK_ODB=3_3_place_gp.odb
 
-# Pictures of the placed levels for the run records. The top's also serves the
-# README, so it is drawn wider.
+# Pictures of the placed and routed levels for the run records. The top's also
+# serves the README, so it is drawn wider.
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 
 runs/%_placed.png: build/%/placed.odb
 	$(call flow_make,$*) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_ODB=3_place.odb PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=$(if $(filter rov_top,$*),600,480)
+	magick $@ -colors 32 PNG8:$@
+
+runs/%_routed.png: build/%/final.odb
+	$(call flow_make,$*) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=6_final.odb PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=$(if $(filter rov_top,$*),600,480)
 	magick $@ -colors 32 PNG8:$@

@@ -12,3 +12,6 @@ top_place_3,ff5f90e,rov_top,detailed placement,109.6,0.0,-1.2,0.099,,2278
 top_place_4,f23f406,rov_top,detailed placement,25.3,0.0,-1.1,0.099,,2248
 ticket_place_4,dd2b360,rov_ticket,detailed placement,49.3,0.0,-1.1,0.099,,5168
 top_place_5,dd2b360,rov_top,detailed placement,4.3,0.0,-1.2,0.099,,2245
+top_place_6,6b5c30f,rov_top,detailed placement,86.1,0.0,-1.3,0.100,,2220
+top_cts_1,6b5c30f,rov_top,global route (stopped at overflow),-29.1,-61.7,8.0,889,,2801
+top_grt_1,6b5c30f,rov_top,global route,-40.4,-120.0,-18.7,0,,2887

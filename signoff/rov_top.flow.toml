@@ -41,3 +41,155 @@ scheme = "reset"
 from = ["aresetn"]
 modes = ["func"]
 reason = "register reset, asserted asynchronously and released on aclk by a two-flop synchronizer"
+
+# Supply feed points: a bump array over the M9 straps, written by
+# flow/rov_top/feed_points.py (4 rows of 9 bumps, 43.2 um apart)
+[power]
+sources.VDD = [
+  ["M9", 6.864, 11.000],
+  ["M9", 6.864, 15.000],
+  ["M9", 6.864, 19.000],
+  ["M9", 6.864, 23.000],
+  ["M9", 93.264, 11.000],
+  ["M9", 93.264, 15.000],
+  ["M9", 93.264, 19.000],
+  ["M9", 93.264, 23.000],
+  ["M9", 179.664, 11.000],
+  ["M9", 179.664, 15.000],
+  ["M9", 179.664, 19.000],
+  ["M9", 179.664, 23.000],
+  ["M9", 266.064, 11.000],
+  ["M9", 266.064, 15.000],
+  ["M9", 266.064, 19.000],
+  ["M9", 266.064, 23.000],
+  ["M9", 352.464, 11.000],
+  ["M9", 352.464, 15.000],
+  ["M9", 352.464, 19.000],
+  ["M9", 352.464, 23.000],
+  ["M9", 50.064, 54.200],
+  ["M9", 50.064, 58.200],
+  ["M9", 50.064, 62.200],
+  ["M9", 50.064, 66.200],
+  ["M9", 136.464, 54.200],
+  ["M9", 136.464, 58.200],
+  ["M9", 136.464, 62.200],
+  ["M9", 136.464, 66.200],
+  ["M9", 222.864, 54.200],
+  ["M9", 222.864, 58.200],
+  ["M9", 222.864, 62.200],
+  ["M9", 222.864, 66.200],
+  ["M9", 309.264, 54.200],
+  ["M9", 309.264, 58.200],
+  ["M9", 309.264, 62.200],
+  ["M9", 309.264, 66.200],
+  ["M9", 6.864, 97.400],
+  ["M9", 6.864, 101.400],
+  ["M9", 6.864, 105.400],
+  ["M9", 6.864, 109.400],
+  ["M9", 93.264, 97.400],
+  ["M9", 93.264, 101.400],
+  ["M9", 93.264, 105.400],
+  ["M9", 93.264, 109.400],
+  ["M9", 179.664, 97.400],
+  ["M9", 179.664, 101.400],
+  ["M9", 179.664, 105.400],
+  ["M9", 179.664, 109.400],
+  ["M9", 266.064, 97.400],
+  ["M9", 266.064, 101.400],
+  ["M9", 266.064, 105.400],
+  ["M9", 266.064, 109.400],
+  ["M9", 352.464, 97.400],
+  ["M9", 352.464, 101.400],
+  ["M9", 352.464, 105.400],
+  ["M9", 352.464, 109.400],
+  ["M9", 50.064, 140.600],
+  ["M9", 50.064, 144.600],
+  ["M9", 50.064, 148.600],
+  ["M9", 50.064, 152.600],
+  ["M9", 136.464, 140.600],
+  ["M9", 136.464, 144.600],
+  ["M9", 136.464, 148.600],
+  ["M9", 136.464, 152.600],
+  ["M9", 222.864, 140.600],
+  ["M9", 222.864, 144.600],
+  ["M9", 222.864, 148.600],
+  ["M9", 222.864, 152.600],
+  ["M9", 309.264, 140.600],
+  ["M9", 309.264, 144.600],
+  ["M9", 309.264, 148.600],
+  ["M9", 309.264, 152.600],
+]
+sources.VSS = [
+  ["M9", 48.064, 11.000],
+  ["M9", 48.064, 15.000],
+  ["M9", 48.064, 19.000],
+  ["M9", 48.064, 23.000],
+  ["M9", 134.464, 11.000],
+  ["M9", 134.464, 15.000],
+  ["M9", 134.464, 19.000],
+  ["M9", 134.464, 23.000],
+  ["M9", 220.864, 11.000],
+  ["M9", 220.864, 15.000],
+  ["M9", 220.864, 19.000],
+  ["M9", 220.864, 23.000],
+  ["M9", 307.264, 11.000],
+  ["M9", 307.264, 15.000],
+  ["M9", 307.264, 19.000],
+  ["M9", 307.264, 23.000],
+  ["M9", 4.864, 54.200],
+  ["M9", 4.864, 58.200],
+  ["M9", 4.864, 62.200],
+  ["M9", 4.864, 66.200],
+  ["M9", 91.264, 54.200],
+  ["M9", 91.264, 58.200],
+  ["M9", 91.264, 62.200],
+  ["M9", 91.264, 66.200],
+  ["M9", 177.664, 54.200],
+  ["M9", 177.664, 58.200],
+  ["M9", 177.664, 62.200],
+  ["M9", 177.664, 66.200],
+  ["M9", 264.064, 54.200],
+  ["M9", 264.064, 58.200],
+  ["M9", 264.064, 62.200],
+  ["M9", 264.064, 66.200],
+  ["M9", 350.464, 54.200],
+  ["M9", 350.464, 58.200],
+  ["M9", 350.464, 62.200],
+  ["M9", 350.464, 66.200],
+  ["M9", 48.064, 97.400],
+  ["M9", 48.064, 101.400],
+  ["M9", 48.064, 105.400],
+  ["M9", 48.064, 109.400],
+  ["M9", 134.464, 97.400],
+  ["M9", 134.464, 101.400],
+  ["M9", 134.464, 105.400],
+  ["M9", 134.464, 109.400],
+  ["M9", 220.864, 97.400],
+  ["M9", 220.864, 101.400],
+  ["M9", 220.864, 105.400],
+  ["M9", 220.864, 109.400],
+  ["M9", 307.264, 97.400],
+  ["M9", 307.264, 101.400],
+  ["M9", 307.264, 105.400],
+  ["M9", 307.264, 109.400],
+  ["M9", 4.864, 140.600],
+  ["M9", 4.864, 144.600],
+  ["M9", 4.864, 148.600],
+  ["M9", 4.864, 152.600],
+  ["M9", 91.264, 140.600],
+  ["M9", 91.264, 144.600],
+  ["M9", 91.264, 148.600],
+  ["M9", 91.264, 152.600],
+  ["M9", 177.664, 140.600],
+  ["M9", 177.664, 144.600],
+  ["M9", 177.664, 148.600],
+  ["M9", 177.664, 152.600],
+  ["M9", 264.064, 140.600],
+  ["M9", 264.064, 144.600],
+  ["M9", 264.064, 148.600],
+  ["M9", 264.064, 152.600],
+  ["M9", 350.464, 140.600],
+  ["M9", 350.464, 144.600],
+  ["M9", 350.464, 148.600],
+  ["M9", 350.464, 152.600],
+]

@@ -12,9 +12,15 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Hardened partitions; their views come from each level's own run
+# Hardened partitions, with the views written from their routed and extracted databases
 [[macro]]
 name = "rov_slice"
+lef = "build/rov_slice/rov_slice.lef"
+gds = "build/rov_slice/final.gds"
+lib = { slow = "build/rov_slice/rov_slice_slow.lib", typical = "build/rov_slice/rov_slice_typical.lib", fast = "build/rov_slice/rov_slice_fast.lib" }
 
 [[macro]]
 name = "rov_ticket"
+lef = "build/rov_ticket/rov_ticket.lef"
+gds = "build/rov_ticket/final.gds"
+lib = { slow = "build/rov_ticket/rov_ticket_slow.lib", typical = "build/rov_ticket/rov_ticket_typical.lib", fast = "build/rov_ticket/rov_ticket_fast.lib" }

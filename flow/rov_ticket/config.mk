@@ -33,3 +33,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # Scan chains, stitched by location out from the east edge and back
 export SCAN_CHAINS = 8
 export SCAN_EDGE = east
+
+# Clock tree
+# The SRAM clock pins are kept off the clock net while the tree is built and joined to
+# the register tree after it. Repair runs in the hook, after the constraints are read
+# again over the tree. Hold is repaired with 8 ps to spare, since flat timing of the top
+# reads hold inside a partition a few picoseconds worse.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ROV_SDC_FILE = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export HOLD_SLACK_MARGIN = 8
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

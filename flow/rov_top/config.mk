@@ -13,7 +13,7 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_top.tcl
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export SDC_FILE = $(SDC_DIR)/rov_top.sdc
 export ADDITIONAL_LEFS = $(BUILD_DIR)/rov_slice/rov_slice.lef $(BUILD_DIR)/rov_ticket/rov_ticket.lef
-export GDS_ALLOW_EMPTY = fake.* rov_slice rov_ticket
+export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners, with the partitions' views written one corner per session
 export CORNERS = slow fast
@@ -38,7 +38,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PLACE_DENSITY = 0.55
+# The crossbar at the centre of the band overflowed global routing when placed at 0.55
+export PLACE_DENSITY = 0.40
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
@@ -47,3 +48,23 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_CLOCKS = clk clk clk aclk
 export SCAN_EDGE = east
+
+# Clock tree
+# The root gates stay off the clock net while the tree is built, and are then fed ahead
+# of it and balanced by hand against the partitions' views. Clock wires are estimated
+# on M5, and the supply mesh's M8 and M9 get a resistance. Repair runs in the hook,
+# after the constraints are read again over the tree.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top_wire_rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ROV_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 8
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_grt_pre.tcl
+
+# Finishing
+# The partitions' own GDS goes into the top's
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_post.tcl
+export ADDITIONAL_GDS = $(BUILD_DIR)/rov_slice/final.gds $(BUILD_DIR)/rov_ticket/final.gds

@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] top_clock_procs.tcl]
+set block [ord::get_db_block]
+
+# Fanout of scan_en
+# The functional mode holds scan_en at 0, which keeps repair away from its net, so the
+# case is lifted while repair buffers it.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+
+# Root gates ahead of the tree
+# One buffer at the clock entry drives a buffer beside each root gate.
+set gate_pins {}
+foreach entry $::root_gate_clocks {
+  lassign $entry gate_name net_name
+  set pin [[$block findInst $gate_name] findITerm CLK]
+  $pin connect [$block findNet $net_name]
+  lappend gate_pins [get_pins $gate_name/CLK]
+}
+set port_box [[$block findBTerm clk] getBBox]
+set entry_location [list [expr {[$port_box xMin] / 1000.0}] [expr {[$port_box yMin] / 1000.0 - 3}]]
+insert_buffer -load_pins $gate_pins -buffer_cell BUFx24_ASAP7_75t_R -location $entry_location \
+  -buffer_name root_gate_clk -net_name root_gate_clk
+foreach entry $::root_gate_clocks {
+  set gate_name [lindex $entry 0]
+  set box [[$block findInst $gate_name] getBBox]
+  insert_buffer -load_pins [get_pins $gate_name/CLK] -buffer_cell BUFx12_ASAP7_75t_R \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]] \
+    -buffer_name root_gate_clk -net_name root_gate_clk
+}
+
+# Delay buffers ahead of some loads until their clock arrives near a target. The
+# first buffer gives the step, and a last pass corrects the count.
+proc delay_clock {loads probe target location {clock_name clk}} {
+  set inserted 0
+  set start [clock_arrival $probe max slow $clock_name]
+  for {set pass 0} {$pass < 3 && $start < $target - 5} {incr pass} {
+    set count 1
+    if {$inserted > 0} {
+      set count [expr {max(1, round(($target - $start) / $::clock_delay_step))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+        -buffer_name clock_delay -net_name clock_delay
+    }
+    incr inserted $count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [clock_arrival $probe max slow $clock_name]
+    if {$inserted == 1} {
+      set ::clock_delay_step [expr {$arrival - $start}]
+    }
+    set start $arrival
+  }
+  return $inserted
+}
+
+# Balance against the partitions' views
+# Each partition's registers are reached at its pin's arrival plus the insertion delay
+# of its view. The latest of these and the top's registers sets the target, and the
+# others are delayed to it at the slow corner: the partitions at their root gates, and
+# the top's own registers ahead of the tree's root buffer.
+set ::clock_tree_built 1
+read_sdc $::env(ROV_SDC_FILE)
+estimate_parasitics -placement
+set registers [register_arrival slow]
+set target $registers
+foreach pair [root_gates] {
+  lassign $pair partition gate
+  set total($partition) [expr {[clock_arrival [get_pins [$partition getName]/clk] max slow] \
+    + [view_insertion [[$partition getMaster] getName] slow]}]
+  set target [expr {max($target, $total($partition))}]
+}
+set tree_loads {}
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[$iterm isInputSignal] && ![string match root_gate_clk* [[$iterm getInst] getName]]} {
+    lappend tree_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $tree_loads] == 0} {
+  utl::error FLW 986 "clk drives no tree"
+}
+set probe [lindex $tree_loads 0]
+set stages [delay_clock $tree_loads $probe [expr {[clock_arrival $probe max slow] + $target - $registers}] \
+  $entry_location]
+utl::info FLW 987 "top registers: $stages delay buffers for [format %.1f [expr {$target - $registers}]] ps"
+foreach pair [root_gates] {
+  lassign $pair partition gate
+  set pin [get_pins [$gate getName]/CLK]
+  set box [$gate getBBox]
+  set stages [delay_clock $pin $pin [expr {[clock_arrival $pin max slow] + $target - $total($partition)}] \
+    [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]]
+  utl::info FLW 988 "[$partition getName]: $stages delay buffers for\
+    [format %.1f [expr {$target - $total($partition)}]] ps"
+}
+
+# aclk delayed to clk
+# The register block's aclk tree is small, so every path between the two clocks would
+# lose the clk registers' latency. Buffers at the aclk port bring the aclk registers'
+# mean arrival to clk's.
+set port_box [[$block findBTerm aclk] getBBox]
+set aclk_location [list [expr {[$port_box xMin] / 1000.0 - 3}] [expr {[$port_box yMin] / 1000.0}]]
+set aclk_loads {}
+foreach iterm [[$block findNet aclk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set probe [lindex $aclk_loads 0]
+set registers [mean_clock_arrival clk slow]
+set shift [expr {$registers - [mean_clock_arrival aclk slow]}]
+set stages [delay_clock $aclk_loads $probe [expr {[clock_arrival $probe max slow aclk] + $shift}] \
+  $aclk_location aclk]
+utl::info FLW 983 "aclk: $stages delay buffers for [format %.1f $shift] ps"
+
+# Constraints again over the finished tree, so that the port budgets count from the
+# registers' mean clock arrival. ORFS has dropped SDC_FILE by this stage.
+read_sdc $::env(ROV_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup and hold repair at both corners, hold to the margin of HOLD_SLACK_MARGIN
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] top_clock_report.tcl]
