@@ -23,6 +23,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
 
+# Test mode only steers the top's reset synchronizers, and the partitions hold none
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level keeps the same test ports, and no partition logic depends on test mode"
+
 # Pin budgets, derived with the constraints: half the period where registers stand on both sides,
 # the top port's budget and 75 ps where a pin leads straight to a port, and 300 ps more for the
 # test pins, which come across the top from the east edge
