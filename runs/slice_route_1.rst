@@ -38,3 +38,20 @@ the 174 gates without a tree took the worst clock-pin slew at TT from 177 to
 87 ps and the pins over 60 ps from 1,183 to 24; the remaining 24 are on the
 register leaves that also carry the SRAM clock pins. That change has not been
 routed yet.
+
+The setup miss is the ``l2_ready`` input, whose 625 ps budget counts from the
+mean clock arrival (335 ps at SS), into the output register of the L2 FIFO,
+whose clock arrives 68 ps before that mean. Repair at global route had left it
+at +0.3 ps, and the extracted wires took the rest.
+
+========================== ============ ============ ============
+                           placed       global route routed,
+                           (place 4)                 sign-off
+========================== ============ ============ ============
+setup WNS at SS (ps)       +42.4        +0.3         -1.0
+hold WNS (ps)              -2.9         +8.0         +2.5 (FF)
+overflow / DRC markers     0.099 / -    0 / -        0 / 0
+cells placed               19,198       22,098       22,098
+cell area (um2)            3,270        3,631        3,631
+utilization                52.1%        56.8%        56.8%
+========================== ============ ============ ============
