@@ -74,7 +74,7 @@ ones.
 - The top's clock tree is balanced by hand against the partitions' insertion delay. Its free registers arrive up to 846 ps against 785 to 809 ps for the partitions, and the ticket unit's root gate keeps only 57 ps of enable setup (record `top_grt_1`), which would leave little at 1.0 GHz.
 - The top's global route converges only at a placement density of 0.40, which spreads the crossbar along the band. A taller band or interleaved shader pins would give it room.
 - Detailed routing is slow at both partitions' pin access (M2 end-of-line keep-outs): about 3.5 h for the slice and 3.75 h for the ticket unit on four threads of a loaded machine; the ticket unit's 3,388 hold buffers crowd it.
-- Two of 30 mutants survive at each partition and one at the top. The slice's retire FIFO read index and the top's retire-stage skid cannot be reached from the ports, because the ticket unit's retire ready never falls while a retire waits. A wrong successor link of slot 31 is masked while its predecessor is older and already eligible. The ticket unit's two survivors hold one retire-select row and one word at 0, which the guard run does not expose, because a stamp waits for all four banks and the others hide one bank's fault.
+- Two of 30 mutants survive at each partition and one at the top. The slice's retire FIFO read index and the top's retire-stage skid cannot be reached from the ports, because the ticket unit's retire ready never falls while a retire waits. A wrong successor link of slot 31 is masked while its predecessor is older and already eligible. The ticket unit's two survivors hold one retire-select row and one word at 0, and no run shows them yet. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
 - The ticket unit is 9% and the top's own logic 53% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
 - RTL freeze is not declared: the whole sign-off runs that could call for a last RTL change have not been read.
