@@ -15,5 +15,7 @@ top_place_5,dd2b360,rov_top,detailed placement,4.3,0.0,-1.2,0.099,,2245
 top_place_6,6b5c30f,rov_top,detailed placement,86.1,0.0,-1.3,0.100,,2220
 top_cts_1,6b5c30f,rov_top,global route (stopped at overflow),-29.1,-61.7,8.0,889,,2801
 top_grt_1,6b5c30f,rov_top,global route,-40.4,-120.0,-18.7,0,,2887
+slice_cts_1,2d09e6e,rov_slice,clock tree (hold repair stopped at RSZ-0060),9.8,,3.9,,,
+ticket_cts_1,2d09e6e,rov_ticket,clock tree (hold repair stopped at RSZ-0060),6.6,,-19.2,,,
 slice_route_1,245ab8d,rov_slice,detailed route and final report,-5.9,-70.2,2.5,0,0,3631
-ticket_route_1,245ab8d,rov_ticket,detailed route and final report,-2.3,,-12.1,0,0,
+ticket_route_1,245ab8d,rov_ticket,detailed route and final report,-2.3,-2.3,-12.1,0,0,5674

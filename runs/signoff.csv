@@ -24,3 +24,28 @@ rov_slice,setup_slack_ns,-0.001002
 rov_slice,synth_cells,19291
 rov_slice,timed_endpoints,20600
 rov_slice,wire_length_um,187288
+rov_ticket,bench_accepted_per_cycle,4
+rov_ticket,bench_cycles,3060
+rov_ticket,bench_eligible_latency_cycles,10
+rov_ticket,bench_idle_end_ns,3751.8
+rov_ticket,bench_idle_start_ns,628.8
+rov_ticket,bench_issued_per_cycle,4
+rov_ticket,bench_overlap_drain_per_cycle,1
+rov_ticket,bench_random_accepted_per_cycle,2.783
+rov_ticket,bench_random_issued_per_cycle,2.788
+rov_ticket,bench_reorder_accepted_per_cycle,4
+rov_ticket,bench_reorder_issued_per_cycle,4
+rov_ticket,bench_workload_end_ns,2966.9
+rov_ticket,bench_workload_start_ns,468.5
+rov_ticket,cell_area_um2,5674.01
+rov_ticket,core_area_um2,9076.46
+rov_ticket,die_area_um2,9473.03
+rov_ticket,excepted_endpoints,0
+rov_ticket,exceptions,1
+rov_ticket,hold_slack_ns,-0.012084
+rov_ticket,period_ns,1.04167
+rov_ticket,power_mw,5.55764
+rov_ticket,setup_slack_ns,0.002876
+rov_ticket,synth_cells,25091
+rov_ticket,timed_endpoints,37420
+rov_ticket,wire_length_um,287606

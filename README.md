@@ -68,8 +68,8 @@ ones.
 ## Open items
 
 - Nothing is signed off, and the 1.0 GHz ECO revision has not started. The top's detailed routing trial was stopped in its second pass (5,493 violations) so that this revision could land, and the top has not yet been rebuilt on the partitions' routed views, so it has no GDS and no whole `signoff run`.
-- The slice's whole `signoff run` on its routed database ended FAIL (record `slice_route_1`): routing, DRC, LVS, power, crossings and every function check pass, and it misses setup by 1.0 ps at SS, clock-pin slew (177 ps against 60 ps), signal slew on 16 pins, the 1% drop (1.011%) and one unread input. Each miss is a row in `signoff/pending`.
-- The ticket unit's whole `signoff run` had not ended at landing (gate-level simulation, DRC and mutants still running). Routing, LVS, drop, equivalence and the bench had passed. It misses hold by 12.1 ps at SS and 1.5 ps at FF, and its 1,024 word gates drive their spread-out flops without a buffer, which gives 349 ps of clock-pin slew at TT and 125 ps of port skew. A larger gate alone does not cure it (record `ticket_route_1`); buffers under the gates or the word flops placed beside them will.
+- The slice's whole `signoff run` on its routed database ended FAIL (record `slice_route_1`): routing, DRC, LVS, power, crossings and every function check pass, and it misses setup by 1.0 ps at SS, clock-pin slew (177 ps against 60 ps), signal slew on 16 pins, and the 1% drop (1.011%). Both partitions' unread `test_mode` input is now allowed by name with its reason, and the structure check passes on each alone. Each miss is a row in `signoff/pending`.
+- The ticket unit's whole `signoff run` ended FAIL (record `ticket_route_1`): routing, DRC, LVS, drop, gate-level simulation, mutants and the bench pass, setup keeps +2.9 ps, and it misses hold by 12.1 ps at SS and 1.5 ps at FF, and its 1,024 word gates drive their spread-out flops without a buffer, which gives 349 ps of clock-pin slew at TT and 125 ps of port skew. A larger gate alone does not cure it (record `ticket_route_1`); buffers under the gates or the word flops placed beside them will.
 - The project's own checks have run on the placed levels and, for scan shift, on both routed partitions. Flat timing, clock skew and idle power wait for the routed top (rows in `signoff/pending`).
 - The top's clock tree is balanced by hand against the partitions' insertion delay. Its free registers arrive up to 846 ps against 785 to 809 ps for the partitions, and the ticket unit's root gate keeps only 57 ps of enable setup (record `top_grt_1`), which would leave little at 1.0 GHz.
 - The top's global route converges only at a placement density of 0.40, which spreads the crossbar along the band. A taller band or interleaved shader pins would give it room.
