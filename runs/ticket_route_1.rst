@@ -18,10 +18,9 @@ when placed, and 66 of the 360 bins of 5 by 5 um were over 75% at global route.
 The flow's final report, extracted, in the functional mode: setup -2.3 ps at SS,
 hold -12.1 ps at SS and -1.5 ps at FF. Sign-off read setup at +2.9 ps.
 
-The whole ``signoff run`` on this database (``-j 4 --record``) had not ended
-when this record was written: gate-level simulation, DRC and mutants were still
-running. Routing, LVS, drop, equivalence, crossings, power and the bench had
-passed, and these checks had failed::
+The whole ``signoff run`` on this database (``-j 4 --record``) ended FAIL.
+Routing, DRC, LVS, drop, gate-level simulation, mutants, equivalence,
+crossings, power and the bench pass, and these checks failed::
 
     FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
     FAIL  electrical   fail slew/func/SS: 1359 pins over; worst g_bank[1].u_bank.u_drain.g_word[36].word_q[3]$_DFF_P_/CLK 0.5344 ns (at most 0.32)
