@@ -48,7 +48,7 @@ synth_settings = awk '/^\# Floorplan/ {exit} {print}' $(FLOW_DIR)/$(1)/config.mk
 # The stages after placement read the end of config.mk, one section each under these
 # exact headings, in this order. The floorplan and placement take what lies above them.
 # A stage's stamp holds its section and the hashes of the hook scripts that it names.
-late_stages := Clock tree|Global route|Detailed route|Finishing
+late_stages := Clock tree|Global route|Detailed route|Timing ECO|Finishing
 place_settings = awk '/^\# ($(late_stages))$$/ {exit} {print}' $(FLOW_DIR)/$(1)/config.mk | sha256sum | sed 's|-$$|$(1) floorplan and placement settings|';
 stage_settings = awk '/^\# ($(late_stages))$$/ {inside = ($$0 == "\# $(2)")} inside' $(FLOW_DIR)/$(1)/config.mk > $@.section; \
   cat $@.section; sha256sum $$(sed -n 's|.*FLOW_DIR)/\([A-Za-z0-9_]*\.tcl\).*|flow/\1|p' $@.section) < /dev/null; rm $@.section;
@@ -67,6 +67,9 @@ pdn_script_rov_ticket := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_top := $(FLOW_DIR)/pdn_top.tcl
 place_hooks_rov_top := $(FLOW_DIR)/reset_place.tcl
 gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+eco_script_rov_slice := $(FLOW_DIR)/eco.tcl
+eco_script_rov_ticket := $(FLOW_DIR)/eco.tcl
+eco_script_rov_top := $(FLOW_DIR)/top_eco.tcl
 
 define level_rules
 
@@ -128,11 +131,24 @@ build/$(1)/routed.odb: $(FLOW_WORK)/$(1)/stamps/route build/$(1)/grt.odb
 	$$(call flow_make,$(1)) do-5_2_route
 	cp $(call flow_results,$(1))/5_2_route.odb $$@
 
-# Filler cells, extraction and the final report, then the GDS
-$(FLOW_WORK)/$(1)/stamps/final: $(FLOW_WORK)/$(1)/stamps/route FORCE
+# Timing ECO on the routed database: flow/eco.tcl on a partition (clock buffers under
+# the clock gates and ahead of the SRAMs), flow/top_eco.tcl on the top (root gates and
+# clock leaves, against the partitions' final views); then slew, setup and hold repair,
+# and an incremental route of the nets that changed
+$(FLOW_WORK)/$(1)/stamps/eco: $(FLOW_WORK)/$(1)/stamps/route FORCE
+	$$(call stamp,$$< $(eco_script_$(1)),$$(call stage_settings,$(1),Timing ECO))
+
+build/$(1)/eco.odb: $(FLOW_WORK)/$(1)/stamps/eco build/$(1)/routed.odb
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(eco_script_$(1)) RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_INPUT=$(CURDIR)/build/$(1)/routed.odb ECO_OUTPUT=$(call flow_results,$(1))/5_2_eco.odb
+	cp $(call flow_results,$(1))/5_2_eco.odb $$@
+
+# Filler cells, extraction and the final report, then the GDS, from the timing ECO
+$(FLOW_WORK)/$(1)/stamps/final: $(FLOW_WORK)/$(1)/stamps/eco FORCE
 	$$(call stamp,$$<,$$(call stage_settings,$(1),Finishing))
 
-build/$(1)/final.odb: $(FLOW_WORK)/$(1)/stamps/final build/$(1)/routed.odb
+build/$(1)/final.odb: $(FLOW_WORK)/$(1)/stamps/final build/$(1)/eco.odb
+	cp build/$(1)/eco.odb $(call flow_results,$(1))/5_2_route.odb
 	$$(call flow_make,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	cp $(call flow_results,$(1))/6_final.odb $$@
@@ -166,13 +182,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
-.PHONY: synth floorplan place cts grt route final gds abstracts
+.PHONY: synth floorplan place cts grt route eco final gds abstracts
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),build/$(level)/placed.odb)
 cts: $(foreach level,$(LEVELS),build/$(level)/cts.odb)
 grt: $(foreach level,$(LEVELS),build/$(level)/grt.odb)
 route: $(foreach level,$(LEVELS),build/$(level)/routed.odb)
+eco: $(foreach level,$(LEVELS),build/$(level)/eco.odb)
 final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 gds: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)

@@ -54,5 +54,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export HOLD_SLACK_MARGIN = 8
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
+# Timing ECO
+# On the routed database (flow/eco.tcl): each clock gate whose registers span 5 um or
+# more with it drives them through a BUFx8 at their middle, or through two, one for each
+# half, where they span more than 70 um; the SRAMs' clock pins get a BUFx4 of their own.
+export ECO_GATE_BUFFER = BUFx8_ASAP7_75t_R
+export ECO_GATE_SPAN = 5
+export ECO_GATE_SPLIT = 70
+export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
+
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

@@ -64,6 +64,18 @@ export HOLD_SLACK_MARGIN = 8
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_grt_pre.tcl
 
+# Timing ECO
+# On the routed database (flow/top_eco.tcl): the root gates become ICGx4, clock pins over
+# 75 ps at the slow corner get a BUFx8 beside them, and delay buffers ahead of each root
+# gate balance its partition against the top's registers through the partition's view.
+export ECO_ROOT_GATE = ICGx4_ASAP7_75t_R
+export ECO_CLOCK_SLEW = 75
+export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+# The top's first detailed route kept about 40 violations beside the clock entry, where the
+# tree stage stacks its delay buffers, through its later iterations (3.4 min each): the
+# ECO's route stops after 10.
+export ECO_ROUTE_ITERATIONS = 10
+
 # Finishing
 # The partitions' own GDS goes into the top's
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_post.tcl
