@@ -19,3 +19,4 @@ slice_cts_1,2d09e6e,rov_slice,clock tree (hold repair stopped at RSZ-0060),9.8,,
 ticket_cts_1,2d09e6e,rov_ticket,clock tree (hold repair stopped at RSZ-0060),6.6,,-19.2,,,
 slice_route_1,245ab8d,rov_slice,detailed route and final report,-5.9,-70.2,2.5,0,0,3631
 ticket_route_1,245ab8d,rov_ticket,detailed route and final report,-2.3,-2.3,-12.1,0,0,5674
+slice_eco_1,51bc851,rov_slice,timing ECO and final report,-4.7,-43.9,-3.9,,0,3699
