@@ -3,6 +3,11 @@
 # arrival at the top's own registers. Written at each corner.
 
 source [file join [file dirname [info script]] top_clock_procs.tcl]
+# mean_clock_arrival comes with the constraints' helpers, which the final report's
+# flattened SDC does not source
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
 
 set channel [open $::env(REPORTS_DIR)/top_clock.rpt w]
 foreach corner {slow fast} {

@@ -20,13 +20,13 @@ foreach entry $::root_gate_clocks {
 set port_box [[$block findBTerm clk] getBBox]
 set entry_location [list [expr {[$port_box xMin] / 1000.0}] [expr {[$port_box yMin] / 1000.0 - 3}]]
 insert_buffer -load_pins $gate_pins -buffer_cell BUFx24_ASAP7_75t_R -location $entry_location \
-  -buffer_name root_gate_clk -net_name root_gate_clk
+  -buffer_name root_gate_clk -net_name root_gate_clk_net
 foreach entry $::root_gate_clocks {
   set gate_name [lindex $entry 0]
   set box [[$block findInst $gate_name] getBBox]
   insert_buffer -load_pins [get_pins $gate_name/CLK] -buffer_cell BUFx12_ASAP7_75t_R \
     -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]] \
-    -buffer_name root_gate_clk -net_name root_gate_clk
+    -buffer_name root_gate_clk -net_name root_gate_clk_net
 }
 
 # Delay buffers ahead of some loads until their clock arrives near a target. The
@@ -41,7 +41,7 @@ proc delay_clock {loads probe target location {clock_name clk}} {
     }
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -location $location \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
     }
     incr inserted $count
     estimate_parasitics -placement

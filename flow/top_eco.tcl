@@ -152,35 +152,82 @@ utl::info FLW 998 "$leaf_buffers clock nets got a buffer beside their pins over 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Delay buffers ahead of each root gate bring its partition's registers back to the top's
-# own: the clock at the partition's pin plus its view's insertion delay, at the slow corner,
-# against the top registers' mean late arrival, as the clock tree stage balanced them. The
-# views are the partitions' final ones, which may have changed since the tree was built.
+# Each partition's registers are brought to the top's own: the clock at the partition's
+# pin plus the middle of its view's earliest and latest clock tree paths, at the slow
+# corner, against the top registers' mean late arrival. The middle stands for the
+# partition registers' mean arrival, from which its port budgets count (the tree stage
+# balanced the latest path, which left the ticket unit's registers about 100 ps early).
+# Delay buffers ahead of the root gate are added, or the tree stage's removed.
+proc view_clock_tree_path {master corner kind} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {[file tail $file] ne "${master}_$corner.lib"} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp "${kind}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"" $text -> delay]} {
+      return $delay
+    }
+  }
+  utl::error FLW 999 "no $kind clock tree path for $master at the $corner corner"
+}
+
+# The delay buffer that drives a root gate's clock pin directly, or nothing
+proc delay_ahead {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] getName] eq "BUFx2_ASAP7_75t_R"
+          && [regexp {^(clock|root)_delay} [$driver getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
 set registers [register_arrival slow]
 foreach pair [root_gates] {
   lassign $pair partition gate
   set pin [get_pins [$partition getName]/clk]
   lassign [dict get $partition_arrival [$partition getName]] before slew_before
-  set insertion [view_insertion [[$partition getMaster] getName] slow]
+  set master [[$partition getMaster] getName]
+  set insertion [expr {([view_clock_tree_path $master slow max] + [view_clock_tree_path $master slow min]) / 2.0}]
   set wanted [expr {$registers - $insertion}]
   set after [clock_arrival $pin max slow]
   set box [$gate getBBox]
   set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-  set delays 0
-  set step 0.0
-  while {$delays < 16 && $after < $wanted - max(5.0, $step / 2)} {
+  set added 0
+  set removed 0
+  set step 25.0
+  while {$added < 16 && $after < $wanted - $step / 2} {
     set previous $after
     insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell BUFx2_ASAP7_75t_R \
-      -location $location -buffer_name root_delay -net_name root_delay
+      -location $location -buffer_name root_delay_buf -net_name root_delay_net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set after [clock_arrival $pin max slow]
-    set step [expr {$after - $previous}]
-    incr delays
+    set step [expr {max(10.0, $after - $previous)}]
+    incr added
   }
-  utl::info FLW 997 [format "%s: %s; clock at its pin %.1f ps (slew %.1f ps) before, %.1f ps (slew %.1f ps) with %d delay buffers, against %.1f ps for registers at %.1f ps through %.1f ps of insertion" \
+  while {$added == 0 && $removed < 16 && $after > $wanted + $step / 2} {
+    set driver [delay_ahead $gate]
+    if {$driver eq ""} {
+      break
+    }
+    set previous $after
+    remove_buffers [list [$driver getName]]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set after [clock_arrival $pin max slow]
+    set step [expr {max(10.0, $previous - $after)}]
+    incr removed
+  }
+  utl::info FLW 997 [format "%s: %s; clock at its pin %.1f ps (slew %.1f ps) before, %.1f ps (slew %.1f ps) with %d delay buffers added and %d removed, against %.1f ps for registers at %.1f ps through %.1f ps of mean insertion" \
     [$partition getName] $::env(ECO_ROOT_GATE) $before $slew_before $after [get_property $pin slew_max] \
-    $delays $wanted $registers $insertion]
+    $added $removed $wanted $registers $insertion]
 }
 
 proc legalize_new {block before_insts} {
@@ -266,4 +313,16 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 995 "the ECO left unrouted nets"
 }
+# A net that bears an instance's name cannot stand in the Verilog netlist: the tree stage
+# named its delay buffers and their nets alike (clock_delay*, root_gate_clk*). Those nets
+# take a suffix; the wires stay as they are.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+utl::info FLW 989 "$renamed nets renamed apart from the instances of the same name"
 orfs_write_db $::env(ECO_OUTPUT)
