@@ -288,6 +288,17 @@ functional flop that needs a reset uses a synchronous one. Every clock gate is
 synchronizer, and chains are at most about 1,250 flops long: four in a slice,
 eight in the ticket unit and four of the top's own.
 
+In layout, an ``ICGx1`` reaches a word's 7 or 8 flops with up to 350 ps of
+clock slew where they lie far apart, against the 60 ps that sign-off allows.
+Each gate whose flops lie 5 um or more apart therefore drives them through a
+BUFx8 at their middle (two beyond 70 um): in the slice by the timing ECO on
+the routed database, and in the ticket unit at its clock tree stage. Each
+SRAM's two clock pins get a buffer of their own. At the top the root gates
+become ``ICGx4``, which drive a partition's 14 fF clock pin, and each
+partition is balanced against the top's registers through the middle of its
+view's earliest and latest clock tree paths, which stands for the mean arrival
+at its registers that its port budgets count from.
+
 ``rst_n`` and ``aresetn`` each pass a two-flop synchronizer in ``rov_top``
 (``rov_reset_sync``), asserted at once and released on the clock, and in
 ``test_mode`` the synchronized reset follows the port. The partitions receive

@@ -20,3 +20,7 @@ ticket_cts_1,2d09e6e,rov_ticket,clock tree (hold repair stopped at RSZ-0060),6.6
 slice_route_1,245ab8d,rov_slice,detailed route and final report,-5.9,-70.2,2.5,0,0,3631
 ticket_route_1,245ab8d,rov_ticket,detailed route and final report,-2.3,-2.3,-12.1,0,0,5674
 slice_eco_1,51bc851,rov_slice,timing ECO and final report,-4.7,-43.9,-3.9,,0,3699
+ticket_eco_1,51bc851,rov_ticket,timing ECO (detailed route stopped after its first pass),2.1,0.0,8.0,,41697,
+ticket_grt_2,51bc851,rov_ticket,global route with the word-gate buffers at the clock tree stage,7.6,,8.0,0,,
+top_route_1,4b47f96,rov_top,detailed route and final report,-42.9,-241.5,-46.0,0,0,2911
+top_eco_1,0168883,rov_top,timing ECO (detailed route stopped on DRT-1231 in its third pass),0.9,0.0,-4.2,,518,

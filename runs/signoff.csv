@@ -49,3 +49,28 @@ rov_ticket,setup_slack_ns,0.002876
 rov_ticket,synth_cells,25091
 rov_ticket,timed_endpoints,37420
 rov_ticket,wire_length_um,287606
+rov_top,bench_accepted_per_cycle,4
+rov_top,bench_cycles,3060
+rov_top,bench_eligible_latency_cycles,10
+rov_top,bench_idle_end_ns,3751.8
+rov_top,bench_idle_start_ns,628.8
+rov_top,bench_issued_per_cycle,4
+rov_top,bench_overlap_drain_per_cycle,1
+rov_top,bench_random_accepted_per_cycle,2.783
+rov_top,bench_random_issued_per_cycle,2.788
+rov_top,bench_reorder_accepted_per_cycle,4
+rov_top,bench_reorder_issued_per_cycle,4
+rov_top,bench_workload_end_ns,2966.9
+rov_top,bench_workload_start_ns,468.5
+rov_top,cell_area_um2,2911.38
+rov_top,core_area_um2,58996.5
+rov_top,die_area_um2,60066.8
+rov_top,excepted_endpoints,1347
+rov_top,exceptions,7
+rov_top,hold_slack_ns,-0.046201
+rov_top,max_delays_ns,1
+rov_top,period_ns,1.04167
+rov_top,setup_slack_ns,-0.041811
+rov_top,synth_cells,12228
+rov_top,timed_endpoints,16466
+rov_top,wire_length_um,256023
