@@ -55,7 +55,7 @@ def is_inverter(inst):
 def scan_loads(net, inverted, depth=0):
     """Where the scan path goes from a net, with the inversions on the way."""
     found = []
-    if net is None or depth > 8:
+    if net is None or depth > 64:
         return found
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):

@@ -62,7 +62,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | SLVT share | at most 35% | routed: slice 12.3%, ticket unit 6.2%, top 10.7%, design 10.9% | `make check-structure` on `slice_eco_1`, `ticket_route_1`, `top_route_1` |
 | flops behind clock gates | at least 90% | routed: top 92.5%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
-| scan chains shift end to end | every chain | slice after its ECO 4 chains of 1,204 to 1,205 flops, routed ticket unit 8 of 1,099 to 1,100; routed top: 28 chains trace end to end, but 45 of its 3,196 flops lie on no traced chain and the shift simulation does not build (the same names) | `make check-scan-rov_slice check-scan-rov_ticket check-scan-rov_top` |
+| scan chains shift end to end | every chain | slice after its ECO 4 chains of 1,204 to 1,205 flops, routed ticket unit 8 of 1,099 to 1,100; routed top: all 28 chains trace end to end with all 3,196 of its flops, once the check follows up to 64 repeaters on a link (hold repair put 9 on one, and the old limit of 8 cut three chains); its shift simulation does not build (the same names) | `make check-scan-rov_slice check-scan-rov_ticket check-scan-rov_top` |
 | idle standard-cell power | at most 15% of workload | 3.1% before a clock tree (0.58 of 18.6 mW); not run on the routed top (the same names) | `make check-idle-power CHECK_STAGE=placed` |
 | flat timing and clock skew across the hierarchy | met, 100 ps | not measured on the routed top: its parasitics do not load (the same names) | `make check-flat-timing` on `top_route_1` |
 
@@ -77,7 +77,6 @@ power figure is still that of the placed netlists.
 - The ticket unit's figures of record are still those of its first route (`ticket_route_1`): hold -12.1 ps, and 349 ps of clock-pin slew from its 1,024 unbuffered word gates. The same ECO fixed the slew on estimated wires, but its route left 41,697 violations after the first pass and was stopped (`ticket_eco_1`). The buffers now go in at its clock tree stage, with more global-route room on M2 and M3; that rebuild reached global route (setup +7.6 ps, no overflow) and has not been routed.
 - The top is routed and has a GDS and a whole `signoff run` (`top_route_1`), built on the partitions' views before the slice's ECO. The tree stage named 46 delay buffers and their nets alike, so its netlist could not be read for equivalence, crossings, power, drop or the final gate-level simulation, nor for the project's flat timing, skew, idle power and scan simulation; the flow now names them apart. It misses setup by 41.8 ps and hold by 46.2 ps, clock-pin slew and port skew on the reset synchronizer's copies, slew on 54 pins (1.127 ns), the slice's changed abstract, and LVS with one short inside `u_slice3`, not yet traced. DRC passes on the windows drawn.
 - The top's timing ECO (`top_eco_1`) makes the root gates ICGx4 and balances each partition through the middle of its view's clock tree paths, since the tree stage balanced the latest path and left the ticket unit's registers about 100 ps early. On estimated wires it read setup +0.9 ps, but its detailed route stopped on DRT-1231 and the database was not written. It needs the router's retry for that error, and the top is to be rebuilt on the partitions' final views.
-- The own checks' 45 retire-stage flops on no traced scan chain of the routed top are not yet diagnosed; the placed top traced all of them.
 - Routed utilization is 57.6% for the slice and 63.1% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
 - Detailed routing is slow at pin access on M2: about 1 h 50 min for the slice's ECO route and 2 h 44 min for the top on eight threads, beside 3.5 to 3.75 h for each partition's first route.
 - Two of 30 mutants survive at each partition and one at the top. The slice's retire FIFO read index and the top's retire-stage skid cannot be reached from the ports, because the ticket unit's retire ready never falls while a retire waits. A wrong successor link of slot 31 is masked while its predecessor is older and already eligible. The ticket unit's two survivors hold one retire-select row and one word at 0, and no run shows them yet. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
