@@ -91,3 +91,29 @@ abstract: after the slice's ECO its cells reach 0.23 um from its west edge,
 where the old abstract's obstructions began at 0.86 um. The LVS short lies
 inside ``u_slice3``; where, and whether it has the same cause, was not traced
 in this session.
+
+Nets renamed, and the checks that could not run
+-----------------------------------------------
+
+``flow/rename_nets.tcl`` then gave the 46 nets a suffix in this database
+(wires, cells and places unchanged), and ``signoff run --only
+rtl,structure,crossings,equiv,power,ir,gatesim,parasitics,slack,clocks,electrical,macros``
+ran on it (no verdict: a partial run). RTL, equivalence, parasitics, power and
+the final netlist's gate-level simulation pass. Structure passes once the
+register block's unread inputs (address bits 1:0, protection, data bits and
+strobes that no writable field uses) and its two constant response bits are
+listed under ``[[allow]]`` with the register map as reason. The others::
+
+    fail reset/rst_n: rst_n to u_core_reset.stage1: stage 1 of 2 (u_core_reset.stage1) must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset.stage2[0], u_core_reset.stage2[1], u_core_reset.stage2[2] and 4 more
+    fail drop/VDD: 6.6737 % (at most 2), 46.7 mV at u_slice2 (251.856, 68.397)
+    fail drop/VSS: 5.8721 % (at most 2), 41.1 mV at u_slice1 (179.28, 68.013)
+    fail setup/func/SS: -0.046786 ns (at least 0), sw1_valid to u_crossbar.g_port[1].u_port.g_entry[1].u_gate.u_icg/ENA; 23 of 7352 endpoints miss
+    fail hold/func/FF: -0.022927 ns (at least 0), l2b3_ready to u_slice3/l2_ready; 8 of 7350 endpoints miss
+
+With every net annotated, hold at FF is -22.9 ps on 8 endpoints rather than
+-46.2 ps on 87. The reset synchronizer's structure is an RTL matter (see the
+README's RTL freeze). The project's flat timing (``make check-flat-timing``)
+on this database with the partitions of ``slice_eco_1`` and
+``ticket_route_1`` reads setup -171.0 ps at SS, on ``scan_in[20]`` into a
+ticket word flop's scan input through 600 ps of the ticket unit's hold
+buffers, and hold -35.7 ps; all 28 scan chains trace end to end.

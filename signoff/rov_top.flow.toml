@@ -193,3 +193,25 @@ sources.VSS = [
   ["M9", 350.464, 148.600],
   ["M9", 350.464, 152.600],
 ]
+
+# Register block ports that the design does not read or drive, as the interface
+# description's register map and AXI4-Lite section give them
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]"]
+reason = "the register block ignores the protection type of an access"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register field lies in these data bits: CONTROL keeps bits 4:0 and 8, CLEAR bit 0, so bytes 2 and 3 and their strobes write nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2), whose low bit is 0"

@@ -18,7 +18,8 @@ whole `signoff run`: the slice after a timing ECO on its routed database
 (`slice_eco_1`), the ticket unit from its first route (`ticket_route_1`), and
 the top on the partitions' views of those runs (`top_route_1`), with a timing
 ECO of the top after it (`top_eco_1`). No level passes yet; the open items
-are listed below. The RTL is frozen at commit 6b5c30f.
+are listed below. RTL freeze is not declared: the top's crossings check
+calls for one more change to the core reset's synchronizer.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | setup and hold after routing, top | met | sign-off: setup -41.8 ps at SS, hold -46.2 ps at FF (87 endpoints into `u_slice3`); 0 routing violations after 12 passes (2 h 44 min on 8 threads). The top's ECO read +0.9 ps setup on estimated wires and did not finish routing | `top_route_1`, `top_eco_1` |
 | top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 102.8 ps at TT (2 reset synchronizer copies), port skew 109.8 ps, sign-off clock skew 137 ps | `top_route_1` |
 | top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS finds 1 short (VDD inside `u_slice3`) | `top_route_1` |
-| top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | could not run: the tree stage named 46 delay buffers and their nets alike, which no netlist reader takes (fixed in the flow, not yet rebuilt) | `top_route_1` |
+| top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | first run: could not read the netlist, since the tree stage named 46 delay buffers and their nets alike (fixed in the flow). With those nets renamed on the same database (`flow/rename_nets.tcl`): equivalence, power, structure and gate-level simulation pass; drop 6.67% of VDD against 2%; crossings fail on the reset synchronizer | `top_route_1` |
 | slice cells (`PENDING_ENTRIES` = 38) | about 19,000 | 19,294 synthesized, 19,198 placed | `slice_place_4` |
 | ticket unit cells | about 22,000 | 25,091 synthesized, 23,893 placed (+9%) | `ticket_place_4` |
 | top's own cells | about 9,000 | 12,233 synthesized, 13,808 placed (+53%) | `top_place_6` |
@@ -64,7 +65,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | slice after its ECO 4 chains of 1,204 to 1,205 flops, routed ticket unit 8 of 1,099 to 1,100; routed top: all 28 chains trace end to end with all 3,196 of its flops, once the check follows up to 64 repeaters on a link (hold repair put 9 on one, and the old limit of 8 cut three chains); its shift simulation does not build (the same names) | `make check-scan-rov_slice check-scan-rov_ticket check-scan-rov_top` |
 | idle standard-cell power | at most 15% of workload | 3.1% before a clock tree (0.58 of 18.6 mW); not run on the routed top (the same names) | `make check-idle-power CHECK_STAGE=placed` |
-| flat timing and clock skew across the hierarchy | met, 100 ps | not measured on the routed top: its parasitics do not load (the same names) | `make check-flat-timing` on `top_route_1` |
+| flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -171.0 ps (a scan input into a ticket word flop, through 600 ps of hold buffers), hold -35.7 ps | `make check-flat-timing` on `top_route_1` (nets renamed), `slice_eco_1`, `ticket_route_1` |
 
 The own checks' figures on routed databases are from runs in this
 revision's work tree on the final databases of the records named; the idle
@@ -75,7 +76,7 @@ power figure is still that of the placed netlists.
 - Nothing is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
 - The slice, after a timing ECO on its routed database that put a BUFx8 under its spread clock gates and a BUFx4 ahead of each SRAM's clock pins (record `slice_eco_1`): clock-pin slew (43.9 ps) and the drop (0.882%) now pass, with routing, DRC, LVS and every function check. It misses setup by 0.4 ps at SS, hold by 3.9 ps at FF on three scan links, port skew by 2.1 ps on one tag gate left without a buffer, and slew on 16 signal pins (0.343 ns against 0.32). The ECO repaired on estimated wires, which did not see these.
 - The ticket unit's figures of record are still those of its first route (`ticket_route_1`): hold -12.1 ps, and 349 ps of clock-pin slew from its 1,024 unbuffered word gates. The same ECO fixed the slew on estimated wires, but its route left 41,697 violations after the first pass and was stopped (`ticket_eco_1`). The buffers now go in at its clock tree stage, with more global-route room on M2 and M3; that rebuild reached global route (setup +7.6 ps, no overflow) and has not been routed.
-- The top is routed and has a GDS and a whole `signoff run` (`top_route_1`), built on the partitions' views before the slice's ECO. The tree stage named 46 delay buffers and their nets alike, so its netlist could not be read for equivalence, crossings, power, drop or the final gate-level simulation, nor for the project's flat timing, skew, idle power and scan simulation; the flow now names them apart. It misses setup by 41.8 ps and hold by 46.2 ps, clock-pin slew and port skew on the reset synchronizer's copies, slew on 54 pins (1.127 ns), the slice's changed abstract, and LVS with one short inside `u_slice3`, not yet traced. DRC passes on the windows drawn.
+- The top is routed and has a GDS and a whole `signoff run` (`top_route_1`), built on the partitions' views before the slice's ECO. The tree stage named 46 delay buffers and their nets alike, so its netlist could not be read for equivalence, crossings, power, drop or the final gate-level simulation, nor for the project's own netlist checks; the flow now names them apart. With those nets renamed on the same database (`flow/rename_nets.tcl`, by hand), the RTL, structure, equivalence, power and gate-level checks pass, and the drop (6.67% against 2%), crossings (the reset synchronizer, see RTL freeze) and flat timing (setup -171.0 ps on a scan input path) miss. It misses setup by 41.8 ps and hold by 46.2 ps, clock-pin slew and port skew on the reset synchronizer's copies, slew on 54 pins (1.127 ns), the slice's changed abstract, and LVS with one short inside `u_slice3`, not yet traced. DRC passes on the windows drawn.
 - The top's timing ECO (`top_eco_1`) makes the root gates ICGx4 and balances each partition through the middle of its view's clock tree paths, since the tree stage balanced the latest path and left the ticket unit's registers about 100 ps early. On estimated wires it read setup +0.9 ps, but its detailed route stopped on DRT-1231 and the database was not written. It needs the router's retry for that error, and the top is to be rebuilt on the partitions' final views.
 - Routed utilization is 57.6% for the slice and 63.1% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
 - Detailed routing is slow at pin access on M2: about 1 h 50 min for the slice's ECO route and 2 h 44 min for the top on eight threads, beside 3.5 to 3.75 h for each partition's first route.
@@ -86,12 +87,16 @@ power figure is still that of the placed netlists.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6b5c30f, the last change under `rtl/`. The whole
-sign-off runs of every level (`slice_eco_1`, `ticket_route_1`, `top_route_1`)
-and the project's own checks on the routed databases call for no RTL change:
-their misses lie in the clock trees, the repair and the layout. Any later
-change to `rtl/` names its reason: a report, a review finding or a failing
-test.
+Not declared. The whole sign-off runs of every level (`slice_eco_1`,
+`ticket_route_1`, `top_route_1`) were read, and their misses lie in the clock
+trees, the repair and the layout, with one exception: `crossings` on the
+routed top fails the core reset's synchronizer, whose one first stage feeds
+its seven second stages (the copies beside each port group), where a first
+stage may feed one flop only. One second stage followed by seven third-stage
+copies keeps the copies in step and meets the rule, at one more cycle of
+reset release. That change, with its bench and mutant runs, is the last that
+these runs call for; RTL freeze follows it. `rtl/` has not changed since
+commit 6b5c30f.
 
 ## Using it
 
