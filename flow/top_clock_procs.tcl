@@ -19,9 +19,9 @@ proc clock_arrival {pin side corner {clock_name clk}} {
   return $arrival
 }
 
-# Insertion delay of a partition's clock pin at one corner: the rise of the max clock
-# tree path in its view, read from the Liberty file itself
-proc view_insertion {master corner} {
+# Clock tree path of a partition's view at one corner, its rise, "max" for the latest and
+# "min" for the earliest, read from the Liberty file itself
+proc view_clock_tree_path {master corner kind} {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
     if {[file tail $file] ne "${master}_$corner.lib"} {
       continue
@@ -29,11 +29,16 @@ proc view_insertion {master corner} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> delay]} {
+    if {[regexp "${kind}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"" $text -> delay]} {
       return $delay
     }
   }
-  utl::error FLW 981 "no clock tree path for $master at the $corner corner"
+  utl::error FLW 981 "no $kind clock tree path for $master at the $corner corner"
+}
+
+# Insertion delay of a partition's clock pin at one corner: the latest clock tree path
+proc view_insertion {master corner} {
+  return [view_clock_tree_path $master $corner max]
 }
 
 # Clock gate whose output reaches a pin through buffers, or nothing

@@ -158,21 +158,6 @@ sta::worst_slack_cmd max
 # partition registers' mean arrival, from which its port budgets count (the tree stage
 # balanced the latest path, which left the ticket unit's registers about 100 ps early).
 # Delay buffers ahead of the root gate are added, or the tree stage's removed.
-proc view_clock_tree_path {master corner kind} {
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    if {[file tail $file] ne "${master}_$corner.lib"} {
-      continue
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {[regexp "${kind}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"" $text -> delay]} {
-      return $delay
-    }
-  }
-  utl::error FLW 999 "no $kind clock tree path for $master at the $corner corner"
-}
-
 # The delay buffer that drives a root gate's clock pin directly, or nothing
 proc delay_ahead {gate} {
   set net [[$gate findITerm CLK] getNet]
@@ -314,15 +299,7 @@ if {![design_is_routed]} {
   utl::error FLW 995 "the ECO left unrouted nets"
 }
 # A net that bears an instance's name cannot stand in the Verilog netlist: the tree stage
-# named its delay buffers and their nets alike (clock_delay*, root_gate_clk*). Those nets
-# take a suffix; the wires stay as they are.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-utl::info FLW 989 "$renamed nets renamed apart from the instances of the same name"
+# named its delay buffers and their nets alike until it was corrected
+source [file join [file dirname [info script]] rename_nets.tcl]
+rename_nets_apart $block
 orfs_write_db $::env(ECO_OUTPUT)
