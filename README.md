@@ -93,9 +93,10 @@ trees, the repair and the layout, with one exception: `crossings` on the
 routed top fails the core reset's synchronizer, whose one first stage feeds
 its seven second stages (the copies beside each port group), where a first
 stage may feed one flop only. One second stage followed by seven third-stage
-copies keeps the copies in step and meets the rule, at one more cycle of
-reset release. That change, with its bench and mutant runs, is the last that
-these runs call for; RTL freeze follows it. `rtl/` has not changed since
+copies would keep the copies in step and give the first stage a single load,
+at one more cycle of reset release; it has not been written or run. That
+change, with its bench and mutant runs, is the last that these runs call for;
+RTL freeze follows it. `rtl/` has not changed since
 commit 6b5c30f.
 
 ## Using it
