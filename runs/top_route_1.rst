@@ -116,4 +116,6 @@ README's RTL freeze). The project's flat timing (``make check-flat-timing``)
 on this database with the partitions of ``slice_eco_1`` and
 ``ticket_route_1`` reads setup -171.0 ps at SS, on ``scan_in[20]`` into a
 ticket word flop's scan input through 600 ps of the ticket unit's hold
-buffers, and hold -35.7 ps; all 28 scan chains trace end to end.
+buffers, and hold -35.7 ps. The scan check traces all 28 chains with all
+3,196 of the top's flops and shifts 2,806 cycles through them in Icarus (563 s).
+Clock skew over all registers is 292.3 ps at SS and 183.0 ps at FF.
