@@ -64,7 +64,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | flops behind clock gates | at least 90% | routed: top 92.5%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | slice after its ECO 4 chains of 1,204 to 1,205 flops, routed ticket unit 8 of 1,099 to 1,100; routed top with its nets renamed: all 28 chains trace with all 3,196 of its flops once the check follows up to 64 repeaters on a link (hold repair put 9 on one, and the old limit of 8 cut three chains), and 2,806 shift cycles pass in Icarus through the top and its partitions | `make check-scan-rov_slice check-scan-rov_ticket check-scan-rov_top` |
-| idle standard-cell power | at most 15% of workload | 3.1% before a clock tree (0.58 of 18.6 mW); on the routed netlists its simulation was still being built when this revision landed | `make check-idle-power CHECK_STAGE=placed` |
+| idle standard-cell power | at most 15% of workload | 3.1% before a clock tree (0.58 of 18.6 mW); on the routed netlists the check had not finished when this revision landed | `make check-idle-power CHECK_STAGE=placed` |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -171.0 ps (a scan input into a ticket word flop, through 600 ps of hold buffers), hold -35.7 ps (-44.9 ps at FF); clk spreads 292.3 ps over all registers at SS (183.0 ps at FF); root-gate enables keep 82.1 ps of setup | `make check-flat-timing check-skew` on `top_route_1` (nets renamed), `slice_eco_1`, `ticket_route_1` |
 
 The own checks' figures on routed databases are from runs in this
