@@ -290,10 +290,13 @@ eight in the ticket unit and four of the top's own.
 
 In layout, an ``ICGx1`` reaches a word's 7 or 8 flops with up to 350 ps of
 clock slew where they lie far apart, against the 60 ps that sign-off allows.
-Each gate whose flops lie 5 um or more apart therefore drives them through a
-BUFx8 at their middle (two beyond 70 um): in the slice by the timing ECO on
-the routed database, and in the ticket unit at its clock tree stage. Each
-SRAM's two clock pins get a buffer of their own. At the top the root gates
+Each gate therefore drives its flops through a BUFx8 at their middle (two
+beyond 70 um), put in at the clock tree stage ahead of repair: in the slice
+every gate with two or more flops, since a tag gate left without one put its
+port registers 2 ps beyond the port skew limit, and in the ticket unit every
+gate whose flops lie 5 um or more apart. The timing ECO on the routed
+database buffers any gate still without a tree, and gives each SRAM's two
+clock pins a buffer of their own. At the top the root gates
 become ``ICGx4``, which drive a partition's 14 fF clock pin, and each
 partition is balanced against the top's registers through the middle of its
 view's earliest and latest clock tree paths, which stands for the mean arrival

@@ -3,7 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(CURDIR)/flow
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_CORES ?= 4
+# Threads of each level's runs, pinned, since the router repeats exactly only at a
+# fixed count. FLOW_CORES on the command line overrides all three.
+FLOW_CORES_rov_slice ?= 8
+FLOW_CORES_rov_ticket ?= 4
+FLOW_CORES_rov_top ?= 8
+flow_cores = $(if $(FLOW_CORES),$(FLOW_CORES),$(FLOW_CORES_$(1)))
 PYTHON ?= python3
 
 # Sources, overridable for bring-up runs on files outside the tree
@@ -28,7 +33,7 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 flow_make = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
   FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/build RTL_DIR=$(RTL_DIR) SDC_DIR=$(SDC_DIR) \
-  NUM_CORES=$(FLOW_CORES) $(FLOW_SETTINGS)
+  NUM_CORES=$(call flow_cores,$(1)) $(FLOW_SETTINGS)
 
 # A stage reruns when the content of its inputs changes, not their dates. Each
 # stamp lists the hashes of its inputs, upstream stamps included, and is
@@ -70,6 +75,9 @@ gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 eco_script_rov_slice := $(FLOW_DIR)/eco.tcl
 eco_script_rov_ticket := $(FLOW_DIR)/eco.tcl
 eco_script_rov_top := $(FLOW_DIR)/top_eco.tcl
+eco_sources_rov_slice := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/gate_buffers.tcl
+eco_sources_rov_ticket := $(eco_sources_rov_slice)
+eco_sources_rov_top := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/top_clock_procs.tcl $(FLOW_DIR)/rename_nets.tcl
 
 define level_rules
 
@@ -136,7 +144,7 @@ build/$(1)/routed.odb: $(FLOW_WORK)/$(1)/stamps/route build/$(1)/grt.odb
 # clock leaves, against the partitions' final views); then slew, setup and hold repair,
 # and an incremental route of the nets that changed
 $(FLOW_WORK)/$(1)/stamps/eco: $(FLOW_WORK)/$(1)/stamps/route FORCE
-	$$(call stamp,$$< $(eco_script_$(1)),$$(call stage_settings,$(1),Timing ECO))
+	$$(call stamp,$$< $(eco_script_$(1)) $(eco_sources_$(1)),$$(call stage_settings,$(1),Timing ECO))
 
 build/$(1)/eco.odb: $(FLOW_WORK)/$(1)/stamps/eco build/$(1)/routed.odb
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(eco_script_$(1)) RUN_LOG_NAME_STEM=5_2_eco \

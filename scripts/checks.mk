@@ -40,3 +40,11 @@ check-floorplan-bad: build/rov_slice/placed.odb
 	@for item in sram_orientation sram_column keepouts pin_sides chain2 stitched; do \
 	  grep -q "^FAIL  $$item:" build/checks/slice_misplaced.log || { echo "check-floorplan-bad: $$item did not fail"; exit 1; }; done
 	@echo "check-floorplan-bad: the check failed the misplaced slice on every expected item"
+
+# The timing ECO's reading of the router's DRT-1231 lines (flow/eco_route.tcl), on the
+# placed slice: a pin of the block is found, and an unknown pin, another error or a
+# missing log stop the ECO
+.PHONY: check-eco-retry
+check-eco-retry: build/rov_slice/placed.odb
+	ECO_TEST_ODB=$(CURDIR)/$< ECO_TEST_WORK=$(CURDIR)/build/checks/eco_retry \
+	  openroad -no_init -exit tests/cases/eco_access_failures.tcl

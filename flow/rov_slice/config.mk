@@ -47,17 +47,30 @@ export SCAN_EDGE = north
 # again over the tree. Hold is repaired with 8 ps to spare, since flat timing of the top
 # reads hold inside a partition a few picoseconds worse.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post_gates.tcl
+export ROV_CTS_POST_TCL = $(FLOW_DIR)/cts_post.tcl
+# Ahead of repair, every word and tag gate with two or more flops drives them through a
+# BUFx8 at their middle, or through two where they span more than 70 um. At the timing
+# ECO (slice_eco_1) a span limit of 5 um left one tag gate without a buffer, and its
+# port registers then missed the port skew limit (54.2 ps against 52.1 ps).
+export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers.tcl
+export ROV_GATE_BUFFER = BUFx8_ASAP7_75t_R
+export ROV_GATE_SPAN = 0
+export ROV_GATE_SPLIT = 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROV_SDC_FILE = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export HOLD_SLACK_MARGIN = 8
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
+
 # Timing ECO
-# On the routed database (flow/eco.tcl): each clock gate whose registers span 5 um or
-# more with it drives them through a BUFx8 at their middle, or through two, one for each
-# half, where they span more than 70 um; the SRAMs' clock pins get a BUFx4 of their own.
+# On the routed database (flow/eco.tcl): a clock gate still without a tree whose registers
+# span 5 um or more with it drives them through a BUFx8 at their middle, or through two,
+# one for each half, where they span more than 70 um; the SRAMs' clock pins get a BUFx4
+# of their own.
 export ECO_GATE_BUFFER = BUFx8_ASAP7_75t_R
 export ECO_GATE_SPAN = 5
 export ECO_GATE_SPLIT = 70

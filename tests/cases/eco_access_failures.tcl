@@ -1,0 +1,67 @@
+# The timing ECO's reading of the router's DRT-1231 lines (flow/eco_route.tcl), on any
+# database: a line that names a pin of the block, with its brackets escaped or not, gives
+# its instance; a line that names nothing in the block, a log without such a line and a
+# missing log each stop with an error.
+#   ECO_TEST_ODB=DATABASE ECO_TEST_WORK=FOLDER openroad -no_init -exit tests/cases/eco_access_failures.tcl
+
+source [file join [file dirname [info script]] .. .. flow eco_route.tcl]
+read_db $::env(ECO_TEST_ODB)
+set block [ord::get_db_block]
+set work $::env(ECO_TEST_WORK)
+file mkdir $work
+
+set inst ""
+foreach candidate [$block getInsts] {
+  if {[string match {*\[*} [$candidate getName]]} {
+    set inst $candidate
+    break
+  }
+}
+if {$inst eq ""} {
+  puts "FAIL  no instance with a bus bit in its name to test with"
+  exit 1
+}
+set name [$inst getName]
+set plain [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+
+proc write_log {path lines} {
+  set file [open $path w]
+  foreach line $lines {
+    puts $file $line
+  }
+  close $file
+}
+
+set failures 0
+foreach {case spelled} [list plain $plain escaped $name] {
+  set log $work/$case.log
+  write_log $log [list "\[INFO DRT-0195\] Start detailed routing." \
+    "\[ERROR DRT-1231\] Pin $spelled/D without access point."]
+  if {[catch {access_failures $block $log} found]} {
+    puts "FAIL  $case: the line naming $spelled/D stopped: $found"
+    incr failures
+  } elseif {[lmap i $found {$i getName}] ne [list $name]} {
+    puts "FAIL  $case: read [lmap i $found {$i getName}] for $name"
+    incr failures
+  } else {
+    puts "PASS  $case: $spelled/D read as $name"
+  }
+}
+
+foreach {case lines} [list \
+    unknown [list "\[ERROR DRT-1231\] Pin u_nowhere.count\[3\]/D without access point."] \
+    other [list "\[ERROR DRT-0001\] Something else failed."] \
+    missing {}] {
+  set log $work/$case.log
+  file delete $log
+  if {$case ne "missing"} {
+    write_log $log $lines
+  }
+  if {[catch {access_failures $block $log} message]} {
+    puts "PASS  $case: stopped with $message"
+  } else {
+    puts "FAIL  $case: read [llength $message] instances where it should stop"
+    incr failures
+  }
+}
+exit [expr {$failures > 0}]
