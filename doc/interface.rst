@@ -296,9 +296,10 @@ there for debug and for measuring power.
 Resets
 ------
 
-``rst_n`` and ``aresetn`` assert at once and release on the second rising
-edge of their own clock after the port rises. In ``test_mode`` the release
-follows the port directly.
+``rst_n`` and ``aresetn`` assert at once. ``rst_n`` releases on the third
+rising edge of ``clk`` after the port rises, and ``aresetn`` on the second
+rising edge of ``aclk``. In ``test_mode`` the release follows the port
+directly.
 
 A core reset alone drops every stamp, ticket and write inside the interlock,
 sets every ticket sequence and drain count to zero, clears the status and the

@@ -305,13 +305,18 @@ at its registers that its port budgets count from.
 the synchronized core reset through a register at the top, and register it
 again at their own pin.
 
-The core reset's synchronizer has seven second stages, all loaded from the
-same first stage. One serves the logic inside the top, and the others each
+The core reset's synchronizer has one second stage, which loads a third stage
+of seven copies. One copy serves the logic inside the top, and the others each
 stand beside a group of ports that the reset gates at once: the shader
 ports, the rasterizer and ticket ports, and each of the four L2 bank ports.
-With a single second stage, the path from it to the farthest L2 bank valid
-crossed the die and missed 1.0 ns by 37 ps at placement. Synthesis is told to
-keep the copies apart.
+With a single register there, the path from it to the farthest L2 bank valid
+crossed the die and missed 1.0 ns by 37 ps at placement. The copies form a
+stage of their own because a synchronizer's first stage must feed one flop
+and nothing else: with seven second stages loaded from the first, the
+sign-off crossing check failed the routed top (record ``top_route_1``), and
+seven separate synchronizers could release their groups on different edges.
+All seven copies release on the same edge. Synthesis is told to keep the
+copies apart. The register reset's synchronizer keeps two stages.
 
 Timing budget
 -------------
@@ -404,7 +409,9 @@ interface document. It has these runs:
 * the 255-outstanding guard with idle gaps during retires;
 * a core reset alone in mid-traffic while some partitions are gated, and an
   AXI reset alone in mid-traffic, each with an access in the first cycle after
-  it ends;
+  it ends, and each once more in ``test_mode``, where the access must be
+  taken as many cycles sooner as the synchronizer has stages (three for the
+  core reset, two for the register reset);
 * idle with clocks running and no ordered traffic (activity for idle power);
 * every register.
 

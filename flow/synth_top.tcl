@@ -13,11 +13,12 @@ foreach cell_type $::env(SYNTH_BLACKBOXES) {
   }
 }
 
-# Partition resets and the core reset's second stages
-# The five registered partition resets hold the same value, and so do the core reset
-# synchronizer's seven second stages. Synthesis would merge each group into one flop that
-# drives ports or partitions across the die. Each is kept apart, to stand beside what it
-# gates. The flops are split into single bits first, because wreduce folds equal bits of
-# one cell whatever its keep attribute.
-simplemap w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:stage2 %ci1
-setattr -set keep 1 w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:stage2 %ci1
+# Partition resets and the core reset's third stages
+# The five registered partition resets hold the same value, and so do the seven
+# third-stage copies behind the core reset synchronizer's second stage. Synthesis
+# would merge each group into one flop that drives ports or partitions across the
+# die. Each is kept apart, to stand beside what it gates. The flops are split into
+# single bits first, because wreduce folds equal bits of one cell whatever its keep
+# attribute.
+simplemap w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:*stage3 %ci1
+setattr -set keep 1 w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:*stage3 %ci1

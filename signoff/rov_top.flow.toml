@@ -34,7 +34,7 @@ reason = "in test mode each synchronized reset follows its port, so the tester d
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released on clk by a two-flop synchronizer"
+reason = "core reset, asserted asynchronously and released on clk by a two-flop synchronizer, whose second stage loads seven third-stage copies"
 
 [[crossing]]
 scheme = "reset"

@@ -43,6 +43,7 @@ module rov_top_tb;
   logic [31:0] cycle;
   logic rst_n;
   logic aresetn;
+  logic test_mode;
   real period_ns;
 
   // Agent wiring
@@ -219,7 +220,7 @@ module rov_top_tb;
     .scan_in     ('0),
     .scan_out    (),
     .scan_en     (1'b0),
-    .test_mode   (1'b0)
+    .test_mode   (test_mode)
   );
 
   rov_tb_shaders u_shaders (
@@ -703,6 +704,9 @@ module rov_top_tb;
 
   // Core reset alone. The shaders and the rasterizer drop their work with
   // it, and a stamp is offered in the first cycle after rst_n rises.
+  // core_reset_wait keeps the edges from rst_n rising to the stamp taken.
+  int core_reset_wait;
+
   task automatic core_reset(int cycles, logic [6:0] position);
     logic [31:0] released;
     stamp_t stamp;
@@ -727,7 +731,8 @@ module rov_top_tb;
         break;
       end
     end
-    $display("stamp offered as a core reset ended was taken %0d edges later", u_rasterizer.taken_edge - released);
+    core_reset_wait = int'(u_rasterizer.taken_edge - released);
+    $display("stamp offered as a core reset ended was taken %0d edges later", core_reset_wait);
     if (u_rasterizer.taken_edge - released > 9) begin
       fail("stamp offered as a core reset ended waited more than eight cycles");
     end
@@ -764,6 +769,7 @@ module rov_top_tb;
     run = RUN_NONE;
     rst_n = 1'b0;
     aresetn = 1'b0;
+    test_mode = 1'b0;
     errors = 0;
     pending_entries = 0;
     slice_slots = 0;
@@ -1217,7 +1223,7 @@ module rov_top_tb;
 
   // Reordering at exactly PENDING_ENTRIES places, then at SLICE_SLOTS places
   task automatic test_reorder();
-    localparam int PAIRS = 10;
+    localparam int PAIRS = 34;
     longint unsigned accepted_start;
     longint unsigned issued_start;
     logic [31:0] window_start;
@@ -1229,7 +1235,10 @@ module rov_top_tb;
     dispatch_auto = 1'b0;
     u_shaders.in_order = 1'b0;
 
-    // Ticket 2m+1 of every quad goes PENDING_ENTRIES places ahead of ticket 2m
+    // Ticket 2m+1 of every quad goes PENDING_ENTRIES places ahead of ticket 2m.
+    // The last pairs carry tickets past 63, so that every slot holds a waiting
+    // write with ticket bit 6 set, and the last pair's early halves are release
+    // tokens, which then wait in every slot too.
     for (int g = 0; g < 2 * PAIRS; g++) begin
       for (int i = 0; i < pending_entries; i++) begin
         u_rasterizer.push(make_stamp(7'(i), 4'hF));
@@ -1253,7 +1262,11 @@ module rov_top_tb;
           for (int k = 0; k < 4; k++) begin
             logic [8:0] quad = quad_of(1'b0, 3'(i / 8), 3'(i % 8), 2'(k));
             int unsigned number = unused[quad][half];
-            u_shaders.push(k, make_write(quad, number, 1'b1, fresh_line(quad), random_enables()));
+            if (half == 1 && m == PAIRS - 1) begin
+              u_shaders.push(k, make_token(quad, number));
+            end else begin
+              u_shaders.push(k, make_write(quad, number, 1'b1, fresh_line(quad), random_enables()));
+            end
           end
         end
       end
@@ -2160,11 +2173,36 @@ module rov_top_tb;
     wait_drained("core reset while idle");
     check_counters("core reset while idle");
     check_quiet_status("core reset while idle");
+
+    // In test mode the synchronized core reset follows rst_n and bypasses the
+    // synchronizer's three stages, so the stamp offered as the reset ends is taken
+    // three edges sooner than in the functional mode
+    begin
+      int func_wait;
+      func_wait = core_reset_wait;
+      @(negedge clk);
+      test_mode = 1'b1;
+      core_reset(8, 7'd73);
+      @(negedge clk);
+      test_mode = 1'b0;
+      $display("core reset release: stamp taken %0d edges after rst_n in func, %0d in test mode",
+               func_wait, core_reset_wait);
+      if (core_reset_wait != func_wait - 3) begin
+        fail($sformatf("core reset in test mode: stamp taken %0d edges after rst_n, against %0d in func",
+                       core_reset_wait, func_wait));
+      end
+    end
+    engine_on = 1'b1;
+    wait_cycles(300);
+    wait_drained("core reset in test mode");
+    check_counters("core reset in test mode");
+    check_quiet_status("core reset in test mode");
     write_register(REG_CONTROL, CONTROL_RESET);
   endtask
 
   // Register reset alone in mid-traffic
   task automatic test_axi_reset();
+    int reset_write_wait;
     logic [31:0] value;
     logic [1:0] response;
     bit dropped;
@@ -2239,7 +2277,35 @@ module rov_top_tb;
     if (u_axi.address_wait > 4) begin
       fail($sformatf("first write after a register reset waited %0d aclk cycles", u_axi.address_wait));
     end
+    reset_write_wait = u_axi.address_wait;
     expect_register(REG_CONTROL, 32'h0000_0110, "CONTROL after a register reset and a write");
+
+    // In test mode the synchronized register reset follows aresetn and bypasses the
+    // synchronizer's two stages, so the first write after the reset waits two aclk
+    // cycles less than in the functional mode
+    begin
+      int func_wait;
+      func_wait = reset_write_wait;
+      u_axi.to_drive_point();
+      test_mode = 1'b1;
+      aresetn = 1'b0;
+      wait_cycles(9);
+      u_axi.to_drive_point();
+      aresetn = 1'b1;
+      u_axi.write(REG_CONTROL, 32'h0000_0110, 4'h3, response, dropped, 1'b1);
+      u_axi.to_drive_point();
+      test_mode = 1'b0;
+      $display("register reset release: first write waited %0d aclk cycles in func, %0d in test mode",
+               func_wait, u_axi.address_wait);
+      if (dropped || response !== RESP_OKAY) begin
+        fail($sformatf("first write after a register reset in test mode answered %0d", response));
+      end
+      if (u_axi.address_wait != func_wait - 2) begin
+        fail($sformatf("register reset in test mode: first write waited %0d aclk cycles, against %0d in func",
+                       u_axi.address_wait, func_wait));
+      end
+      expect_register(REG_CONTROL, 32'h0000_0110, "CONTROL after a register reset in test mode and a write");
+    end
 
     wait_cycles(300);
     write_register(REG_CONTROL, CONTROL_RESET);
