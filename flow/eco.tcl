@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 #    (flow/gate_buffers.tcl). A gated net is left alone where it already has a tree, as
 #    where the clock tree stage gave it its buffer.
 source [file join [file dirname [info script]] gate_buffers.tcl]
-insert_gate_buffers $::env(ECO_GATE_BUFFER) $::env(ECO_GATE_SPAN) $::env(ECO_GATE_SPLIT) eco_gate
+insert_gate_buffers $::env(ECO_GATE_BUFFER) $::env(ECO_GATE_SPAN) $::env(ECO_GATE_SPLIT)
 
 # 2. A buffer ahead of each SRAM's clock pins, beside them, so that their load leaves the
 #    register leaf that they were joined to
@@ -70,4 +70,3 @@ eco_report "clock buffers"
 # 3. Slew, setup and hold repair, then the route of what changed
 eco_repair $block $before_insts
 eco_reroute $block $before_nets $before_insts
-orfs_write_db $::env(ECO_OUTPUT)

@@ -5,7 +5,7 @@
 # then makes its edits and calls eco_repair and eco_reroute.
 #
 # ECO_INPUT   routed database (build/LEVEL/routed.odb)
-# ECO_OUTPUT  database written after detailed routing
+# ECO_OUTPUT  database written after detailed routing (by flow/eco_route.tcl)
 # ECO_ROUTE_ITERATIONS  last detailed-route iteration (64 where unset)
 # ECO_ROUTE_RETRIES     detailed routes run again after DRT-1231 (4 where unset)
 # ECO_MEASURE 1 to stop after the edits and report timing on estimated wires, without
@@ -121,7 +121,7 @@ proc eco_repair {block before_insts} {
 source [file join [file dirname [info script]] eco_route.tcl]
 
 # The nets whose pins changed lose their wires, then the incremental global route and a
-# detailed route. Returns when the block is routed.
+# detailed route, whose last attempt writes ECO_OUTPUT routed and free of violations.
 proc eco_reroute {block before_nets before_insts} {
   set after_nets [net_signatures $block]
   set changed 0
@@ -162,9 +162,6 @@ proc eco_reroute {block before_nets before_insts} {
   set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
   eco_detailed_route $block [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
     -droute_end_iter $iterations -verbose 1 -drc_report_iter_step 5]
-  if {![design_is_routed]} {
-    utl::error FLW 995 "the ECO left unrouted nets"
-  }
 }
 
 set before_nets [net_signatures $block]

@@ -1,11 +1,9 @@
 # A buffer under each clock gate whose registers lie spread out, placed at the registers'
 # middle, or two, one for each half along the longer side, where they span more than
 # split_limit um. A gate is left alone where its net already has a tree (its loads are
-# buffers) or where it and its registers span less than span_limit um. The new cells and
-# nets are named PREFIX_buf and PREFIX_net, and the nets are clock nets. Returns the number
-# of gates buffered. Sourced by the clock tree stage (flow/cts_post_gates.tcl) and the
-# partitions' timing ECO (flow/eco.tcl).
-proc insert_gate_buffers {gate_buffer span_limit split_limit {prefix gate}} {
+# buffers) or where it and its registers span less than span_limit um. The new nets are
+# clock nets. Returns the number of gates buffered.
+proc insert_gate_buffers {gate_buffer span_limit split_limit} {
   set gated 0
   set split 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -53,11 +51,11 @@ proc insert_gate_buffers {gate_buffer span_limit split_limit {prefix gate}} {
       set cx [expr {([lindex $sorted_xs 0] + [lindex $sorted_xs end]) / 2000.0}]
       set cy [expr {([lindex $sorted_ys 0] + [lindex $sorted_ys end]) / 2000.0}]
       insert_buffer -net [$net getName] -buffer_cell $gate_buffer -location [list $cx $cy] \
-        -buffer_name ${prefix}_buf -net_name ${prefix}_net
+        -buffer_name gate_buf -net_name gate_net
       incr gated
       continue
     }
-    # Registers spread wider than split_limit um: two buffers, one for each half along
+    # Registers spread wider than ECO_GATE_SPLIT um: two buffers, one for each half along
     # the longer side
     set loads {}
     foreach iterm [$net getITerms] {
@@ -78,17 +76,17 @@ proc insert_gate_buffers {gate_buffer span_limit split_limit {prefix gate}} {
       set pins [lmap load $group {lindex $load 3}]
       if {[llength $pins] > 1} {
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $gate_buffer \
-          -location [list $cx $cy] -buffer_name ${prefix}_buf -net_name ${prefix}_net
+          -location [list $cx $cy] -buffer_name gate_buf -net_name gate_net
       } else {
         insert_buffer -load_pins $pins -buffer_cell $gate_buffer \
-          -location [list $cx $cy] -buffer_name ${prefix}_buf -net_name ${prefix}_net
+          -location [list $cx $cy] -buffer_name gate_buf -net_name gate_net
       }
     }
     incr gated
     incr split
   }
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match ${prefix}_net* [$net getName]]} {
+    if {[string match gate_net* [$net getName]]} {
       $net setSigType CLOCK
     }
   }

@@ -134,9 +134,9 @@ estimate_parasitics -placement
 eco_report "root gates"
 
 eco_repair $block $before_insts
-eco_reroute $block $before_nets $before_insts
+
 # A net that bears an instance's name cannot stand in the Verilog netlist: the tree stage
 # named its delay buffers and their nets alike until it was corrected
 source [file join [file dirname [info script]] rename_nets.tcl]
 rename_nets_apart $block
-orfs_write_db $::env(ECO_OUTPUT)
+eco_reroute $block $before_nets $before_insts
