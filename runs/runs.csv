@@ -24,3 +24,4 @@ ticket_eco_1,51bc851,rov_ticket,timing ECO (detailed route stopped after its fir
 ticket_grt_2,51bc851,rov_ticket,global route with the word-gate buffers at the clock tree stage,7.6,,8.0,0,,
 top_route_1,4b47f96,rov_top,detailed route and final report,-42.9,-241.5,-46.0,0,0,2911
 top_eco_1,0168883,rov_top,timing ECO (detailed route stopped on DRT-1231 in its third pass),0.9,0.0,-4.2,,518,
+slice_route_2,9f2fa39,rov_slice,timing ECO and whole sign-off (SIGNOFF PASS),8.4,0.0,1.0,0,0,3691

@@ -87,17 +87,20 @@ power figure is still that of the placed netlists.
 
 ## RTL freeze
 
-Not declared. The whole sign-off runs of every level (`slice_eco_1`,
-`ticket_route_1`, `top_route_1`) were read, and their misses lie in the clock
-trees, the repair and the layout, with one exception: `crossings` on the
-routed top fails the core reset's synchronizer, whose one first stage feeds
-its seven second stages (the copies beside each port group), where a first
-stage may feed one flop only. One second stage followed by seven third-stage
-copies would keep the copies in step and give the first stage a single load,
-at one more cycle of reset release; it has not been written or run. That
-change, with its bench and mutant runs, is the last that these runs call for;
-RTL freeze follows it. `rtl/` has not changed since
-commit 6b5c30f.
+Declared at commit 718a7e5. The whole sign-off runs of every level
+(`slice_eco_1`, `ticket_route_1`, `top_route_1`) were read, and their misses
+lie in the clock trees, the repair and the layout, with one exception:
+`crossings` on the routed top failed the core reset's synchronizer, whose
+one first stage fed its seven second stages (the copies beside each port
+group), where a first stage may feed one flop only. Commit 718a7e5 gives it
+one second stage and a third stage of seven copies, all released on the same
+edge, so the core reset now releases on the third rising edge of `clk`; the
+register reset keeps two stages. The bench now also resets in `test_mode`,
+where each synchronizer is bypassed, and runs the reorder case to tickets
+past 63 with release tokens in every slot, for mutants that had survived.
+The top has not been rebuilt on this RTL, so the crossings check has not yet
+run on the new synchronizer. Later RTL changes need a reason from a report,
+a review finding or a failing test.
 
 ## Using it
 
