@@ -25,3 +25,5 @@ ticket_grt_2,51bc851,rov_ticket,global route with the word-gate buffers at the c
 top_route_1,4b47f96,rov_top,detailed route and final report,-42.9,-241.5,-46.0,0,0,2911
 top_eco_1,0168883,rov_top,timing ECO (detailed route stopped on DRT-1231 in its third pass),0.9,0.0,-4.2,,518,
 slice_route_2,9f2fa39,rov_slice,timing ECO and whole sign-off (SIGNOFF PASS),8.4,0.0,1.0,0,0,3691
+ticket_route_2,9f2fa39,rov_ticket,timing ECO and whole sign-off (SIGNOFF OPEN: slack clocks electrical),4.0,0.0,-2.0,0,0,5905
+top_grt_2,9f2fa39,rov_top,global route on the signed-off slice and the rebuilt ticket unit (stopped there),-87.4,,-72.1,0,,2282
