@@ -114,6 +114,12 @@ a review finding or a failing test.
 | `make signoff` | every level to GDS, then `signoff run` on each level and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
 | `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power), each with a `-bad` target that must fail |
+| `make check-eco-retry` | the timing ECO's reading of the router's DRT-1231 lines, on the placed slice, with the bad lines that must stop it |
+
+Each level's runs use a fixed number of threads (eight for the slice and the
+top, four for the ticket unit), since detailed routing repeats exactly only
+at a fixed count; `FLOW_CORES=N` overrides all three, and then the results
+differ from the records.
 
 Required tools: the `signoff` command (the project's sign-off; only `SIGNOFF
 PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
