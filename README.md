@@ -15,11 +15,12 @@ AXI4-Lite register block and the root clock gates. It is built on ASAP7 for
 The RTL, testbench, reference and protocol models, constraints and the
 project's own checks exist for every level, at full size, and every function
 check passes. RTL freeze is declared at commit 718a7e5. `rov_slice` passes
-its whole `signoff run` (`slice_route_2`, `SIGNOFF PASS`). Every level has
-been routed to GDS and has had a whole `signoff run`: the ticket unit from
-its first route (`ticket_route_1`) and the top on the partitions' earlier
-views (`top_route_1`), both on the RTL before the freeze. The open items are
-listed below.
+its whole `signoff run` (`slice_route_2`, `SIGNOFF PASS`), and the ticket
+unit's is open on three checks (`ticket_route_2`). Both were rebuilt on the
+frozen RTL. The top has been routed to GDS and had a whole `signoff run` on
+the RTL before the freeze and the partitions' earlier views (`top_route_1`);
+on the frozen RTL it has reached global route (`top_grt_2`). The open items
+are listed below.
 
 ## Targets and results
 
