@@ -27,9 +27,13 @@ What limits it, from ``report_checks`` on estimated global-route wires:
 
 - Shader inputs into the crossbar's input-entry gate enables, -90.4 ps
   (``sw2_valid`` to ``u_crossbar.g_port[2].u_port.g_entry[0].u_gate.u_icg``).
-  The budget counts from the mean arrival at all registers, 852 ps here
-  (``at_mean_arrival clk``), which the partitions' registers pull late, while
-  that gate's clock pin sits on an ungated leaf at 530 ps.
+  The budget counts from the reference register that ``at_mean_arrival clk``
+  chose among the top's own registers, ``u_crossbar.g_slice[1].u_output.
+  xw_write[170]``, whose late arrival here is 852 ps, while that gate's clock
+  pin sits on an ungated leaf at 530 ps. The tree stage's report gives the
+  top registers' mean late arrival as 769 ps; why the reference lies 83 ps
+  after it in this session, which read the SDC that the flow wrote, has not
+  been traced.
 - ``l2b3_ready`` into ``u_slice3``, -87.4 ps: the same 852 ps reference
   against the slice's clock pin at 371 ps plus its view's setup arc.
 - Status counters into the register block's read data, -89.9 ps: a path of
@@ -38,8 +42,7 @@ What limits it, from ``report_checks`` on estimated global-route wires:
   gates) than ``aclk`` captures it (634 ps).
 - Hold -72.1 ps on a scan link of ``u_status`` that repair left.
 
-The same input-gate paths missed by 41.8 ps in ``top_route_1``. They call for
-the top's own registers and gates to be balanced to the mean of all
-registers rather than of the top's own, or for delay on the input gates'
-clock pins, and for stronger repeaters on the status read path. None of this
-has been tried yet.
+The same input-gate paths missed by 41.8 ps in ``top_route_1``. They call
+for the reference register's place in the tree to be traced, for delay on
+the input gates' clock pins, and for stronger repeaters on the status read
+path. None of this has been tried yet.
