@@ -30,10 +30,14 @@ What limits it, from ``report_checks`` on estimated global-route wires:
   The budget counts from the reference register that ``at_mean_arrival clk``
   chose among the top's own registers, ``u_crossbar.g_slice[1].u_output.
   xw_write[170]``, whose late arrival here is 852 ps, while that gate's clock
-  pin sits on an ungated leaf at 530 ps. The tree stage's report gives the
-  top registers' mean late arrival as 769 ps; why the reference lies 83 ps
-  after it in this session, which read the SDC that the flow wrote, has not
-  been traced.
+  pin sits on an ungated leaf at 530 ps. That register was chosen when the
+  tree stage read the constraints, and the flow's later stages read the SDC
+  that it wrote, with the pin named in it. Read again from
+  ``constraints/rov_top.sdc`` on this database and its global-route
+  estimate, the helper chooses ``u_crossbar.g_port[3].u_port.g_entry[0].
+  entry_write[103]`` at the mean of 775.7 ps (midway between early and late
+  at SS), and this path's slack goes from -90.4 to -72.2 ps. The rest of the
+  miss is the gate's early clock pin.
 - ``l2b3_ready`` into ``u_slice3``, -87.4 ps: the same 852 ps reference
   against the slice's clock pin at 371 ps plus its view's setup arc.
 - Status counters into the register block's read data, -89.9 ps: a path of
@@ -43,6 +47,7 @@ What limits it, from ``report_checks`` on estimated global-route wires:
 - Hold -72.1 ps on a scan link of ``u_status`` that repair left.
 
 The same input-gate paths missed by 41.8 ps in ``top_route_1``. They call
-for the reference register's place in the tree to be traced, for delay on
-the input gates' clock pins, and for stronger repeaters on the status read
-path. None of this has been tried yet.
+for the constraints to be read again from their source at each stage after
+the tree, as sign-off does, for delay on the input gates' clock pins, and
+for stronger repeaters on the status read path. None of this has been tried
+in the flow yet.
