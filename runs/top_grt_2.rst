@@ -49,5 +49,10 @@ What limits it, from ``report_checks`` on estimated global-route wires:
 The same input-gate paths missed by 41.8 ps in ``top_route_1``. They call
 for the constraints to be read again from their source at each stage after
 the tree, as sign-off does, for delay on the input gates' clock pins, and
-for stronger repeaters on the status read path. None of this has been tried
-in the flow yet.
+for stronger repeaters on the status read path. Reading the constraints again
+in the global-route stage's hook, over the placement's wires and ahead of
+global routing, was tried: the stage came out the same to the picosecond
+(-87.4 ps and -72.1 ps), since the helper then chooses the register that the
+tree stage chose. The choice would have to be made over the global route's
+own parasitics, after routing and ahead of repair, where the stock stage has
+no hook; that and the other two have not been tried.
