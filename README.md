@@ -76,7 +76,7 @@ power figure is still that of the placed netlists.
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
 - The ticket unit (`ticket_route_2`, `SIGNOFF OPEN`): hold -2.0 ps at FF on one scan link, port skew 128.5 ps on two drain-word registers whose clock comes 128 ps after the mean (not traced), and 53 data pins over the slew limit (0.383 ns at the drain-copy words' D pins), which its ECO repaired on estimated wires only. Clock-pin slew, routing, DRC, LVS, drop and the function checks pass.
-- The top has not been rebuilt on the frozen RTL and the partitions' new views past global route (`top_grt_2`: setup -87.4 ps, hold -72.1 ps, no overflow). Its input budgets count from a reference register that the tree stage chose and wrote into the SDC that later stages read; chosen again on the global-route database, as sign-off does, it moves the worst input path from -90.4 to -72.2 ps. The rest comes from the crossbar's input-entry gates, whose clock pins sit on early leaves (530 ps), and the status read path into the register block has weak repeaters. These call for the constraints to be read from their source at each stage, for delay on the input gates' clock pins and for stronger repeaters, which have not been tried in the flow.
+- The top has not been rebuilt on the frozen RTL and the partitions' new views past global route (`top_grt_2`: setup -87.4 ps, hold -72.1 ps, no overflow). Its input budgets count from a reference register that the tree stage chose and wrote into the SDC that later stages read; chosen again on the global-route database, as sign-off does, it moves the worst input path from -90.4 to -72.2 ps. The rest comes from the crossbar's input-entry gates, whose clock pins sit on early leaves (530 ps), and the status read path into the register block has weak repeaters. These call for the reference to be chosen over the global route's own parasitics (read again ahead of global route, the constraints changed nothing), for delay on the input gates' clock pins and for stronger repeaters, which have not been tried.
 - The top's figures of record are still those of `top_route_1`, on the RTL before the freeze and the partitions' earlier views: setup -41.8 ps, hold -46.2 ps, drop 6.67% against 2%, clock-pin slew and port skew on the old synchronizer copies, slew on 54 pins, the slice's changed abstract, and one LVS short inside `u_slice3`, not traced. Crossings on the new synchronizer has not run.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO has not run with it.
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
