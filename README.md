@@ -68,9 +68,9 @@ uncertainty, with scan flops and clock gates in; their records are in
 | idle standard-cell power | at most 15% of workload | 3.1% before a clock tree (0.58 of 18.6 mW); on the routed netlists the check had not finished when this revision landed | `make check-idle-power CHECK_STAGE=placed` |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -171.0 ps (a scan input into a ticket word flop, through 600 ps of hold buffers), hold -35.7 ps (-44.9 ps at FF); clk spreads 292.3 ps over all registers at SS (183.0 ps at FF); root-gate enables keep 82.1 ps of setup | `make check-flat-timing check-skew` on `top_route_1` (nets renamed), `slice_eco_1`, `ticket_route_1` |
 
-The own checks' figures on routed databases are from runs in this
-revision's work tree on the final databases of the records named; the idle
-power figure is still that of the placed netlists.
+The own checks' figures on routed databases are from runs on the final
+databases of the records named, in the revision that made each record; the
+idle power figure is still that of the placed netlists.
 
 ## Open items
 
