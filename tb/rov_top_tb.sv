@@ -1928,6 +1928,8 @@ module rov_top_tb;
   task automatic test_guard();
     logic [6:0] position = {1'b0, 3'd2, 3'd6};
     logic [8:0] quads [4];
+    int unsigned first_start [64];
+    int unsigned second_start [64];
     longint unsigned returns_before;
     logic [31:0] expected;
 
@@ -1998,6 +2000,42 @@ module rov_top_tb;
       fail("stamps still waiting after their quad went under 255 tickets");
     end
 
+    // Two stamps on one full quad of each bank. The second waits in the check
+    // stage while the first waits to be taken, and must count both the retire
+    // that frees the first and the ticket that the first then takes, so each
+    // retire lets exactly one stamp through.
+    begin
+      ticket_return_t tickets;
+      while (u_rasterizer.next_return(tickets)) begin
+        note_return(tickets);
+      end
+    end
+    get_tickets(position, 4'b0100);
+    for (int p = 0; p < 3; p++) begin
+      returns_before = u_rasterizer.tickets_returned;
+      u_rasterizer.push(make_stamp(position, 4'(1 << p)));
+      u_rasterizer.push(make_stamp(position, 4'(1 << p)));
+      wait_cycles(50);
+      for (int retires = 0; retires <= 2; retires++) begin
+        if (retires > 0) begin
+          u_shaders.push(p, make_write(quads[p], next_ticket(quads[p]), 1'b1, fresh_line(quads[p]),
+                                       random_enables()));
+          wait_writes_on(p, 100, "retire under two held stamps");
+          wait_cycles(40);
+        end
+        if (u_rasterizer.tickets_returned != returns_before + retires) begin
+          fail($sformatf("%0d retires on quad 0x%03x at the guard let %0d of two stamps through", retires,
+                         quads[p], u_rasterizer.tickets_returned - returns_before));
+        end
+      end
+      begin
+        ticket_return_t tickets;
+        while (u_rasterizer.next_return(tickets)) begin
+          note_return(tickets);
+        end
+      end
+    end
+
     // Resume on the same quads far past 255 tickets
     begin
       ticket_return_t tickets;
@@ -2028,38 +2066,46 @@ module rov_top_tb;
     // up to the guard, which it reaches before its issue counter wraps. A
     // copy that lags behind, or a bit of it that cannot rise, then shows as
     // 255 tickets outstanding too early, even where another bank still lets
-    // the stamp pass. The guard reads a copy from the table only once the
-    // quad's retires have stopped, so two positions take turns: one takes
-    // stamps while the other's tickets end. Tickets end in two bursts with a
-    // gap, so the second burst starts from the table as well.
+    // the stamp pass. The two positions of a pair end their tickets taking
+    // turns, so that every retire reads its copy from the table, and then in
+    // one run each, which the bank passes from retire to retire. The guard
+    // reads a copy from the table only once the quad's retires have stopped,
+    // so a pair is filled while the next pair's tickets end.
     dispatch_auto = 1'b0;
-    for (int i = 0; i < 128; i += 2) begin
+    for (int i = 0; i <= 128; i += 2) begin
       logic [6:0] first = 7'(i);
       logic [6:0] second = 7'(i + 1);
-      int unsigned first_start = received[quad_at(first, 2'd0)];
-      int unsigned second_start = received[quad_at(second, 2'd0)];
+      logic [6:0] filled_first = 7'(i - 2);
+      logic [6:0] filled_second = 7'(i - 1);
 
-      push_stamps(first, 128);
-      wait_issued(first, first_start + 128);
-      if (i > 0) begin
-        end_position(7'(i - 1), TICKET_LIMIT);
+      if (i < 128) begin
+        first_start[i / 2] = received[quad_at(first, 2'd0)];
+        second_start[i / 2] = received[quad_at(second, 2'd0)];
+        push_stamps(first, 128);
+        push_stamps(second, 128);
+        wait_issued(first, first_start[i / 2] + 128);
+        wait_issued(second, second_start[i / 2] + 128);
       end
-      end_position(first, 127);
-      push_stamps(second, 128);
-      wait_issued(second, second_start + 128);
       while (u_shaders.pending_all() > 0) begin
         @(negedge clk);
       end
-      wait_cycles(4);
+      wait_cycles(8);
 
-      push_stamps(first, TICKET_LIMIT);
-      end_position(second, 127);
-      wait_issued(first, first_start + 128 + TICKET_LIMIT - 1);
-      push_stamps(second, TICKET_LIMIT);
-      end_position(first, TICKET_LIMIT);
-      wait_issued(second, second_start + 128 + TICKET_LIMIT - 1);
-      end_position(first, TICKET_LIMIT);
-      end_position(second, TICKET_LIMIT);
+      if (i < 128) begin
+        end_pair(first, second, 127);
+      end
+      if (i > 0) begin
+        push_stamps(filled_first, TICKET_LIMIT);
+        wait_issued(filled_first, first_start[i / 2 - 1] + 128 + TICKET_LIMIT - 1);
+        if (i >= 4) begin
+          end_position(7'(i - 3), TICKET_LIMIT);
+        end
+        push_stamps(filled_second, TICKET_LIMIT);
+        end_position(filled_first, TICKET_LIMIT);
+        wait_issued(filled_second, second_start[i / 2 - 1] + 128 + TICKET_LIMIT - 1);
+        end_position(filled_first, TICKET_LIMIT);
+        end_position(filled_second, TICKET_LIMIT);
+      end
       u_scoreboard.settle_tokens();
     end
     begin
@@ -2101,19 +2147,34 @@ module rov_top_tb;
   endtask
 
   // Release tokens for up to count of the oldest tickets that each quad of
-  // the position holds, in two bursts. The second one waits for the port to
-  // send the first, since a retire right behind another of its quad bypasses
-  // the drain-copy table.
+  // the position holds
   function automatic void end_position(logic [6:0] position, int count);
     for (int p = 0; p < 4; p++) begin
       logic [8:0] quad = quad_at(position, 2'(p));
       int tokens = (unused[quad].size() < count) ? unused[quad].size() : count;
       for (int n = 0; n < tokens; n++) begin
-        shader_write_t token = make_token(quad, next_ticket(quad));
-        if (n == tokens / 2) begin
-          token.not_before = cycle + u_shaders.pending(p) + 8;
+        u_shaders.push(p, make_token(quad, next_ticket(quad)));
+      end
+    end
+  endfunction
+
+  // Release tokens for the count oldest tickets of two positions. For the
+  // first half they take turns on each port, so that no retire in a bank
+  // follows one of its own quad; the rest go in one run per quad.
+  function automatic void end_pair(logic [6:0] first, logic [6:0] second, int count);
+    for (int p = 0; p < 4; p++) begin
+      logic [8:0] pair [2];
+      pair[0] = quad_at(first, 2'(p));
+      pair[1] = quad_at(second, 2'(p));
+      for (int n = 0; n < count / 2; n++) begin
+        foreach (pair[k]) begin
+          u_shaders.push(p, make_token(pair[k], next_ticket(pair[k])));
         end
-        u_shaders.push(p, token);
+      end
+      foreach (pair[k]) begin
+        for (int n = count / 2; n < count; n++) begin
+          u_shaders.push(p, make_token(pair[k], next_ticket(pair[k])));
+        end
       end
     end
   endfunction
