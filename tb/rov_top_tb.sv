@@ -1603,6 +1603,17 @@ module rov_top_tb;
     // Tiles in both slots, a start that waits for its slot, and a tile back in the other slot
     test_tile_starts();
 
+    // Successor links made at either end, with slots low and high in the table
+    predecessor_after_successors();
+    for (int top = pending_entries; top < slice_slots; top++) begin
+      successors_below_predecessor(top);
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (u_scoreboard.max_distance[j] > pending_entries) begin
+        fail($sformatf("bench reordered slice %0d by %0d places", j, u_scoreboard.max_distance[j]));
+      end
+    end
+
     // Random shuffles well inside the bound
     dispatch_auto = 1'b0;
     for (int round = 0; round < 20; round++) begin
@@ -1630,6 +1641,135 @@ module rov_top_tb;
     end
     check_counters("ordering");
     check_quiet_status("ordering");
+  endtask
+
+  // Writes of one ticket wait in the lowest slots when the ending write of
+  // the ticket ahead of them arrives, which links them all to its slot. The
+  // input then idles while it still holds that write's tags, and a write of
+  // another quad takes the next slot and retires at once. No linked write may
+  // leave before its predecessor. As many writes wait as the bound allows
+  // with the three that follow them.
+  task automatic predecessor_after_successors();
+    int linked = pending_entries - 2;
+
+    for (int n = 0; n < 3; n++) begin
+      get_tickets(7'd24, 4'hF);
+    end
+    get_tickets(7'd25, 4'hF);
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] quad = quad_at(7'd24, 2'(j));
+      for (int n = 0; n < linked; n++) begin
+        u_shaders.push(j, make_write(quad, unused[quad][2], n == linked - 1, fresh_line(quad), random_enables()));
+      end
+      u_shaders.push(j, make_write(quad, unused[quad][1], 1'b1, fresh_line(quad), random_enables()));
+    end
+    while (u_shaders.pending_all() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] other = quad_at(7'd25, 2'(j));
+      u_shaders.push(j, make_write(other, next_ticket(other), 1'b1, fresh_line(other), random_enables()));
+    end
+    wait_cycles(30);
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] quad = quad_at(7'd24, 2'(j));
+      u_shaders.push(j, make_token(quad, next_ticket(quad)));
+      repeat (2) begin
+        void'(next_ticket(quad));
+      end
+    end
+    wait_drained("a predecessor after its successors");
+  endtask
+
+  // An ending write that has to wait takes slot top, above writes that a
+  // stalled L2 bank holds although they are eligible. Once the bank has taken
+  // them, writes of the next ticket fill the slots below it, each linked to
+  // it as it is placed, and a write of another quad then retires from slot 0.
+  // None of the linked writes may leave before their predecessor.
+  task automatic successors_below_predecessor(int top);
+    localparam logic [6:0] FILLERS = 7'd64;
+    int linked = pending_entries - 3;
+    int used [4];
+    logic [31:0] value;
+    int waited;
+
+    get_many(FILLERS, top + 8, 1, 4'hF);
+    for (int n = 0; n < 3; n++) begin
+      get_tickets(7'd120, 4'hF);
+    end
+    for (int n = 0; n < 2; n++) begin
+      get_tickets(7'd121, 4'hF);
+    end
+
+    // Eligible writes behind the stalled bank, topped up to top of them
+    for (int j = 0; j < 4; j++) begin
+      u_l2.stall(j, 1000000);
+      used[j] = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < 4; j++) begin
+        int missing = top;
+        if (round > 0) begin
+          read_register(REG_PENDING0 + 12'(4 * j), value);
+          missing = top - int'(value);
+        end
+        for (int n = 0; n < missing && used[j] < top + 8; n++) begin
+          logic [8:0] quad = quad_at(FILLERS + 7'(used[j]), 2'(j));
+          u_shaders.push(j, make_write(quad, next_ticket(quad), 1'b1, fresh_line(quad), random_enables()));
+          used[j]++;
+        end
+      end
+      while (u_shaders.pending_all() > 0) begin
+        @(negedge clk);
+      end
+      wait_cycles(20);
+    end
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] quad = quad_at(7'd120, 2'(j));
+      expect_register(REG_PENDING0 + 12'(4 * j), 32'(top), $sformatf("PENDING%0d behind a stalled bank", j));
+      u_shaders.push(j, make_write(quad, unused[quad][1], 1'b1, fresh_line(quad), random_enables()));
+    end
+    while (u_shaders.pending_all() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+
+    // The bank takes the eligible writes, and the waiting one stays in its slot
+    for (int j = 0; j < 4; j++) begin
+      u_l2.stall(j, 0);
+    end
+    waited = 0;
+    while (u_scoreboard.writes_waiting() > 4 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] quad = quad_at(7'd120, 2'(j));
+      logic [8:0] other = quad_at(7'd121, 2'(j));
+      u_shaders.push(j, make_write(other, unused[other][1], 1'b1, fresh_line(other), random_enables()));
+      for (int n = 0; n < linked; n++) begin
+        u_shaders.push(j, make_write(quad, unused[quad][2], n == linked - 1, fresh_line(quad), random_enables()));
+      end
+      u_shaders.push(j, make_token(other, next_ticket(other)));
+      void'(next_ticket(other));
+    end
+    while (u_shaders.pending_all() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(30);
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] quad = quad_at(7'd120, 2'(j));
+      u_shaders.push(j, make_token(quad, next_ticket(quad)));
+      repeat (2) begin
+        void'(next_ticket(quad));
+      end
+    end
+    end_open_tickets();
+    wait_drained($sformatf("writes linked below a waiting write in slot %0d", top));
   endtask
 
   task automatic test_tile_starts();
