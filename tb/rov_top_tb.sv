@@ -1685,22 +1685,26 @@ module rov_top_tb;
 
   // An ending write that has to wait takes slot top, above writes that a
   // stalled L2 bank holds although they are eligible. Once the bank has taken
-  // them, writes of the next ticket fill the slots below it, each linked to
-  // it as it is placed, and a write of another quad then retires from slot 0.
-  // None of the linked writes may leave before their predecessor.
+  // them, the slots below it fill with waiting writes of other quads and then
+  // with writes of the next ticket, each linked to it as it is placed. The
+  // other quad's write in slot 0 then retires, and the rest only after the
+  // linked writes, which must leave behind their predecessor and in the
+  // order that they came in.
   task automatic successors_below_predecessor(int top);
     localparam logic [6:0] FILLERS = 7'd64;
-    int linked = pending_entries - 3;
+    localparam logic [6:0] OTHERS = 7'd48;
+    localparam logic [6:0] LINKED = 7'd120;
+    int placed = pending_entries - 5;
+    int others = placed / 2;
     int used [4];
     logic [31:0] value;
     int waited;
 
     get_many(FILLERS, top + 8, 1, 4'hF);
+    get_many(OTHERS, others, 1, 4'hF);
+    get_many(OTHERS, others, 1, 4'hF);
     for (int n = 0; n < 3; n++) begin
-      get_tickets(7'd120, 4'hF);
-    end
-    for (int n = 0; n < 2; n++) begin
-      get_tickets(7'd121, 4'hF);
+      get_tickets(LINKED, 4'hF);
     end
 
     // Eligible writes behind the stalled bank, topped up to top of them
@@ -1727,7 +1731,7 @@ module rov_top_tb;
       wait_cycles(20);
     end
     for (int j = 0; j < 4; j++) begin
-      logic [8:0] quad = quad_at(7'd120, 2'(j));
+      logic [8:0] quad = quad_at(LINKED, 2'(j));
       expect_register(REG_PENDING0 + 12'(4 * j), 32'(top), $sformatf("PENDING%0d behind a stalled bank", j));
       u_shaders.push(j, make_write(quad, unused[quad][1], 1'b1, fresh_line(quad), random_enables()));
     end
@@ -1748,24 +1752,31 @@ module rov_top_tb;
     wait_cycles(8);
 
     for (int j = 0; j < 4; j++) begin
-      logic [8:0] quad = quad_at(7'd120, 2'(j));
-      logic [8:0] other = quad_at(7'd121, 2'(j));
-      u_shaders.push(j, make_write(other, unused[other][1], 1'b1, fresh_line(other), random_enables()));
-      for (int n = 0; n < linked; n++) begin
-        u_shaders.push(j, make_write(quad, unused[quad][2], n == linked - 1, fresh_line(quad), random_enables()));
+      logic [8:0] quad = quad_at(LINKED, 2'(j));
+      for (int n = 0; n < others; n++) begin
+        logic [8:0] other = quad_at(OTHERS + 7'(n), 2'(j));
+        u_shaders.push(j, make_write(other, unused[other][1], 1'b1, fresh_line(other), random_enables()));
       end
-      u_shaders.push(j, make_token(other, next_ticket(other)));
-      void'(next_ticket(other));
+      for (int n = others; n < placed; n++) begin
+        u_shaders.push(j, make_write(quad, unused[quad][2], n == placed - 1, fresh_line(quad), random_enables()));
+      end
+      u_shaders.push(j, make_token(quad_at(OTHERS, 2'(j)), next_ticket(quad_at(OTHERS, 2'(j)))));
     end
     while (u_shaders.pending_all() > 0) begin
       @(negedge clk);
     end
     wait_cycles(30);
     for (int j = 0; j < 4; j++) begin
-      logic [8:0] quad = quad_at(7'd120, 2'(j));
+      logic [8:0] quad = quad_at(LINKED, 2'(j));
       u_shaders.push(j, make_token(quad, next_ticket(quad)));
       repeat (2) begin
         void'(next_ticket(quad));
+      end
+      void'(next_ticket(quad_at(OTHERS, 2'(j))));
+      for (int n = 1; n < others; n++) begin
+        logic [8:0] other = quad_at(OTHERS + 7'(n), 2'(j));
+        u_shaders.push(j, make_token(other, next_ticket(other)));
+        void'(next_ticket(other));
       end
     end
     end_open_tickets();
