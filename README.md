@@ -81,7 +81,7 @@ idle power figure is still that of the placed netlists.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO has not run with it.
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
 - The project's own checks on the routed design as a whole (flat timing, clock skew, idle power, SLVT and gating shares, the top's scan shift) were last run on the databases of `slice_eco_1`, `ticket_route_1` and `top_route_1`, and idle power on the routed netlists has not finished at all. They need the rebuilt top.
-- Two of 30 mutants survive at each partition and one at the top, and one of 20 in the slice's control draw and two in the ticket unit's. The slice's retire FIFO (its read index, and the top's survivor holding its empty flag at 1) cannot be reached from the ports, because the ticket unit's retire ready never falls while a retire waits. A wrong successor link of slot 31 is masked while its predecessor is older and already eligible. The slice's control survivor lets a predecessor link be set from an invalid input. The ticket unit's survivors hold one retire-select row and one word at 0, break one drain-copy compare, and invert one drain word's write enable; no run shows them yet, although the guard run visits every quad. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
+- With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
 - The ticket unit is 9% and the top's own logic 53% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
 - `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values.
