@@ -27,6 +27,30 @@ endmodule
 """
 
 
+# The power check reads a cell's activity at its pins only, so a model's own nets and state are
+# kept out of the trace. Traced, they made up most of the bench's C++ once the clock tree and hold
+# buffers were in the netlists.
+def untraced_internals(module):
+    lines = module.splitlines()
+    header = re.match(r"module (\S+)\((.*)\);$", lines[0])
+    if not header:
+        raise SystemExit(f"cell_models: unexpected module line {lines[0]}")
+    ports = set(header.group(2).replace(" ", "").split(","))
+    declarations = []
+    body = []
+    for line in lines[1:-1]:
+        words = line.split()
+        if len(words) == 2 and words[0] in ("input", "output", "inout", "wire") and words[1].rstrip(";") in ports:
+            declarations.append(line)
+        else:
+            body.append(line)
+    declared = set(line.split()[1].rstrip(";") for line in declarations if line.split()[0] != "wire")
+    if declared != ports:
+        raise SystemExit(f"cell_models: {header.group(1)} has ports {sorted(ports - declared)} not declared alone")
+    return "\n".join([lines[0]] + declarations + ["  /*verilator tracing_off*/"] + body
+                     + ["  /*verilator tracing_on*/", lines[-1]]) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
@@ -62,9 +86,13 @@ def main():
     for name in clock_gates:
         if re.search(rf"^module {name}\(", models, re.M):
             raise SystemExit(f"cell_models: yosys already modelled {name}")
-    with open(args.out, "a") as target:
-        for name in clock_gates:
-            target.write(CLOCK_GATE.format(name=name))
+    models += "".join(CLOCK_GATE.format(name=name) for name in clock_gates)
+    modules = re.findall(r"^module .*?^endmodule\n", models, re.M | re.S)
+    if len(modules) != len(re.findall(r"^module ", models, re.M)):
+        raise SystemExit(f"cell_models: the models of {args.out} do not split into modules")
+    with open(args.out, "w") as target:
+        for module in modules:
+            target.write(untraced_internals(module) + "\n")
     print(f"cell_models: {len(libraries)} libraries, {len(clock_gates)} clock gates, written to {args.out}")
 
 

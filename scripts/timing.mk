@@ -89,9 +89,10 @@ check-skew-bad: $(TIMING_EXPORTS)
 	@echo "check-skew-bad: the skew check failed clk with slice 2 clocked late"
 
 # Idle power: the bench on the netlists with cells modelled from Liberty, then OpenSTA on the
-# recorded windows. Yosys names most nets with a leading underscore, which Verilator traces only
-# when asked. The C++ is built without optimization, because at -Os one file of the netlist took
-# 40 minutes and the runs take seconds either way.
+# recorded windows. Yosys names most cells and nets with a leading underscore, which Verilator
+# traces only when asked, and the models trace their pins alone. The C++ is built without
+# optimization, because at -Os one file of the netlist took 40 minutes and the runs take seconds
+# either way.
 TIMING_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 TIMING_SIM := $(TIMING_DIR)/sim/rov_netlist_sim
 
