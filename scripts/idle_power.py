@@ -7,15 +7,22 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
+
+TIME_LIMIT_S = 3600
 
 
-def run_bench(binary, plusargs, log_path):
-    command = [binary] + plusargs
+# A run past the time limit counts as failed, with its log kept
+def run_logged(command, log_path, environment=None):
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
+        try:
+            code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
+                                  timeout=TIME_LIMIT_S).returncode
+        except subprocess.TimeoutExpired:
+            code = None
     with open(log_path) as log:
         text = log.read()
-    return result.returncode, text
+    return code, text
 
 
 # The bench's last line, ahead of Verilator's own report, is its verdict
@@ -78,6 +85,68 @@ def annotated_pct(text):
     return 100.0 * (total - counts["unannotated"]) / total
 
 
+# Each step gives its report lines and its problems, which are printed in order once both windows
+# are done
+def record_window(args, name, plusargs, saif):
+    if args.reuse and os.path.exists(saif):
+        return [f"idle power: {saif} reused"], []
+    if os.path.exists(saif):
+        os.remove(saif)
+    log_path = f"{args.work}/{name}_bench.log"
+    code, text = run_logged([args.sim] + plusargs, log_path)
+    if code is None:
+        return [], [f"{name}: the bench ran past {TIME_LIMIT_S} s (see {log_path})"]
+    if code != 0 or not bench_passed(text):
+        return [], [f"{name}: the bench did not pass on the netlists (see {log_path})"]
+    values = figures(text)
+    start = values.get(f"{name}_start_ns")
+    end = values.get(f"{name}_end_ns")
+    if start is None or end is None or end <= start:
+        return [], [f"{name}: no window in the bench's FIGURE lines"]
+    lines = [f"FIGURE {name}_window_ns {end - start:.1f}"]
+    log_path = f"{args.work}/{name}_window.log"
+    window = [f"+power_file={saif}", f"+power_from_ns={start}", f"+power_to_ns={end}"]
+    code, text = run_logged([args.sim] + plusargs + window, log_path)
+    if code is None:
+        return lines, [f"{name}: the window ran past {TIME_LIMIT_S} s (see {log_path})"]
+    if code != 0 or "power_window: recorded" not in text or not os.path.exists(saif):
+        return lines, [f"{name}: the window was not recorded (see {log_path})"]
+    trim_saif(saif, round((end - start) * 1000), "rov_top_tb")
+    return lines, []
+
+
+def window_power(args, name, saif, threads):
+    prefix = "swapped_" if args.swap else ""
+    report = f"{args.work}/{prefix}{name}_power.json"
+    log_path = f"{args.work}/{prefix}{name}_power.log"
+    if os.path.exists(report):
+        os.remove(report)
+    environment = dict(os.environ, POWER_SAIF=saif, POWER_JSON=report,
+                       POWER_SCOPE="rov_top_tb/dut", FLAT_CORNER="typical", ROV_MODE="func")
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", "scripts/window_power.tcl"]
+    code, text = run_logged(command, log_path, environment)
+    if code is None:
+        return None, [], [f"{name}: the power session ran past {TIME_LIMIT_S} s (see {log_path})"]
+    if code != 0 or not os.path.exists(report):
+        return None, [], [f"{name}: the power session failed (see {log_path})"]
+    annotated = annotated_pct(text)
+    if annotated is None:
+        return None, [], [f"{name}: no activity annotation count in {log_path}"]
+    lines = [f"FIGURE {name}_annotated_pins_pct {annotated:.1f}"]
+    problems = []
+    if annotated < args.min_annotated_pct:
+        problems.append(f"{name}: activity on {annotated:.1f}% of pins, at least {args.min_annotated_pct}% needed")
+    with open(report) as source:
+        power = json.load(source)
+    total = power["Total"]["total"]
+    macro = power["Macro"]["total"]
+    pad = power["Pad"]["total"]
+    cell_power = total - macro - pad
+    lines.append(f"FIGURE {name}_cell_power_mw {cell_power * 1e3:.3f}")
+    lines.append(f"FIGURE {name}_macro_power_mw {macro * 1e3:.3f}")
+    return cell_power, lines, problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="the bench built on the netlists")
@@ -87,6 +156,7 @@ def main():
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--swap", action="store_true", help="judge each window with the other's activity")
     parser.add_argument("--reuse", action="store_true", help="take windows already recorded in the folder")
+    parser.add_argument("--jobs", type=int, default=1, help="threads for the runs and power sessions together")
     args = parser.parse_args()
 
     with open(args.design) as source:
@@ -106,74 +176,37 @@ def main():
         return finish(problems)
 
     # Each run once to find its window, then again recording only the window. With --reuse, the
-    # windows recorded by an earlier run in the same folder are taken as they are.
+    # windows recorded by an earlier run in the same folder are taken as they are. The two windows
+    # and then their power sessions run side by side, within the threads given.
     os.makedirs(args.work, exist_ok=True)
     saif = {name: f"{args.work}/{name}.saif" for name in runs}
-    for name, plusargs in runs.items():
-        if args.reuse and os.path.exists(saif[name]):
-            print(f"idle power: {saif[name]} reused")
-            continue
-        if os.path.exists(saif[name]):
-            os.remove(saif[name])
-        plusargs = plusargs + [f"+period_ns={period_ns}"]
-        code, text = run_bench(args.sim, plusargs, f"{args.work}/{name}_bench.log")
-        if code != 0 or not bench_passed(text):
-            problems.append(f"{name}: the bench did not pass on the netlists (see {args.work}/{name}_bench.log)")
-            continue
-        values = figures(text)
-        start = values.get(f"{name}_start_ns")
-        end = values.get(f"{name}_end_ns")
-        if start is None or end is None or end <= start:
-            problems.append(f"{name}: no window in the bench's FIGURE lines")
-            continue
-        print(f"FIGURE {name}_window_ns {end - start:.1f}")
-        window = [f"+power_file={saif[name]}", f"+power_from_ns={start}", f"+power_to_ns={end}"]
-        code, text = run_bench(args.sim, plusargs + window, f"{args.work}/{name}_window.log")
-        if code != 0 or "power_window: recorded" not in text or not os.path.exists(saif[name]):
-            problems.append(f"{name}: the window was not recorded (see {args.work}/{name}_window.log)")
-            continue
-        trim_saif(saif[name], round((end - start) * 1000), "rov_top_tb")
+    workers = min(args.jobs, len(runs))
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        jobs = [pool.submit(record_window, args, name, runs[name] + [f"+period_ns={period_ns}"], saif[name])
+                for name in runs]
+        for job in jobs:
+            lines, found = job.result()
+            for line in lines:
+                print(line)
+            problems += found
     if problems:
         return finish(problems)
 
     # Standard-cell power of each window at the typical corner
-    prefix = ""
     if args.swap:
         saif = {"workload": saif["idle"], "idle": saif["workload"]}
-        prefix = "swapped_"
         print("idle power: activity files swapped")
+    threads = max(1, args.jobs // workers)
     cell_power = {}
-    for name in ("workload", "idle"):
-        report = f"{args.work}/{prefix}{name}_power.json"
-        log_path = f"{args.work}/{prefix}{name}_power.log"
-        if os.path.exists(report):
-            os.remove(report)
-        environment = dict(os.environ, POWER_SAIF=saif[name], POWER_JSON=report,
-                           POWER_SCOPE="rov_top_tb/dut", FLAT_CORNER="typical", ROV_MODE="func")
-        command = ["sta", "-no_init", "-no_splash", "-threads", os.environ.get("STA_THREADS", "1"),
-                   "-exit", "scripts/window_power.tcl"]
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=3600)
-        with open(log_path) as log:
-            text = log.read()
-        if result.returncode != 0 or not os.path.exists(report):
-            problems.append(f"{name}: the power session failed (see {log_path})")
-            continue
-        annotated = annotated_pct(text)
-        if annotated is None:
-            problems.append(f"{name}: no activity annotation count in {log_path}")
-            continue
-        print(f"FIGURE {name}_annotated_pins_pct {annotated:.1f}")
-        if annotated < args.min_annotated_pct:
-            problems.append(f"{name}: activity on {annotated:.1f}% of pins, at least {args.min_annotated_pct}% needed")
-        with open(report) as source:
-            power = json.load(source)
-        total = power["Total"]["total"]
-        macro = power["Macro"]["total"]
-        pad = power["Pad"]["total"]
-        cell_power[name] = total - macro - pad
-        print(f"FIGURE {name}_cell_power_mw {cell_power[name] * 1e3:.3f}")
-        print(f"FIGURE {name}_macro_power_mw {macro * 1e3:.3f}")
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        jobs = {name: pool.submit(window_power, args, name, saif[name], threads) for name in ("workload", "idle")}
+        for name, job in jobs.items():
+            power, lines, found = job.result()
+            for line in lines:
+                print(line)
+            problems += found
+            if power is not None:
+                cell_power[name] = power
     if problems:
         return finish(problems)
 

@@ -110,7 +110,7 @@ $(TIMING_SIM): $(TIMING_EXPORTS) $(TIMING_DIR)/cells.v sim/fakeregfile_64x64.v s
 	  || { grep -m 20 -E '%Error|error:' $(TIMING_DIR)/sim_build.log; exit 1; }
 
 idle_power = FLAT_DIR=$(TIMING_DIR) FLAT_STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(TIMING_PLATFORM) \
-  STA_THREADS=$(TIMING_THREADS) python3 scripts/idle_power.py --sim $(TIMING_SIM) --limit-pct $(IDLE_POWER_LIMIT_PCT)
+  python3 scripts/idle_power.py --sim $(TIMING_SIM) --limit-pct $(IDLE_POWER_LIMIT_PCT) --jobs $(TIMING_THREADS)
 
 check-idle-power: $(TIMING_SIM)
 	$(call timing_logged,$(idle_power) --work $(TIMING_DIR)/power,$(TIMING_DIR)/idle_power.log)
