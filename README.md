@@ -65,12 +65,13 @@ uncertainty, with scan flops and clock gates in; their records are in
 | flops behind clock gates | at least 90% | routed: top 92.5%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | signed-off slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 56 s), ticket unit of `ticket_route_2` 8 chains of 1,099 to 1,100 (1,403 cycles in 164 s); routed top with its nets renamed: all 28 chains trace with all 3,196 of its flops once the check follows up to 64 repeaters on a link (hold repair put 9 on one, and the old limit of 8 cut three chains), and 2,806 shift cycles pass in Icarus through the top and its partitions | `make check-scan-rov_slice check-scan-rov_ticket` on `slice_route_2`, `ticket_route_2`; `check-scan-rov_top` on `top_route_1` |
-| idle standard-cell power | at most 15% of workload | 3.1% before a clock tree (0.58 of 18.6 mW); on the routed netlists the check had not finished when this revision landed | `make check-idle-power CHECK_STAGE=placed` |
+| idle standard-cell power | at most 15% of workload | 3.41% at global route (1.708 of 50.091 mW), with the clock trees and repair buffers but not yet on the final netlists | `make check-idle-power CHECK_STAGE=grt` on the global-route databases of `slice_route_2`, `ticket_route_2`, `top_grt_2` ([record](runs/idle_power_grt_1.rst)) |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -171.0 ps (a scan input into a ticket word flop, through 600 ps of hold buffers), hold -35.7 ps (-44.9 ps at FF); clk spreads 292.3 ps over all registers at SS (183.0 ps at FF); root-gate enables keep 82.1 ps of setup | `make check-flat-timing check-skew` on `top_route_1` (nets renamed), `slice_eco_1`, `ticket_route_1` |
 
 The own checks' figures on routed databases are from runs on the final
 databases of the records named, in the revision that made each record; the
-idle power figure is still that of the placed netlists.
+idle power figure is from the global-route databases, because the top has no
+final database yet.
 
 ## Open items
 
@@ -80,7 +81,7 @@ idle power figure is still that of the placed netlists.
 - The top's figures of record are still those of `top_route_1`, on the RTL before the freeze and the partitions' earlier views: setup -41.8 ps, hold -46.2 ps, drop 6.67% against 2%, clock-pin slew and port skew on the old synchronizer copies, slew on 54 pins, the slice's changed abstract, and one LVS short inside `u_slice3`, not traced. Crossings on the new synchronizer has not run.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO has not run with it.
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
-- The project's own checks on the routed design as a whole (flat timing, clock skew, idle power, SLVT and gating shares, the top's scan shift) were last run on the databases of `slice_eco_1`, `ticket_route_1` and `top_route_1`, and idle power on the routed netlists has not finished at all. They need the rebuilt top.
+- The project's own checks on the routed design as a whole (flat timing, clock skew, SLVT and gating shares, the top's scan shift) were last run on the databases of `slice_eco_1`, `ticket_route_1` and `top_route_1`, and idle power has run at global route only (16 minutes on two threads). They need the rebuilt top.
 - Two of 30 mutants survive at each partition and one at the top, and one of 20 in the slice's control draw and two in the ticket unit's. The slice's retire FIFO (its read index, and the top's survivor holding its empty flag at 1) cannot be reached from the ports, because the ticket unit's retire ready never falls while a retire waits. A wrong successor link of slot 31 is masked while its predecessor is older and already eligible. The slice's control survivor lets a predecessor link be set from an invalid input. The ticket unit's survivors hold one retire-select row and one word at 0, break one drain-copy compare, and invert one drain word's write enable; no run shows them yet, although the guard run visits every quad. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
 - The ticket unit is 9% and the top's own logic 53% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
