@@ -9,7 +9,7 @@ and drain the shaders' writes, and the top joins them with a crossbar, an
 AXI4-Lite register block and the root clock gates. It is built on ASAP7 for
 960 MHz, and the ECO revision takes the routed databases to 1.0 GHz.
 
-![Routed top level, record top_route_1](runs/rov_top_routed.png)
+![Routed top level, record top_route_2](runs/rov_top_routed.png)
 
 **Status: the slice is signed off; the ticket unit and the top are not.**
 The RTL, testbench, reference and protocol models, constraints and the
@@ -17,10 +17,9 @@ project's own checks exist for every level, at full size, and every function
 check passes. RTL freeze is declared at commit 718a7e5. `rov_slice` passes
 its whole `signoff run` (`slice_route_2`, `SIGNOFF PASS`), and the ticket
 unit's is open on three checks (`ticket_route_2`). Both were rebuilt on the
-frozen RTL. The top has been routed to GDS and had a whole `signoff run` on
-the RTL before the freeze and the partitions' earlier views (`top_route_1`);
-on the frozen RTL it has reached global route (`top_grt_2`). The open items
-are listed below.
+frozen RTL. The top was routed to GDS on the frozen RTL and the partitions'
+final views, and its whole `signoff run` fails on setup, hold, slew, clock-pin
+slew and drop (`top_route_2`). The open items are listed below.
 
 ## Targets and results
 
@@ -39,7 +38,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | eligible write to L2, cold slice and merges | at most 12 cycles | 10 | bench `latency` |
 | random targets (documented only) | none | 2.783 per cycle | bench `random` |
 | bench time, twelve runs | under 40 s | 27.1 s | same run |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30 and 19/20, ticket unit 28/30 and 18/20, top 29/30 and 20/20 | same run |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/30 and 20/20, ticket unit 30/30 and 20/20, top 29/30 and 20/20 | `signoff run --only bench,mutants` at each level with the bench of commit 73dd810; the top's in `top_route_2` |
 | line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion | same run |
 | setup at placement, 960 MHz | met | slice +42.4 ps, ticket unit +49.3 ps, top +86.1 ps | `slice_place_4`, `ticket_place_4`, `top_place_6` |
 | setup at placement, judged at 1.0 GHz | met | slice +0.7 ps, ticket unit +7.6 ps, top +44.4 ps | same runs |
@@ -49,10 +48,10 @@ uncertainty, with scan flops and clock gates in; their records are in
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 32.6 ps at TT; port skew 41.6 ps at SS against 52.1 ps; clock skew 94 ps | `slice_route_2` |
 | setup and hold after routing, ticket unit | met | sign-off: setup +4.0 ps at SS, hold +7.6 ps at SS and -2.0 ps at FF (one scan link); 0 routing violations after the ECO's third attempt | `ticket_route_2` |
 | ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 52.1 ps at TT with its word gates buffered at the clock tree stage (349 ps in `ticket_route_1`); port skew 128.5 ps at SS on 2 of 384 port registers | `ticket_route_2` |
-| setup and hold after routing, top | met | sign-off: setup -41.8 ps at SS, hold -46.2 ps at FF (87 endpoints into `u_slice3`); 0 routing violations after 12 passes (2 h 44 min on 8 threads). The top's ECO read +0.9 ps setup on estimated wires and did not finish routing (RTL before the freeze). On the frozen RTL and the new views it has reached global route only: setup -87.4 ps, hold -72.1 ps, no overflow | `top_route_1`, `top_eco_1`, `top_grt_2` |
-| top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 102.8 ps at TT (2 reset synchronizer copies), port skew 109.8 ps, sign-off clock skew 137 ps | `top_route_1` |
-| top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS finds 1 short (VDD inside `u_slice3`) | `top_route_1` |
-| top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | first run: could not read the netlist, since the tree stage named 46 delay buffers and their nets alike (fixed in the flow). With those nets renamed on the same database (`flow/rename_nets.tcl`): equivalence, power, structure and gate-level simulation pass; drop 6.67% of VDD against 2%; crossings fail on the reset synchronizer | `top_route_1` |
+| setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt | `top_route_2` |
+| top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps | `top_route_2` |
+| top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS passes | `top_route_2` |
+| top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | drop 6.72% of VDD and 5.91% of VSS against 2%; power 156.7 mW; equivalence, crossings (on the new synchronizer), structure and gate-level simulation pass; 250 pins over the slew limit | `top_route_2` |
 | slice cells (`PENDING_ENTRIES` = 38) | about 19,000 | 19,294 synthesized, 19,198 placed | `slice_place_4` |
 | ticket unit cells | about 22,000 | 25,091 synthesized, 23,893 placed (+9%) | `ticket_place_4` |
 | top's own cells | about 9,000 | 12,233 synthesized, 13,808 placed (+53%) | `top_place_6` |
@@ -61,12 +60,12 @@ uncertainty, with scan flops and clock gates in; their records are in
 | ticket unit utilization | 58% | 57.5% placed; 65.6% routed, after the word-gate buffers and 4,049 hold buffers | `ticket_route_2` (placement and sign-off) |
 | top outline | about 2:1 | 365.9 x 164.2 um (2.23:1) | `top_place_5` |
 | channels between partitions | at most 12 um | 10.4 um | `top_place_5` |
-| SLVT share | at most 35% | routed: slice 12.3%, ticket unit 6.2%, top 10.7%, design 10.9% (not yet run on the databases of `slice_route_2` and `ticket_route_2`, since the check reads the top too) | `make check-structure` on `slice_eco_1`, `ticket_route_1`, `top_route_1` |
-| flops behind clock gates | at least 90% | routed: top 92.5%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
+| SLVT share | at most 35% | routed: slice 12.4%, ticket unit 5.9%, top 9.7%, design 10.6% | `make check-structure` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
+| flops behind clock gates | at least 90% | routed: top 92.4%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
-| scan chains shift end to end | every chain | signed-off slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 56 s), ticket unit of `ticket_route_2` 8 chains of 1,099 to 1,100 (1,403 cycles in 164 s); routed top with its nets renamed: all 28 chains trace with all 3,196 of its flops once the check follows up to 64 repeaters on a link (hold repair put 9 on one, and the old limit of 8 cut three chains), and 2,806 shift cycles pass in Icarus through the top and its partitions | `make check-scan-rov_slice check-scan-rov_ticket` on `slice_route_2`, `ticket_route_2`; `check-scan-rov_top` on `top_route_1` |
+| scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,196 of its own flops, 2,806 shift cycles through the top and its partitions in Icarus (401 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
 | idle standard-cell power | at most 15% of workload | 3.41% at global route (1.708 of 50.091 mW), with the clock trees and repair buffers but not yet on the final netlists | `make check-idle-power CHECK_STAGE=grt` on the global-route databases of `slice_route_2`, `ticket_route_2`, `top_grt_2` ([record](runs/idle_power_grt_1.rst)) |
-| flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -171.0 ps (a scan input into a ticket word flop, through 600 ps of hold buffers), hold -35.7 ps (-44.9 ps at FF); clk spreads 292.3 ps over all registers at SS (183.0 ps at FF); root-gate enables keep 82.1 ps of setup | `make check-flat-timing check-skew` on `top_route_1` (nets renamed), `slice_eco_1`, `ticket_route_1` |
+| flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -183.5 ps (a scan input into a ticket drain flop's SI, through the ticket unit's hold buffers), hold +8.9 ps (-46.7 ps at FF); clk spreads 189.6 ps over all registers at SS (101.7 ps at FF); root-gate enables keep 122.5 ps of setup | `make check-flat-timing check-skew` on `top_route_2`, `slice_route_2`, `ticket_route_2` |
 
 The own checks' figures on routed databases are from runs on the final
 databases of the records named, in the revision that made each record; the
@@ -76,12 +75,11 @@ final database yet.
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_2`, `SIGNOFF OPEN`): hold -2.0 ps at FF on one scan link, port skew 128.5 ps on two drain-word registers whose clock comes 128 ps after the mean (not traced), and 53 data pins over the slew limit (0.383 ns at the drain-copy words' D pins), which its ECO repaired on estimated wires only. Clock-pin slew, routing, DRC, LVS, drop and the function checks pass.
-- The top has not been rebuilt on the frozen RTL and the partitions' new views past global route (`top_grt_2`: setup -87.4 ps, hold -72.1 ps, no overflow). Its input budgets count from a reference register that the tree stage chose and wrote into the SDC that later stages read; chosen again on the global-route database, as sign-off does, it moves the worst input path from -90.4 to -72.2 ps. The rest comes from the crossbar's input-entry gates, whose clock pins sit on early leaves (530 ps), and the status read path into the register block has weak repeaters. These call for the reference to be chosen over the global route's own parasitics (read again ahead of global route, the constraints changed nothing), for delay on the input gates' clock pins and for stronger repeaters, which have not been tried.
-- The top's figures of record are still those of `top_route_1`, on the RTL before the freeze and the partitions' earlier views: setup -41.8 ps, hold -46.2 ps, drop 6.67% against 2%, clock-pin slew and port skew on the old synchronizer copies, slew on 54 pins, the slice's changed abstract, and one LVS short inside `u_slice3`, not traced. Crossings on the new synchronizer has not run.
-- The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO has not run with it.
+- The ticket unit (`ticket_route_2`, `SIGNOFF OPEN`): hold -2.0 ps at FF on one scan link, port skew 128.5 ps on two drain-word registers whose clock comes 128 ps after the mean (the word's ICGx1 drives 17.5 fF to its gate buffer at 277 ps of slew), and 53 data pins over the slew limit (0.383 ns at the drain-copy words' D pins), which its ECO repaired on estimated wires only. Clock-pin slew, routing, DRC, LVS, drop and the function checks pass.
+- The top (`top_route_2`, `SIGNOFF FAIL` only on three pending rows that now pass and are removed here, open on the rest): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf and port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The timing ECO repairs on estimated wires, which read +0.2 ps and +8.0 ps where extraction reads -79.8 ps and -46.7 ps, and the flow's case analysis of `test_mode` keeps 126 of the slew misses from repair. The worst setup paths are the crossbar's input-entry gate enables from `sw*_valid`, whose trunk carries hold buffers for the entry registers behind the gate, and the register read path. The drop comes from the thin M9 mesh, and a denser M8 and M9 mesh is estimated at 1.59% and 1.76% on the global-route database (`top_grt_3`), not yet routed. The [run record](runs/top_route_2.rst) has the detail.
+- The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
-- The project's own checks on the routed design as a whole (flat timing, clock skew, SLVT and gating shares, the top's scan shift) were last run on the databases of `slice_eco_1`, `ticket_route_1` and `top_route_1`, and idle power has run at global route only (16 minutes on two threads). They need the rebuilt top.
+- The project's own checks ran on the final databases of `slice_route_2`, `ticket_route_2` and `top_route_2`: scan shift, four-state, SLVT and gating pass; utilization, flat timing and skew fail with the figures in the table.
 - With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
 - The ticket unit is 9% and the top's own logic 53% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
