@@ -64,13 +64,11 @@ uncertainty, with scan flops and clock gates in; their records are in
 | flops behind clock gates | at least 90% | routed: top 92.4%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,196 of its own flops, 2,806 shift cycles through the top and its partitions in Icarus (401 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
-| idle standard-cell power | at most 15% of workload | 3.41% at global route (1.708 of 50.091 mW), with the clock trees and repair buffers but not yet on the final netlists | `make check-idle-power CHECK_STAGE=grt` on the global-route databases of `slice_route_2`, `ticket_route_2`, `top_grt_2` ([record](runs/idle_power_grt_1.rst)) |
+| idle standard-cell power | at most 15% of workload | 3.41% on the final netlists with extracted parasitics (1.747 of 51.217 mW); 3.41% at global route as well | `make check-idle-power` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route run's [record](runs/idle_power_grt_1.rst) |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -183.5 ps (a scan input into a ticket drain flop's SI, through the ticket unit's hold buffers), hold +8.9 ps (-46.7 ps at FF); clk spreads 189.6 ps over all registers at SS (101.7 ps at FF); root-gate enables keep 122.5 ps of setup | `make check-flat-timing check-skew` on `top_route_2`, `slice_route_2`, `ticket_route_2` |
 
 The own checks' figures on routed databases are from runs on the final
-databases of the records named, in the revision that made each record; the
-idle power figure is from the global-route databases, because the top has no
-final database yet.
+databases of the records named.
 
 ## Open items
 
@@ -79,7 +77,7 @@ final database yet.
 - The top (`top_route_2`, `SIGNOFF FAIL` only on three pending rows that now pass and are removed here, open on the rest): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf and port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The timing ECO repairs on estimated wires, which read +0.2 ps and +8.0 ps where extraction reads -79.8 ps and -46.7 ps, and the flow's case analysis of `test_mode` keeps 126 of the slew misses from repair. The worst setup paths are the crossbar's input-entry gate enables from `sw*_valid`, whose trunk carries hold buffers for the entry registers behind the gate, and the register read path. The drop comes from the thin M9 mesh, and a denser M8 and M9 mesh is estimated at 1.59% and 1.76% on the global-route database (`top_grt_3`), not yet routed. The [run record](runs/top_route_2.rst) has the detail.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
-- The project's own checks ran on the final databases of `slice_route_2`, `ticket_route_2` and `top_route_2`: scan shift, four-state, SLVT and gating pass; utilization, flat timing and skew fail with the figures in the table.
+- The project's own checks ran on the final databases of `slice_route_2`, `ticket_route_2` and `top_route_2`: scan shift, four-state, SLVT, gating and idle power pass; utilization, flat timing and skew fail with the figures in the table.
 - With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
 - The ticket unit is 9% and the top's own logic 53% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
