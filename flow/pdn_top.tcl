@@ -13,8 +13,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+
+# Supply mesh
+# The bumps feed M9, whose 0.4 ohm a square made the 21.6 um mesh the larger part of the
+# drop. Straps of 1.8 um, under M8's and M9's 2.0 um limit and the 1.805 um width that
+# needs two cuts, repeat every 6.48 um (24 rows) with VDD and VSS half a pitch apart, which
+# leaves 1.44 um between edges against the 1.0 um rule for wide wires.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.44 -pitch 6.48 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.44 -pitch 6.48 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

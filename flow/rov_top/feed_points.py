@@ -2,18 +2,22 @@
 
 Run as: openroad -python -exit flow/rov_top/feed_points.py DATABASE
 
-The top is fed from a bump array over its M9 straps. Bumps stand every 43.2 um
-(two strap pitches) in both directions, alternating VDD and VSS along rows and
-columns, and each sits over a strap of its own net. A bump's 16 um pad lands on
-that strap, so it feeds four points along it.
+The top is fed from a bump array over its M9 straps. Bumps stand every 43.2 um in
+both directions, alternating VDD and VSS along rows and columns. A bump's 16 um pad
+lands on every strap of its net that runs under it, so each of those straps gets
+four points along the pad.
 """
 
 import sys
 
 import odb
 
+# Bump array of the package. It stays where the first mesh put it, with the first
+# column over that mesh's first VDD strap, whatever the strap pitch.
 BUMP_PITCH = 43.2
+FIRST_COLUMN = 6.864
 FIRST_ROW = 17.0
+PAD_SIZE = 16.0
 PAD_POINTS = (-6.0, -2.0, 2.0, 6.0)
 
 database = odb.dbDatabase.create()
@@ -36,7 +40,7 @@ def straps(net_name):
 
 
 rails = {net: straps(net) for net in ("VDD", "VSS")}
-columns = int((die.xMax() / units - rails["VDD"][0][0]) // BUMP_PITCH) + 1
+columns = int((die.xMax() / units - FIRST_COLUMN) // BUMP_PITCH) + 1
 rows = int((die.yMax() / units - FIRST_ROW) // BUMP_PITCH) + 1
 
 points = {"VDD": [], "VSS": []}
@@ -44,11 +48,14 @@ for row in range(rows):
     y = FIRST_ROW + row * BUMP_PITCH
     for column in range(columns):
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
-        x_bump = rails["VDD"][0][0] + column * BUMP_PITCH
-        x, bottom, top = min(rails[net], key=lambda strap: abs(strap[0] - x_bump))
-        for offset in PAD_POINTS:
-            if bottom <= y + offset <= top:
-                points[net].append((x, y + offset))
+        x_bump = FIRST_COLUMN + column * BUMP_PITCH
+        under = [strap for strap in rails[net] if abs(strap[0] - x_bump) <= PAD_SIZE / 2]
+        if not under:
+            sys.exit(f"no {net} strap under the bump at ({x_bump:.3f}, {y:.3f})")
+        for x, bottom, top in under:
+            for offset in PAD_POINTS:
+                if bottom <= y + offset <= top:
+                    points[net].append((x, y + offset))
 
 print("# Supply feed points: a bump array over the M9 straps, written by")
 print(f"# flow/rov_top/feed_points.py ({rows} rows of {columns} bumps, {BUMP_PITCH} um apart)")
