@@ -209,6 +209,13 @@ ci-place: build/rov_slice/global_place.odb
 	$(call flow_make,rov_slice) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CHECK_ODB=3_3_place_gp.odb
 
+# Static drop of the top's grid over its global route, an estimate ahead of routing, fed
+# at the sign-off configuration's points with the partitions' recorded power
+.PHONY: ir-estimate
+ir-estimate: build/rov_top/grt.odb
+	$(call flow_make,rov_top) run RUN_SCRIPT=$(FLOW_DIR)/top_ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  ROV_POWER_SOURCES=$(CURDIR)/signoff/rov_top.flow.toml ROV_SIGNOFF_FIGURES=$(CURDIR)/runs/signoff.csv
+
 # Pictures of the placed and routed levels for the run records. The top's also
 # serves the README, so it is drawn wider.
 .PHONY: pictures
