@@ -62,7 +62,14 @@ export ROV_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
 
 # Global route
+# The tree stage wrote its choice of the budgets' reference register into the SDC that
+# this stage reads. The hook reads the constraints again over the global route's own
+# parasitics, so that the register is chosen as sign-off chooses it, and repairs after it
+# in place of the stage's own repair.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_grt_post.tcl
+export ROV_SDC_FILE = $(SDC_FILE)
 
 # Timing ECO
 # On the routed database (flow/top_eco.tcl): the root gates become ICGx4, clock pins over
