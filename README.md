@@ -112,6 +112,7 @@ a review finding or a failing test.
 | `make model` | the Murphi models of the ordering protocol and the slice pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow of every level, one stage at a time; `eco` is the timing ECO on the routed database |
 | `make abstracts` | the partitions' LEF and Liberty views for the top, one corner a session |
+| `make ir-estimate` | an estimate of the top grid's static drop over its global route, at the sign-off feed points and the partitions' recorded power |
 | `make signoff` | every level to GDS, then `signoff run` on each level and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
 | `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power), each with a `-bad` target that must fail |
