@@ -5,7 +5,8 @@ Top with the dense supply mesh and repair over the global route
 FLOW_CORES=4`` around the views of ``slice_route_2`` and ``ticket_route_2``.
 The floorplan and placement come from the first of three passes (25 min 49 s
 from the floorplan), the tree and global route from the third (11 min 43 s).
-The partitions were not rebuilt. Against ``top_grt_2`` the grid and the
+Global route, run again from the same tree after the fourth pass (7 min 44 s),
+gave the same figures to the picosecond. The partitions were not rebuilt. Against ``top_grt_2`` the grid and the
 global-route stage changed, and nothing else: placement read the same
 figures (14,140 cells, setup +108.7 ps), and the tree stage the same slack
 and the same 137 hold buffers.
@@ -114,8 +115,18 @@ tree, 18 min 32 s). ``hold6970`` was inserted in both, and hold repair then
 stopped short (-62.5 and -67.1 ps, TNS -945 ps in the second). Setup at the
 end of repair (-61.0 and -45.6 ps, against -53.6 ps without margins) moved
 less than the passes scatter after the last route (-139.7, -48.8 and
--75.2 ps), so the margins were dropped. A shallower gated subtree under these
-gates, or hold delay placed on the register branches by script, has not been
+-75.2 ps), so the margins were dropped.
+
+A fourth pass, from global route, was to take the hold buffers off every
+enable path that missed setup and keep those nets from repair. It did not
+get through: OpenROAD's ``remove_buffers`` removed every buffer of the
+design whatever instances it was given (28,829 to 18,353 instances in a
+trial session), taking them out through odb left the parasitics
+inconsistent for ``repair_timing`` (EST-0104), and ``repair_timing`` stopped
+with ODB-0372 on a net set dont_touch rather than going around it. On
+placement wires, with the buffers taken out through odb, ``sw2_valid``'s
+enable path read +90 ps; what that costs in hold was not measured. A shallower gated subtree under these gates, or hold delay placed
+on the register branches by ``insert_buffer -load_pins``, has not been
 tried.
 
 The ``l2b3_ready`` pin into ``u_slice3`` (-53.6 ps) is as in ``top_grt_2``.
