@@ -27,5 +27,5 @@ top_eco_1,0168883,rov_top,timing ECO (detailed route stopped on DRT-1231 in its 
 slice_route_2,9f2fa39,rov_slice,timing ECO and whole sign-off (SIGNOFF PASS),8.4,0.0,1.0,0,0,3691
 ticket_route_2,9f2fa39,rov_ticket,timing ECO and whole sign-off (SIGNOFF OPEN: slack clocks electrical),4.0,0.0,-2.0,0,0,5905
 top_grt_2,9f2fa39,rov_top,global route on the signed-off slice and the rebuilt ticket unit (stopped there),-87.4,,-72.1,0,,2282
-top_route_2,e86e896,rov_top,"detailed route, timing ECO and whole sign-off (SIGNOFF FAIL: open ir slack clocks electrical levels)",-79.8,-1304.2,-46.7,0,0,3050
+top_route_2,e86e896,rov_top,"detailed route, timing ECO and whole sign-off (SIGNOFF OPEN: ir slack clocks electrical levels)",-79.8,-1304.2,-46.7,0,0,3050
 top_grt_3,f1b1c87,rov_top,global route with the constraints read again over it and the dense supply mesh (stopped there),-53.6,,8.0,0,,2282

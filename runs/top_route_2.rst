@@ -40,8 +40,11 @@ included (26 minutes on 126 of 629 windows)::
 
     SIGNOFF FAIL rov_top (not signed off): 21 passed; failed: crossings, macros, lvs; open: ir, slack, clocks, electrical, levels
 
-Crossings, macros and LVS now pass. They fail only because their pending rows
-match nothing any more, and the rows are removed in this revision. The new
+Crossings, macros and LVS now pass. They failed only because their pending
+rows matched nothing any more. With those rows removed (commit 6030835), the
+same run on the same databases took 34 minutes and gave the same figures::
+
+    SIGNOFF OPEN rov_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels The new
 reset synchronizer passes crossings. The slice's abstract is the one the
 top was built with. LVS traces the GDS to every pin with no short, so the
 short inside ``u_slice3`` of ``top_route_1`` came with the stale abstract.
@@ -49,7 +52,7 @@ short inside ``u_slice3`` of ``top_route_1`` came with the stale abstract.
 ========================== ================== ==================
                            ``top_route_1``    ``top_route_2``
 ========================== ================== ==================
-verdict                    FAIL, 15 passed    FAIL, 21 passed
+verdict                    FAIL, 15 passed    OPEN, 24 passed
 setup WNS at SS, func      -41.8 ps           -79.8 ps (51 endpoints)
 setup WNS at SS, shift     -36.2 ps           -79.0 ps (4 endpoints)
 hold WNS at FF             -46.2 ps           -46.7 ps (12 endpoints)
