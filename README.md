@@ -97,8 +97,8 @@ edge, so the core reset now releases on the third rising edge of `clk`; the
 register reset keeps two stages. The bench now also resets in `test_mode`,
 where each synchronizer is bypassed, and runs the reorder case to tickets
 past 63 with release tokens in every slot, for mutants that had survived.
-The top has not been rebuilt on this RTL, so the crossings check has not yet
-run on the new synchronizer. Later RTL changes need a reason from a report,
+The routed top passes crossings on the new synchronizer (`top_route_2`).
+Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
 ## Using it
