@@ -23,9 +23,10 @@ clock-pin slew and drop (`top_route_2`, `SIGNOFF OPEN`). The open items are list
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Bench, mutant and
-coverage figures are from `signoff run --only lock,design,bench,mutants`
-(with `coverage` at the top) in a work tree holding exactly commit 718a7e5. Flow figures
+Figures come from the runs named in the last column. Bench and coverage
+figures are from the top's whole run in `top_route_2`, with the bench of
+commit 73dd810 on the frozen RTL, and the partitions' mutant figures from
+`signoff run --only bench,mutants` at each level with the same bench. Flow figures
 are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of
 uncertainty, with scan flops and clock gates in; their records are in
 [runs](runs/runs.csv).
@@ -37,9 +38,9 @@ uncertainty, with scan flops and clock gates in; their records are in
 | overlapping writes drained per cycle per slice | at least 0.995 | 1.000 | bench `overlap` |
 | eligible write to L2, cold slice and merges | at most 12 cycles | 10 | bench `latency` |
 | random targets (documented only) | none | 2.783 per cycle | bench `random` |
-| bench time, twelve runs | under 40 s | 27.1 s | same run |
+| bench time, twelve runs | under 40 s | 13.8 s and 12.3 s (`rtl_simulation_s` of the two whole runs) | `top_route_2` |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 29/30 and 20/20, ticket unit 30/30 and 20/20, top 29/30 and 20/20 | `signoff run --only bench,mutants` at each level with the bench of commit 73dd810; the top's in `top_route_2` |
-| line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion | same run |
+| line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion | `top_route_2` |
 | setup at placement, 960 MHz | met | slice +42.4 ps, ticket unit +49.3 ps, top +86.1 ps | `slice_place_4`, `ticket_place_4`, `top_place_6` |
 | setup at placement, judged at 1.0 GHz | met | slice +0.7 ps, ticket unit +7.6 ps, top +44.4 ps | same runs |
 | setup and hold after routing, slice | met | sign-off: setup +8.4 ps at SS, hold +1.0 ps at FF and +10.9 ps at SS; the flow's final report read the same (+8.2 ps, +1.0 ps) | `slice_route_2` |
