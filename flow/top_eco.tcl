@@ -133,7 +133,66 @@ legalize_new $block $before_insts
 estimate_parasitics -placement
 eco_report "root gates"
 
-eco_repair $block $before_insts
+# Extracted wires
+# Repair on placement estimates missed what sign-off reads on the extracted wires, so the
+# routed wires are extracted and read at both corners (ASAP7 has one rule set). With the
+# estimator's source set to placement, each net that an edit changes is estimated again and
+# every other net keeps its extracted wire. estimate_parasitics -placement would estimate
+# every net again, so it is not called from here on.
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco_routed.spef
+exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] top_extract.tcl] >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+est::set_parasitics_src placement
+
+# The nets that the edits above changed carry their old wire in the extraction
+proc estimate_changed {block before_nets} {
+  set nets [dict create]
+  foreach net [get_nets *] {
+    dict set nets [[sta::sta_to_db_net $net] getName] $net
+  }
+  set estimated 0
+  dict for {name pins} [net_signatures $block] {
+    if {(![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins)
+        && [dict exists $nets $name]} {
+      est::estimate_parasitic_net [dict get $nets $name]
+      incr estimated
+    }
+  }
+  return $estimated
+}
+
+proc electrical_report {label} {
+  utl::info FLW 977 [format "%s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+utl::info FLW 976 "[estimate_changed $block $before_nets] changed nets estimated, the others extracted"
+eco_report "extracted"
+electrical_report "extracted"
+
+# Slew repair with the test pins free
+# Both modes hold scan_en and test_mode by case analysis, which keeps repair_design off the
+# nets behind them, though their slew is checked. The case is lifted for repair_design only,
+# because with the pins free every shift path is timed at the functional clock.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_helper
+set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
+electrical_report "slew repaired"
+
+# Setup, then hold with the hold buffers free, as eco_repair does
+repair_timing_helper -setup
+set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
+unset_dont_use $hold_buffers
+repair_timing_helper -hold
+set_dont_use $hold_buffers
+legalize_new $block $before_insts
+utl::info FLW 976 "[estimate_changed $block $before_nets] changed nets estimated, the others extracted"
+eco_report "repaired"
+electrical_report "repaired"
 
 # A net that bears an instance's name cannot stand in the Verilog netlist: the tree stage
 # named its delay buffers and their nets alike until it was corrected
