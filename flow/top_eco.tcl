@@ -1,15 +1,70 @@
-# Timing ECO on the routed top: stronger root gates with the clock arrival at each
-# partition's pin kept, then slew, setup and hold repair against the partitions' final
-# views, and an incremental global and detailed route of the nets that changed. Unchanged
-# cells keep their place and their wires. Loading, repair and routing are the steps that
-# every level's ECO shares (flow/eco_common.tcl, whose head lists the settings that it
-# reads); the partitions' ECO is flow/eco.tcl.
+# Timing ECO on the routed top, timed on its extracted wires: stronger root gates with the
+# clock arrival at each partition's pin kept, then slew, setup and hold repair against the
+# partitions' final views, and an incremental global and detailed route of the nets that
+# changed. Unchanged cells keep their place and their wires. Loading and routing are the
+# steps that every level's ECO shares (flow/eco_common.tcl, whose head lists the settings
+# that it reads); the partitions' ECO is flow/eco.tcl.
 #
 # ECO_ROOT_GATE  clock gate cell for the root gates
 # ECO_CLOCK_SLEW, ECO_CLOCK_BUFFER  clock-pin slew at the slow corner (ps) above which
 #                a pin gets a buffer of this cell beside it
 
 source [file join [file dirname [info script]] eco_common.tcl]
+
+# Extracted wires
+# Placement estimates missed what sign-off reads on the extracted wires (leaf clock nets
+# with 6.7 kohm on lower metals among them), so the routed wires are extracted and read at
+# both corners (ASAP7 has one rule set) before any edit. With the estimator's source set to
+# placement, each net that an edit changes is estimated again and every other net keeps its
+# extracted wire. estimate_parasitics -placement would estimate every net again, so it is
+# not called from here on.
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco_routed.spef
+exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] top_extract.tcl] >@ stdout 2>@ stderr
+# A net whose pins an edit changed or moved keeps its old wire in the extraction until
+# it is estimated
+proc estimate_changed {block before_nets} {
+  set nets [dict create]
+  foreach net [get_nets *] {
+    dict set nets [[sta::sta_to_db_net $net] getName] $net
+  }
+  set estimated 0
+  dict for {name pins} [net_signatures $block] {
+    if {(![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins)
+        && [dict exists $nets $name]} {
+      est::estimate_parasitic_net [dict get $nets $name]
+      incr estimated
+    }
+  }
+  return $estimated
+}
+
+proc electrical_report {label} {
+  utl::info FLW 977 [format "%s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc refresh_parasitics {block before_nets} {
+  set estimated [estimate_changed $block $before_nets]
+  sta::worst_slack_cmd max
+  return $estimated
+}
+
+# A cell swapped or moved outside the resizer leaves the estimator inconsistent, and the
+# next insert_buffer or repair stops on EST-0104. Estimating every net settles it, and the
+# extraction is then read again.
+proc read_extracted {block before_nets} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  est::set_parasitics_src placement
+  return [refresh_parasitics $block $before_nets]
+}
+
+read_extracted $block $before_nets
+eco_report "extracted"
+electrical_report "extracted"
 
 # Root gates: each becomes ECO_ROOT_GATE, since the synthesized ICGx1 drives its
 # partition's clock pin (about 14 fF) with a slow slew
@@ -23,8 +78,7 @@ foreach pair [root_gates] {
   dict set partition_arrival [$partition getName] [list [clock_arrival $pin max slow] [get_property $pin slew_max]]
   $gate swapMaster $strong
 }
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+read_extracted $block $before_nets
 
 # Clock pins still slower than ECO_CLOCK_SLEW ps at the slow corner, where a long leaf
 # wire reaches them: the pins of one net over the limit get a buffer at their middle
@@ -63,8 +117,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 998 "$leaf_buffers clock nets got a buffer beside their pins over [expr {$::env(ECO_CLOCK_SLEW)}] ps"
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+refresh_parasitics $block $before_nets
 
 # Each partition's registers are brought to the top's own: the clock at the partition's
 # pin plus the middle of its view's earliest and latest clock tree paths, at the slow
@@ -105,8 +158,7 @@ foreach pair [root_gates] {
     set previous $after
     insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell BUFx2_ASAP7_75t_R \
       -location $location -buffer_name root_delay_buf -net_name root_delay_net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    refresh_parasitics $block $before_nets
     set after [clock_arrival $pin max slow]
     set step [expr {max(10.0, $after - $previous)}]
     incr added
@@ -118,8 +170,7 @@ foreach pair [root_gates] {
     }
     set previous $after
     remove_buffers [list [$driver getName]]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    refresh_parasitics $block $before_nets
     set after [clock_arrival $pin max slow]
     set step [expr {max(10.0, $previous - $after)}]
     incr removed
@@ -130,48 +181,8 @@ foreach pair [root_gates] {
 }
 
 legalize_new $block $before_insts
-estimate_parasitics -placement
+utl::info FLW 976 "[read_extracted $block $before_nets] changed nets estimated, the others extracted"
 eco_report "root gates"
-
-# Extracted wires
-# Repair on placement estimates missed what sign-off reads on the extracted wires, so the
-# routed wires are extracted and read at both corners (ASAP7 has one rule set). With the
-# estimator's source set to placement, each net that an edit changes is estimated again and
-# every other net keeps its extracted wire. estimate_parasitics -placement would estimate
-# every net again, so it is not called from here on.
-set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco_routed.spef
-exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
-  [file join [file dirname [info script]] top_extract.tcl] >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-est::set_parasitics_src placement
-
-# The nets that the edits above changed carry their old wire in the extraction
-proc estimate_changed {block before_nets} {
-  set nets [dict create]
-  foreach net [get_nets *] {
-    dict set nets [[sta::sta_to_db_net $net] getName] $net
-  }
-  set estimated 0
-  dict for {name pins} [net_signatures $block] {
-    if {(![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins)
-        && [dict exists $nets $name]} {
-      est::estimate_parasitic_net [dict get $nets $name]
-      incr estimated
-    }
-  }
-  return $estimated
-}
-
-proc electrical_report {label} {
-  utl::info FLW 977 [format "%s: %d slew and %d capacitance violations" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-utl::info FLW 976 "[estimate_changed $block $before_nets] changed nets estimated, the others extracted"
-eco_report "extracted"
-electrical_report "extracted"
 
 # Slew repair with the test pins free
 # Both modes hold scan_en and test_mode by case analysis, which keeps repair_design off the
@@ -183,16 +194,25 @@ repair_design_helper
 set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
 electrical_report "slew repaired"
 
-# Setup, then hold with the hold buffers free, as eco_repair does
-repair_timing_helper -setup
-set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
-unset_dont_use $hold_buffers
-repair_timing_helper -hold
-set_dont_use $hold_buffers
-legalize_new $block $before_insts
-utl::info FLW 976 "[estimate_changed $block $before_nets] changed nets estimated, the others extracted"
+# Setup, then hold with the hold buffers free, as eco_repair does. Timing read again after
+# a round, with every changed net estimated, was worse than the resizer's own (setup -18.8
+# against +1.1 ps at the slow corner in a measurement), so a second round starts from there.
+proc repair_round {block before_insts before_nets} {
+  repair_timing_helper -setup
+  set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_buffers
+  repair_timing_helper -hold
+  set_dont_use $hold_buffers
+  legalize_new $block $before_insts
+  utl::info FLW 976 "[read_extracted $block $before_nets] changed nets estimated, the others extracted"
+}
+repair_round $block $before_insts $before_nets
+eco_report "first round"
+electrical_report "first round"
+repair_round $block $before_insts $before_nets
 eco_report "repaired"
 electrical_report "repaired"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
 
 # A net that bears an instance's name cannot stand in the Verilog netlist: the tree stage
 # named its delay buffers and their nets alike until it was corrected
