@@ -27,3 +27,4 @@ top_eco_1,0168883,rov_top,timing ECO (detailed route stopped on DRT-1231 in its 
 slice_route_2,9f2fa39,rov_slice,timing ECO and whole sign-off (SIGNOFF PASS),8.4,0.0,1.0,0,0,3691
 ticket_route_2,9f2fa39,rov_ticket,timing ECO and whole sign-off (SIGNOFF OPEN: slack clocks electrical),4.0,0.0,-2.0,0,0,5905
 top_grt_2,9f2fa39,rov_top,global route on the signed-off slice and the rebuilt ticket unit (stopped there),-87.4,,-72.1,0,,2282
+top_eco_2,2c7a5db,rov_top,timing ECO on extracted wires (detailed route left 16 violations; no database),-1.3,-1.3,-7.3,,16,

@@ -73,8 +73,9 @@ export ECO_CLOCK_SLEW = 75
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 # The top's first detailed route kept about 40 violations beside the clock entry, where the
 # tree stage stacks its delay buffers, through its later iterations (3.4 min each), so the
-# ECO's route is bounded. 10 iterations left no room: the ECO of top_route_2 reached no
-# violations in its tenth, and the ECO on extracted wires adds about 240 cells, not 34.
+# ECO's route is bounded. The ECO of top_route_2 held 18 violations through its late passes
+# before it reached none, and the ECO on extracted wires adds about 240 cells, not 34. It
+# still ended with 16 violations at iteration 16 (top_eco_2).
 export ECO_ROUTE_ITERATIONS = 16
 
 # Finishing
