@@ -76,7 +76,7 @@ databases of the records named.
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
 - The ticket unit (`ticket_route_2`, `SIGNOFF OPEN`): hold -2.0 ps at FF on one scan link, port skew 128.5 ps on two drain-word registers whose clock comes 128 ps after the mean (the word's ICGx1 drives 17.5 fF to its gate buffer at 277 ps of slew), and 53 data pins over the slew limit (0.383 ns at the drain-copy words' D pins), which its ECO repaired on estimated wires only. Clock-pin slew, routing, DRC, LVS, drop and the function checks pass.
 - The top (`top_route_2`, `SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf and port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The timing ECO repairs on estimated wires, which read +0.2 ps and +8.0 ps where extraction reads -79.8 ps and -46.7 ps, and the flow's case analysis of `test_mode` keeps 126 of the slew misses from repair. The worst setup paths are the crossbar's input-entry gate enables from `sw*_valid`, whose trunk carries hold buffers for the entry registers behind the gate, and the register read path. The drop comes from the thin M9 mesh. The [run record](runs/top_route_2.rst) has the detail.
-- The top's flow has moved on since `top_route_2` was built: a denser M8 and M9 mesh, estimated at 1.59% and 1.76% of drop, and repair at global route after the constraints are read again over its own parasitics (`top_grt_3`, judged at global route only and not yet routed). `make` therefore rebuilds the top from its floorplan.
+- The top's flow has moved on since `top_route_2` was built: a denser M8 and M9 mesh, estimated at 1.59% and 1.76% of drop, and repair at global route after the constraints are read again over its own parasitics (`top_grt_3`, judged at global route only and not yet routed), and a timing ECO that repairs on the routed wires' extraction with `test_mode` and `scan_en` free for slew repair (`top_eco_2`). On the database of `top_route_2` that ECO read setup -80.9 ps and hold -46.9 ps before repair, within 1 ps of sign-off, and -1.3 ps and -7.3 ps after it, with 40 slew misses left of 250. Its detailed route still held 16 violations after 16 passes beside the clock entry, where 20 of its hold buffers stand, so it wrote no database and the final report and sign-off did not run on it. `make` therefore rebuilds the top from its floorplan, and the ECO's route is the first thing to settle.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
 - The project's own checks ran on the final databases of `slice_route_2`, `ticket_route_2` and `top_route_2`: scan shift, four-state, SLVT, gating and idle power pass; utilization, flat timing and skew fail with the figures in the table.
