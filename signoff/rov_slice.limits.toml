@@ -24,3 +24,9 @@ macro_mw = { fakeregfile_64x64 = 4.0 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline, fixed at RTL freeze: 62.208 x 129.6 um holds the placed slice at 52% utilization,
+# and the bound leaves 1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 8140

@@ -21,3 +21,9 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline, fixed at RTL freeze: 60.912 x 155.52 um holds the placed ticket unit at 58% utilization,
+# and the bound leaves 1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 9560

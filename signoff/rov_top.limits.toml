@@ -90,3 +90,9 @@ min = 0.995
 [[goal]]
 figure = "bench_eligible_latency_cycles"   # longest arrival to L2 port, without contention
 max = 12
+
+# Outline, fixed at RTL freeze: 365.904 x 164.16 um (2.23:1) holds the ticket unit and four slices
+# in a row with 10.4 um channels under the crossbar band; the bound leaves 1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 60660
