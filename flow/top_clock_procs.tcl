@@ -101,3 +101,96 @@ proc register_arrival {corner} {
   }
   return [expr {$total / $count}]
 }
+
+# Mean late arrival at the registers behind each of the top's own clock gates at one
+# corner, with the ungated registers as one more group, as {group {mean count}}. The root
+# gates drive partitions only, so they have no group here.
+proc gate_group_arrivals {corner} {
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival [get_pins [$inst getName]/CLK] max $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set gate [gate_behind [$inst findITerm CLK]]
+    set group [expr {$gate eq "" ? "ungated" : [$gate getName]}]
+    dict incr counts $group
+    dict set sums $group [expr {[dict exists $sums $group] ? [dict get $sums $group] + $arrival : $arrival}]
+  }
+  set groups [dict create]
+  dict for {group count} $counts {
+    dict set groups $group [list [expr {[dict get $sums $group] / $count}] $count]
+  }
+  return $groups
+}
+
+# Delay buffers ahead of each of the top's own clock gates whose registers arrive more than
+# the tolerance (ps) before the ungated registers at the slow corner. The tree builder
+# places a gate's clock pin ahead of its own subtree and balances on estimated wires, so
+# after routing the gated registers came up to 165 ps ahead of the ungated ones, which
+# cost setup on the crossbar's paths and gave the gates' enables an early clock. The
+# ungated registers hang off the tree itself, so a group later than they are is only
+# reported. The refresh script brings the parasitics up to date.
+proc balance_gate_groups {tolerance refresh} {
+  set block [ord::get_db_block]
+  set groups [gate_group_arrivals slow]
+  set target [lindex [dict get $groups ungated] 0]
+  set step 25.0
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set before [dict create]
+    dict for {group entry} $groups {
+      set mean [lindex $entry 0]
+      if {$group eq "ungated" || $mean >= $target - $tolerance} {
+        continue
+      }
+      set count [expr {max(1, round(($target - $mean) / $step))}]
+      set box [[$block findInst $group] getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [get_pins $group/CLK] -buffer_cell BUFx2_ASAP7_75t_R \
+          -location $location -buffer_name gate_delay -net_name gate_delay_net
+      }
+      dict set before $group [list $mean $count]
+      incr added $count
+    }
+    if {[dict size $before] == 0} {
+      break
+    }
+    uplevel #0 $refresh
+    set groups [gate_group_arrivals slow]
+    set moved 0.0
+    set buffers 0
+    dict for {group entry} $before {
+      lassign $entry mean count
+      set moved [expr {$moved + [lindex [dict get $groups $group] 0] - $mean}]
+      incr buffers $count
+    }
+    set step [expr {max(10.0, $moved / $buffers)}]
+    utl::info FLW 975 [format "gate groups, pass %d: %d gates delayed toward %.1f ps, %.1f ps a buffer" \
+      $pass [dict size $before] $target $step]
+  }
+  set earliest 1e9
+  set latest -1e9
+  set late {}
+  dict for {group entry} $groups {
+    set mean [lindex $entry 0]
+    set earliest [expr {min($earliest, $mean)}]
+    set latest [expr {max($latest, $mean)}]
+    if {$mean > $target + $tolerance} {
+      lappend late [format "%s %.1f" $group $mean]
+    }
+  }
+  utl::info FLW 974 [format "gate groups: %d delay buffers, group means %.1f to %.1f ps at the slow corner against %.1f ps for the ungated registers" \
+    $added $earliest $latest $target]
+  foreach entry $late {
+    utl::info FLW 972 "gate group later than the ungated registers: $entry ps"
+  }
+  return $added
+}

@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] top_clock_procs.tcl]
 set block [ord::get_db_block]
 
-# Fanout of scan_en
-# The functional mode holds scan_en at 0, which keeps repair away from its net, so the
-# case is lifted while repair buffers it.
-unset_case_analysis [get_ports scan_en]
+# Fanout of the test pins
+# Both modes hold scan_en and test_mode by case analysis, which keeps repair away from
+# their nets (an OR2x2 behind test_mode drove 87 pins at 1.3 ns of slew in top_route_2),
+# so the case is lifted while repair buffers them. Reading the constraints below sets it
+# again.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design_helper
 
@@ -63,6 +65,10 @@ proc delay_clock {loads probe target location {clock_name clk}} {
 set ::clock_tree_built 1
 read_sdc $::env(ROV_SDC_FILE)
 estimate_parasitics -placement
+
+# The top's own gates first, to the latest of their groups
+balance_gate_groups 10 {estimate_parasitics -placement}
+
 set registers [register_arrival slow]
 set target $registers
 foreach pair [root_gates] {

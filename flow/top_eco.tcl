@@ -119,6 +119,33 @@ foreach net [$block getNets] {
 utl::info FLW 998 "$leaf_buffers clock nets got a buffer beside their pins over [expr {$::env(ECO_CLOCK_SLEW)}] ps"
 refresh_parasitics $block $before_nets
 
+# The top's own gates, balanced again on the extracted wires
+balance_gate_groups 10 {refresh_parasitics $::block $::before_nets}
+
+# aclk to clk
+# The tree stage brought aclk's registers to clk's mean on estimated wires, and they read
+# 70 to 120 ps early once extracted (top_route_2), which the status read path paid for
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set aclk_shift [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+set aclk_loads {}
+foreach iterm [[$block findNet aclk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set port_box [[$block findBTerm aclk] getBBox]
+set aclk_location [list [expr {[$port_box xMin] / 1000.0 - 3}] [expr {[$port_box yMin] / 1000.0}]]
+set aclk_buffers [expr {max(0, round($aclk_shift / 25.0))}]
+for {set index 0} {$index < $aclk_buffers} {incr index} {
+  insert_buffer -load_pins $aclk_loads -buffer_cell BUFx2_ASAP7_75t_R -location $aclk_location \
+    -buffer_name aclk_delay -net_name aclk_delay_net
+}
+refresh_parasitics $block $before_nets
+utl::info FLW 973 [format "aclk: %d delay buffers for %.1f ps, registers' mean now %.1f ps against clk's %.1f ps" \
+  $aclk_buffers $aclk_shift [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
+
 # Each partition's registers are brought to the top's own: the clock at the partition's
 # pin plus the middle of its view's earliest and latest clock tree paths, at the slow
 # corner, against the top registers' mean late arrival. The middle stands for the
@@ -180,6 +207,22 @@ foreach pair [root_gates] {
     $added $removed $wanted $registers $insertion]
 }
 
+# New cells keep a site free on each side
+# top_eco_2 ended its route with 16 violations at M2 to M4 among 22 of its cells in a
+# window of 1,342 beside the clock entry, where new cells had filled the last gaps
+proc pad_new_cells {block before_insts} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_insts [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  }
+}
+
+pad_new_cells $block $before_insts
 legalize_new $block $before_insts
 utl::info FLW 976 "[read_extracted $block $before_nets] changed nets estimated, the others extracted"
 eco_report "root gates"
@@ -203,6 +246,7 @@ proc repair_round {block before_insts before_nets} {
   unset_dont_use $hold_buffers
   repair_timing_helper -hold
   set_dont_use $hold_buffers
+  pad_new_cells $block $before_insts
   legalize_new $block $before_insts
   utl::info FLW 976 "[read_extracted $block $before_nets] changed nets estimated, the others extracted"
 }

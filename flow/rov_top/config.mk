@@ -60,6 +60,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROV_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
+# Sourced by the hooks, and named here so that the stage's stamp follows them
+export ROV_CLOCK_SCRIPTS = $(FLOW_DIR)/top_clock_procs.tcl \
+  $(FLOW_DIR)/top_clock_report.tcl
 
 # Global route
 # The tree stage wrote its choice of the budgets' reference register into the SDC that
@@ -78,14 +81,15 @@ export ROV_SDC_FILE = $(SDC_FILE)
 export ECO_ROOT_GATE = ICGx4_ASAP7_75t_R
 export ECO_CLOCK_SLEW = 75
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
-# The top's first detailed route kept about 40 violations beside the clock entry, where the
-# tree stage stacks its delay buffers, through its later iterations (3.4 min each), so the
-# ECO's route is bounded. The ECO of top_route_2 held 18 violations through its late passes
-# before it reached none, and the ECO on extracted wires adds about 240 cells, not 34. It
-# still ended with 16 violations at iteration 16 (top_eco_2).
-export ECO_ROUTE_ITERATIONS = 16
+# The ECO on extracted wires adds about 240 cells, and its route still fell from 25 to 16
+# violations in its last two passes at iteration 16 (top_eco_2), so it gets 32. Its new
+# cells now keep a site free on each side.
+export ECO_ROUTE_ITERATIONS = 32
 
 # Finishing
 # The partitions' own GDS goes into the top's
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_post.tcl
+export ROV_FINAL_SCRIPTS = $(FLOW_DIR)/final_post.tcl \
+  $(FLOW_DIR)/top_clock_report.tcl \
+  $(FLOW_DIR)/top_clock_procs.tcl
 export ADDITIONAL_GDS = $(BUILD_DIR)/rov_slice/final.gds $(BUILD_DIR)/rov_ticket/final.gds
