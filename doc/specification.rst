@@ -321,6 +321,51 @@ seven separate synchronizers could release their groups on different edges.
 All seven copies release on the same edge. Synthesis is told to keep the
 copies apart. The register reset's synchronizer keeps two stages.
 
+Clock tree plan
+---------------
+
+Core clock skew must stay within 100 ps across the hierarchy, so every tree is
+built to an insertion delay that is fixed here, at the slow corner (SS,
+0.63 V, 100 C), and checked at the slow and fast corners. Insertion is the
+clock arrival at a register's clock pin, counted from the partition's own
+``clk`` pin inside a partition and from the ``clk`` port at the top. Spread is
+the latest arrival less the earliest over a tree's registers. The SRAMs'
+clock pins are not counted, as sign-off's figures leave macros out.
+
+=========================== ============================== ============= =============
+tree                        mean insertion at SS           spread at SS  spread at FF
+=========================== ============================== ============= =============
+``rov_slice``               330 ps, within 30 ps           60 ps         40 ps
+``rov_ticket``              330 ps, within 30 ps           60 ps         40 ps
+top, own ``clk`` registers  each gate group within 15 ps   60 ps         40 ps
+                            of the ungated registers
+whole ``clk`` design        partitions' means within 15 ps 100 ps        100 ps
+                            of the top's registers
+``aclk``                    mean within 15 ps of ``clk``'s 30 ps         30 ps
+=========================== ============================== ============= =============
+
+The partitions' spread of 60 ps leaves 40 ps for the offsets between the
+partitions' means, the top's gate groups and the top's ungated registers. A
+partition's 330 ps is about six stages at SS: the root buffer, two or three
+levels of the tree, a clock gate and its BUFx8. The two partitions may differ
+within their band, because the top balances each one on its own.
+
+At the top, the root gates are left off the clock net while the tree is
+built, so that the tree builder sees only the top's own registers and gates.
+Each of the top's own gates then gets delay buffers ahead of its clock pin
+until its registers' mean arrival lies within 10 ps of the ungated registers'
+(the gate's clock pin sits ahead of its own subtree, and the builder balances
+gated and free branches only coarsely). A common chain of delay buffers at
+the clock entry then brings the top's registers to the latest partition, and
+each root gate gets delay buffers until its partition's pin arrival plus the
+middle of its view's earliest and latest clock tree paths lands on the top's
+mean. ``aclk`` gets a chain of its own at its port up to ``clk``'s mean. The
+tree stage does this on estimated wires, and the timing ECO repeats each step
+on the routed database's extracted wires, because routed clock wires came out
+up to 100 ps away from their estimates in ``top_route_2``. Sign-off checks
+port skew and clock-pin slew at each level, and the project's skew check reads
+the spread over every ``clk`` register of the flat design at SS and FF.
+
 Timing budget
 -------------
 
