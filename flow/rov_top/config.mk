@@ -34,7 +34,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 # Placement; the top's signals may use M7, which crosses the partitions
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
