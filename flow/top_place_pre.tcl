@@ -18,10 +18,17 @@ foreach inst [$block getInsts] {
     set slice_top [expr {[$box yMax] + $halo}]
   }
 }
+# Box edges on the site grid, or the legalizer leaves cells across them
+set site [[lindex $rows 0] getSite]
+proc on_sites {x origin width} {
+  return [expr {$origin + ($x - $origin + $width - 1) / $width * $width}]
+}
+set east_edge [on_sites $east_edge [$core xMin] [$site getWidth]]
+set band_west [on_sites [expr {[$core xMax] - round(40 * $units)}] [$core xMin] [$site getWidth]]
 set region [odb::dbRegion_create $block status_counters]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $east_edge [$core yMin] [$core xMax] $slice_top
-odb::dbBox_create $region [expr {[$core xMax] - round(40 * $units)}] $slice_top [$core xMax] [$core yMax]
+odb::dbBox_create $region $band_west $slice_top [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region status_counters]
 set members 0
 foreach inst [$block getInsts] {
