@@ -13,16 +13,3 @@ foreach pair [root_gates] {
   $pin disconnect
 }
 utl::info FLW 985 "[llength $::root_gate_clocks] root gates taken off the clock net for the tree"
-
-# The status counters' region shapes placement only. The tree's buffers and every later
-# repair buffer join no group, and the legalizer keeps such cells out of a region, so it
-# is taken off with the counters left where they stand.
-set block [ord::get_db_block]
-set group [$block findGroup status_counters]
-if {$group ne "NULL"} {
-  odb::dbGroup_destroy $group
-}
-set region [$block findRegion status_counters]
-if {$region ne "NULL"} {
-  odb::dbRegion_destroy $region
-}

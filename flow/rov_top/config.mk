@@ -34,7 +34,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 # Placement; the top's signals may use M7, which crosses the partitions
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top_place_pre.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
@@ -60,6 +60,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROV_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
+# The status counters lie along the 10 um channels between the slices, one of them split
+# over two channels 70 um apart, and the builder's clusters put a flop 70 um from the rest
+# of its leaf (271 ps of clock slew and a 47 ps hold miss in top_route_2). Leaves are held
+# to 20 um across.
+export CTS_CLUSTER_DIAMETER = 20
 # Sourced by the hooks, and named here so that the stage's stamp follows them
 export ROV_CLOCK_SCRIPTS = $(FLOW_DIR)/top_clock_procs.tcl \
   $(FLOW_DIR)/top_clock_report.tcl
