@@ -24,12 +24,19 @@ module rov_crossbar_port
   logic       accept;
   logic [1:0] valid;
   logic [1:0] valid_next;
+  logic [1:0] open_entry;
   logic [3:0] slice_select;
 
   // Entry choice
   assign accept = sw_valid & sw_ready;
   assign taken[0] = accept & !valid[0];
   assign taken[1] = accept & valid[0];
+
+  // Entry gates open on registered state alone, so that sw_valid reaches only the ungated
+  // request registers. A registered sw_ready leaves at most one entry valid, so only a free
+  // entry opens, and one loaded without a write keeps a zero request.
+  assign open_entry[0] = sw_ready & !valid[0];
+  assign open_entry[1] = sw_ready & valid[0];
 
   always_comb begin
     slice_select = '0;
@@ -56,7 +63,7 @@ module rov_crossbar_port
 
     rov_clock_gate u_gate (
       .clk        (clk),
-      .enable     (taken[e]),
+      .enable     (open_entry[e]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
