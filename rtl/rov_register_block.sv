@@ -1,7 +1,9 @@
 // AXI4-Lite register block on aclk.
 // It takes one write and one read at a time. Write effects and read data both land on the
 // handshake edge, so a read that meets a write in one cycle returns the old value.
-// Core-side status and counters are read directly, since aclk is clk divided by two.
+// The read address is registered on the edge that raises axi_arready, so that no port
+// reaches the read data. Core-side status and counters are read directly, since aclk is
+// clk divided by two.
 module rov_register_block
   import rov_pkg::*;
 (
@@ -73,9 +75,9 @@ module rov_register_block
   logic        read_error;
   logic        read_error_q;
   logic        read_clk;
+  logic        address_clk;
 
   assign write_word = axi_awaddr[11:2];
-  assign read_word = axi_araddr[11:2];
 
   // Write channel
   assign axi_wready = axi_awready;
@@ -117,6 +119,20 @@ module rov_register_block
   end
 
   assign axi_bresp = write_error_q ? RESP_SLVERR : 2'b00;
+
+  // Read address
+  // axi_arready rises only on an edge that samples axi_arvalid high, and AXI keeps
+  // the address steady from then to the handshake, so this register holds it there.
+  rov_clock_gate u_address_gate (
+    .clk        (aclk),
+    .enable     (axi_arvalid & !axi_arready),
+    .test_enable(scan_en),
+    .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_word <= axi_araddr[11:2];
+  end
 
   // Read decode
   always_comb begin
