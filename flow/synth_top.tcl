@@ -13,12 +13,14 @@ foreach cell_type $::env(SYNTH_BLACKBOXES) {
   }
 }
 
-# Partition resets and the core reset's third stages
+# Partition resets, the core reset's third stages and the root gates' enable copies
 # The five registered partition resets hold the same value, and so do the seven
-# third-stage copies behind the core reset synchronizer's second stage. Synthesis
-# would merge each group into one flop that drives ports or partitions across the
+# third-stage copies behind the core reset synchronizer's second stage, and each root
+# gate's enable and the copies of it beside the retire stages. Synthesis would merge
+# each group into one flop that drives ports, partitions or gate enables across the
 # die. Each is kept apart, to stand beside what it gates. The flops are split into
 # single bits first, because wreduce folds equal bits of one cell whatever its keep
 # attribute.
-simplemap w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:*stage3 %ci1
-setattr -set keep 1 w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:*stage3 %ci1
+set kept_flops {w:slice_rst_n %ci1 w:ticket_rst_n %ci1 w:*stage3 %ci1 rov_root_gate*/w:enable %ci1 w:*enable_copy %ci1}
+simplemap {*}$kept_flops
+setattr -set keep 1 {*}$kept_flops

@@ -5,6 +5,7 @@ module rov_retire_stage (
   input  logic       scan_en,
 
   input  logic       in_valid,
+  input  logic       in_enable,
   output logic       in_ready,
   input  logic [6:0] in_quad,
 
@@ -18,13 +19,14 @@ module rov_retire_stage (
   logic       take_in;
   logic       take_out;
   logic       main_load;
+  logic       main_open;
   logic       skid_load;
   logic       main_clk;
   logic       skid_clk;
 
-  // Handshakes
+  // Handshakes, taken in only on an edge that reaches the slice
   assign in_ready = !skid_valid;
-  assign take_in = in_valid & !skid_valid;
+  assign take_in = in_valid & in_enable & !skid_valid;
   assign take_out = out_valid & out_ready;
   assign main_load = (skid_valid & take_out) | (take_in & (!out_valid | take_out));
   assign skid_load = take_in & out_valid & !take_out;
@@ -50,9 +52,14 @@ module rov_retire_stage (
   end
 
   // Payload
+  // The main register may load on any edge after which it is empty, so its gate opens on
+  // every take of a held retire and on every offer to an empty stage. That keeps the slice's
+  // enable and the rest of the handshake off the gate's enable.
+  assign main_open = out_valid ? out_ready : in_valid;
+
   rov_clock_gate u_main_gate (
     .clk        (clk),
-    .enable     (main_load),
+    .enable     (main_open),
     .test_enable(scan_en),
     .gated_clk  (main_clk)
   );

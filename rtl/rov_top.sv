@@ -251,27 +251,33 @@ module rov_top
   logic       ticket_clk;
   logic       ticket_wake;
   logic [3:0] retire_valid;
+  logic [3:0] stage_slice_enable;
+  logic [3:0] stage_ticket_enable;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice_gate
     rov_root_gate u_gate (
-      .clk      (clk),
-      .rst_n    (core_rst_n),
-      .scan_en  (scan_en),
-      .wake     (crossbar_wake[s] | !slice_idle[s] | force_on[s]),
-      .enable   (slice_enable[s]),
-      .gated_clk(slice_clk[s])
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .wake       (crossbar_wake[s] | !slice_idle[s] | force_on[s]),
+      .enable     (slice_enable[s]),
+      .enable_copy(stage_slice_enable[s]),
+      .gated_clk  (slice_clk[s])
     );
   end
 
   assign ticket_wake = !ticket_idle | rs_valid | |retire_valid | force_on[4];
 
-  rov_root_gate u_ticket_gate (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
-    .wake     (ticket_wake),
-    .enable   (ticket_enable),
-    .gated_clk(ticket_clk)
+  rov_root_gate #(
+    .COPIES(4)
+  ) u_ticket_gate (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .wake       (ticket_wake),
+    .enable     (ticket_enable),
+    .enable_copy(stage_ticket_enable),
+    .gated_clk  (ticket_clk)
   );
 
   // A stopped slice holds its pulse outputs, so a pulse counts only in the cycle
@@ -430,19 +436,20 @@ module rov_top
   assign {l2b3_data, l2b2_data, l2b1_data, l2b0_data} = l2_data;
   assign {l2b3_be, l2b2_be, l2b1_be, l2b0_be} = l2_be;
 
-  // Retire stages
+  // Retire stages, each with its own copies of the slice's and the ticket unit's gate enables
   logic [3:0]      retire_ready;
   logic [3:0][6:0] retire_quad;
   logic [3:0]      ticket_rt_ready;
 
   for (genvar s = 0; s < 4; s++) begin : g_retire
-    assign slice_rt_ready[s] = stage_ready[s] & slice_enable[s];
+    assign slice_rt_ready[s] = stage_ready[s] & stage_slice_enable[s];
 
     rov_retire_stage u_stage (
       .clk      (clk),
       .rst_n    (core_rst_n),
       .scan_en  (scan_en),
-      .in_valid (slice_rt_valid[s] & slice_enable[s]),
+      .in_valid (slice_rt_valid[s]),
+      .in_enable(stage_slice_enable[s]),
       .in_ready (stage_ready[s]),
       .in_quad  (slice_rt_quad[s]),
       .out_valid(retire_valid[s]),
@@ -450,7 +457,7 @@ module rov_top
       .out_quad (retire_quad[s])
     );
 
-    assign retire_ready[s] = ticket_rt_ready[s] & ticket_enable;
+    assign retire_ready[s] = ticket_rt_ready[s] & stage_ticket_enable[s];
   end
 
   // Ticket unit
