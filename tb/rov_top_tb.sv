@@ -1001,6 +1001,7 @@ module rov_top_tb;
   task automatic test_latency();
     ticket_return_t tickets;
     int unsigned longest_wait;
+    int unsigned shortest_wait;
     int unsigned cold_latency [4];
     int position;
     longint unsigned issued_before;
@@ -1013,6 +1014,7 @@ module rov_top_tb;
 
     // Stamps after idle gaps, dispatch not ready during the wake
     longest_wait = 0;
+    shortest_wait = 1000;
     for (int i = 0; i < 6; i++) begin
       stamp_t stamp = make_stamp(7'(64 + i), 4'hF);
       wait_cycles($urandom_range(50, 150));
@@ -1023,12 +1025,20 @@ module rov_top_tb;
       if (u_rasterizer.taken_edge - u_rasterizer.offered_edge > longest_wait) begin
         longest_wait = u_rasterizer.taken_edge - u_rasterizer.offered_edge;
       end
+      if (u_rasterizer.taken_edge - u_rasterizer.offered_edge < shortest_wait) begin
+        shortest_wait = u_rasterizer.taken_edge - u_rasterizer.offered_edge;
+      end
       end_open_tickets();
       wait_drained("stamp after idle");
     end
-    $display("first stamp after idle waited at most %0d cycles", longest_wait);
+    $display("first stamp after idle waited %0d to %0d cycles", shortest_wait, longest_wait);
     if (longest_wait > 1) begin
       fail($sformatf("first stamp after idle waited %0d cycles at rs_", longest_wait));
+    end
+
+    // The ticket unit's clock has stopped in each gap, so no such stamp is taken at once
+    if (shortest_wait < 1) begin
+      fail("first stamp after idle taken on its first edge, with the ticket unit's clock running");
     end
 
     // One write to each cold slice from each port
