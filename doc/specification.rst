@@ -215,6 +215,25 @@ writes overtake an older one without limit. And a port's second entry can go to
 another slice while its first waits, so one busy slice does not stall the other
 slices' traffic in that port.
 
+Each entry's payload (205 bits) sits behind a clock gate of its own. The
+gate of the entry that would take the port's next write opens on registered
+state alone: entry 0's while ``sw<k>_ready`` is high and entry 0 is empty,
+entry 1's while ``sw<k>_ready`` is high and entry 0 holds a write. So
+``sw<k>_valid`` reaches only the entries' ungated request registers, the ready
+register and the age matrix. A registered ``sw<k>_ready`` is high only when at
+most one entry holds a write, so the gate that opens always belongs to a free
+entry. An entry that loads while ``sw<k>_valid`` is low keeps a zero request,
+no arbiter grants it, and the output mux passes nothing of it. When the gates
+followed the port's accept instead, the enable reached them through the
+port's budget of 450 ps after the mean clock arrival, and the gates' clock,
+about 230 ps ahead of the mean, left them up to 79.8 ps short of setup, with
+hold buffers for the entries on the port's trunk (record ``top_route_2``).
+
+The price is clocking while idle. A ready port clocks one entry's 205
+payload flops on every edge, whether a write comes or not, so four idle ports
+clock 820 flops that a gate on the accept would hold. Under traffic those
+entries load on most edges anyway.
+
 The arbiters, the input stages and the credit counters sit together at the
 centre of the band, beside the ``sw`` pins. The request and grant loop is
 therefore short, and no grant waits for a signal from a distant slice. Each
@@ -225,7 +244,21 @@ Retire stage
 ^^^^^^^^^^^^
 
 The top registers each slice's retire link on its way west to the ticket unit,
-in a stage with its own valid/ready handshake.
+in a stage with its own valid/ready handshake and a skid entry. A retire moves
+on an edge only if that edge reaches the partition on its side, so the stage
+reads both root gates' enables, from copies of their registers that stand
+beside it (see `Root clock gates`_).
+
+The stage's main register sits behind a clock gate that opens while the stage
+holds a retire and the ticket unit is ready for it, or while the stage is empty
+and the slice offers one. Both are supersets of the register's load, since a
+register that is empty after the edge may take any value, and neither needs the
+slice's enable or the skid entry. The enable is therefore a mux and an AND
+behind registers. When it was the load itself, the enable of
+``g_retire[3]``'s gate came from the slice's root-gate enable through about
+eight cells and two long nets, and missed setup against the gate's early
+clock by 74.2 ps (record ``top_route_2``). The gate opens only while a
+slice retires, so it costs nothing while idle.
 
 Root clock gates
 ^^^^^^^^^^^^^^^^
@@ -241,7 +274,11 @@ which covers the round trip of ``idle`` through the partition's and the top's
 registers.
 
 The enable is registered in a flop beside the gate, clocked from a balanced
-leaf like every other top register, and reset to open. Each partition's
+leaf like every other top register, and reset to open. Each retire stage has
+copies of its own slice's enable register and of the ticket unit's, loaded
+from the same wake terms and reset alike, so all copies hold the same value on
+every edge. They stand beside the stage's gates, and synthesis is told to keep
+them apart from the registers beside the root gates. Each partition's
 registered ready outputs (``rs_ready`` and ``rt<j>_ready`` of the ticket unit)
 are ANDed with that partition's registered enable, so no transfer completes on
 an edge that the gate holds back. A write for a cold slice wakes it from the
@@ -258,8 +295,9 @@ The top also ANDs ``rs_ready``, ``td_valid`` and ``l2b<j>_valid`` with the
 partition's registered core reset, because a partition sees the reset two
 registers after the top does.
 
-The top's own input stages, output registers, retire stage and counters are
-gated by their load enables.
+The top's own output registers and counters are gated by their load enables,
+and the input stages and retire stages by the registered supersets described
+above.
 
 Register block
 ^^^^^^^^^^^^^^
@@ -268,6 +306,20 @@ The AXI4-Lite register block runs on ``aclk`` and is the only ``aclk`` logic.
 Its paths to and from ``clk`` logic are timed as synchronous, since ``aclk`` is
 ``clk`` divided by two from the same source. ``CONTROL`` lives there. Status
 and event counters are ``clk`` registers at the top, which the block reads.
+
+The read address is registered on every edge that sees ``axi_arvalid`` high
+and ``axi_arready`` low, which includes the edge that raises ``axi_arready``.
+AXI keeps the address steady from then to the handshake, so on the handshake
+edge the register holds the request's address, and the read data, registered
+on that edge as before, comes from registers alone. The read latency and the
+order of a read against a write in the same cycle are unchanged. The port
+used to be decoded straight into the read mux, and the read paths from
+``axi_araddr`` and from the status counters into ``axi_rdata`` missed setup by
+up to 60.9 ps (record ``top_route_2``). The address register's gate opens
+only while a read waits, so it costs nothing while idle.
+
+The counters' path into the read data crosses from ``clk`` to ``aclk`` and is
+timed at one ``clk`` period, which the alignment of the two trees decides.
 
 Clocks, resets and modes
 ------------------------
