@@ -307,19 +307,19 @@ Its paths to and from ``clk`` logic are timed as synchronous, since ``aclk`` is
 ``clk`` divided by two from the same source. ``CONTROL`` lives there. Status
 and event counters are ``clk`` registers at the top, which the block reads.
 
-The read address is registered on every edge that sees ``axi_arvalid`` high
-and ``axi_arready`` low, which includes the edge that raises ``axi_arready``.
-AXI keeps the address steady from then to the handshake, so on the handshake
-edge the register holds the request's address, and the read data, registered
-on that edge as before, comes from registers alone. The read latency and the
-order of a read against a write in the same cycle are unchanged. The port
-used to be decoded straight into the read mux, and the read paths from
-``axi_araddr`` and from the status counters into ``axi_rdata`` missed setup by
-up to 60.9 ps (record ``top_route_2``). The address register's gate opens
-only while a read waits, so it costs nothing while idle.
-
-The counters' path into the read data crosses from ``clk`` to ``aclk`` and is
-timed at one ``clk`` period, which the alignment of the two trees decides.
+The read address is decoded into one select bit for each register that reads
+something other than zero (23 with the unmapped flag), and the selects are
+registered on every edge that sees ``axi_arvalid`` high and ``axi_arready``
+low, which includes the edge that raises ``axi_arready``. AXI keeps the
+address steady from then to the handshake, so on the handshake edge the
+selects hold the request's decode, and the read data, registered on that edge
+as before, is an AND-OR of registers. The read latency and the order of a read
+against a write in the same cycle are unchanged. The port used to be decoded
+straight into the read mux, and the read paths from ``axi_araddr`` and from
+the status counters into ``axi_rdata`` missed setup by up to 60.9 ps (record
+``top_route_2``). The counters' path crosses from ``clk`` to ``aclk`` and is
+timed at one ``clk`` period, so it keeps the AND-OR alone. The select
+register's gate opens only while a read waits, so it costs nothing while idle.
 
 Clocks, resets and modes
 ------------------------

@@ -1,9 +1,9 @@
 // AXI4-Lite register block on aclk.
 // It takes one write and one read at a time. Write effects and read data both land on the
 // handshake edge, so a read that meets a write in one cycle returns the old value.
-// The read address is registered on the edge that raises axi_arready, so that no port
-// reaches the read data. Core-side status and counters are read directly, since aclk is
-// clk divided by two.
+// The read address is decoded and registered on the edge that raises axi_arready, so that
+// no port reaches the read data and the counters pass only an AND-OR on their way to it.
+// Core-side status and counters are read directly, since aclk is clk divided by two.
 module rov_register_block
   import rov_pkg::*;
 (
@@ -65,8 +65,23 @@ module rov_register_block
 
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic [9:0]  write_word;
-  logic [9:0]  read_word;
+  // Read sources, one select bit each
+  localparam int READ_ID          = 0;
+  localparam int READ_PARAMS      = 1;
+  localparam int READ_CONTROL     = 2;
+  localparam int READ_STATUS      = 3;
+  localparam int READ_OUTSTANDING = 4;
+  localparam int READ_STAMPS      = 5;
+  localparam int READ_UNMAPPED    = 6;
+  localparam int READ_PENDING     = 7;
+  localparam int READ_WRITES_IN   = 11;
+  localparam int READ_WRITES_OUT  = 15;
+  localparam int READ_MERGES      = 19;
+  localparam int READ_SOURCES     = 23;
+
+  logic [9:0]              write_word;
+  logic [READ_SOURCES-1:0] read_decode;
+  logic [READ_SOURCES-1:0] read_select;
   logic        write_fire;
   logic        write_error;
   logic        write_error_q;
@@ -120,9 +135,34 @@ module rov_register_block
 
   assign axi_bresp = write_error_q ? RESP_SLVERR : 2'b00;
 
-  // Read address
+  // Read decode
+  // CLEAR selects nothing, so it reads as zero and answers OKAY.
+  always_comb begin
+    read_decode = '0;
+
+    case (axi_araddr[11:2])
+      ID_WORD:          read_decode[READ_ID] = 1'b1;
+      PARAMS_WORD:      read_decode[READ_PARAMS] = 1'b1;
+      CONTROL_WORD:     read_decode[READ_CONTROL] = 1'b1;
+      CLEAR_WORD:       read_decode = '0;
+      STATUS_WORD:      read_decode[READ_STATUS] = 1'b1;
+      OUTSTANDING_WORD: read_decode[READ_OUTSTANDING] = 1'b1;
+      STAMPS_WORD:      read_decode[READ_STAMPS] = 1'b1;
+      default: begin
+        case (axi_araddr[11:4])
+          PENDING_WORD[9:2]:    read_decode[READ_PENDING + int'(axi_araddr[3:2])] = 1'b1;
+          WRITES_IN_WORD[9:2]:  read_decode[READ_WRITES_IN + int'(axi_araddr[3:2])] = 1'b1;
+          WRITES_OUT_WORD[9:2]: read_decode[READ_WRITES_OUT + int'(axi_araddr[3:2])] = 1'b1;
+          MERGES_WORD[9:2]:     read_decode[READ_MERGES + int'(axi_araddr[3:2])] = 1'b1;
+          default:              read_decode[READ_UNMAPPED] = 1'b1;
+        endcase
+      end
+    endcase
+  end
+
+  // Read select
   // axi_arready rises only on an edge that samples axi_arvalid high, and AXI keeps
-  // the address steady from then to the handshake, so this register holds it there.
+  // the address steady from then to the handshake, so this register holds its decode there.
   rov_clock_gate u_address_gate (
     .clk        (aclk),
     .enable     (axi_arvalid & !axi_arready),
@@ -131,33 +171,27 @@ module rov_register_block
   );
 
   always_ff @(posedge address_clk) begin
-    read_word <= axi_araddr[11:2];
+    read_select <= read_decode;
   end
 
-  // Read decode
+  // Read data
   always_comb begin
-    read_data = '0;
-    read_error = 1'b0;
+    read_data = {32{read_select[READ_ID]}} & ID_VALUE;
+    read_data |= {32{read_select[READ_PARAMS]}} & {16'h0, 8'(SLICE_SLOTS), 8'(PENDING_ENTRIES)};
+    read_data |= {32{read_select[READ_CONTROL]}} & {23'h0, merge_enable, 3'h0, force_on};
+    read_data |= {32{read_select[READ_STATUS]}} & {20'h0, order_overflow, 3'h0, ticket_idle, slice_idle};
+    read_data |= {32{read_select[READ_OUTSTANDING]}} & {outstanding[1], outstanding[0]};
+    read_data |= {32{read_select[READ_STAMPS]}} & stamps;
 
-    case (read_word)
-      ID_WORD:          read_data = ID_VALUE;
-      PARAMS_WORD:      read_data = {16'h0, 8'(SLICE_SLOTS), 8'(PENDING_ENTRIES)};
-      CONTROL_WORD:     read_data = {23'h0, merge_enable, 3'h0, force_on};
-      CLEAR_WORD:       read_data = '0;
-      STATUS_WORD:      read_data = {20'h0, order_overflow, 3'h0, ticket_idle, slice_idle};
-      OUTSTANDING_WORD: read_data = {outstanding[1], outstanding[0]};
-      STAMPS_WORD:      read_data = stamps;
-      default: begin
-        case (read_word[9:2])
-          PENDING_WORD[9:2]:    read_data = {25'h0, pending[read_word[1:0]]};
-          WRITES_IN_WORD[9:2]:  read_data = writes_in[read_word[1:0]];
-          WRITES_OUT_WORD[9:2]: read_data = writes_out[read_word[1:0]];
-          MERGES_WORD[9:2]:     read_data = merges[read_word[1:0]];
-          default:              read_error = 1'b1;
-        endcase
-      end
-    endcase
+    for (int s = 0; s < 4; s++) begin
+      read_data |= {32{read_select[READ_PENDING + s]}} & {25'h0, pending[s]};
+      read_data |= {32{read_select[READ_WRITES_IN + s]}} & writes_in[s];
+      read_data |= {32{read_select[READ_WRITES_OUT + s]}} & writes_out[s];
+      read_data |= {32{read_select[READ_MERGES + s]}} & merges[s];
+    end
   end
+
+  assign read_error = read_select[READ_UNMAPPED];
 
   // Read channel
   assign read_fire = axi_arready & axi_arvalid;
