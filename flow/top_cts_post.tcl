@@ -66,8 +66,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ROV_SDC_FILE)
 estimate_parasitics -placement
 
-# The top's own gates first, to the latest of their groups
-balance_gate_groups 10 {estimate_parasitics -placement}
 
 set registers [register_arrival slow]
 set target $registers
@@ -125,6 +123,8 @@ read_sdc $::env(ROV_SDC_FILE)
 estimate_parasitics -placement
 
 # Setup and hold repair at both corners, hold to the margin of HOLD_SLACK_MARGIN
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(REPORTS_DIR)/cts_hold_before_repair.rpt
 repair_timing_helper
 detailed_placement
 check_placement -verbose
