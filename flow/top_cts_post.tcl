@@ -58,21 +58,24 @@ proc delay_clock {loads probe target location {clock_name clk}} {
 }
 
 # Balance against the partitions' views
-# Each partition's registers are reached at its pin's arrival plus the insertion delay
-# of its view. The latest of these and the top's registers sets the target, and the
+# Each partition's registers are reached at its pin's arrival plus the middle of its
+# view's earliest and latest clock tree paths, which stands for their mean, as in the
+# timing ECO. The latest of these and the top's registers sets the target, and the
 # others are delayed to it at the slow corner: the partitions at their root gates, and
-# the top's own registers ahead of the tree's root buffer.
+# the top's own registers ahead of the tree's root buffer. Balancing the views' latest
+# paths instead took the common chain to 459 ps, which every port path's hold check
+# carries without credit for the shared clock path, and left the ticket unit's
+# registers about 100 ps early.
 set ::clock_tree_built 1
 read_sdc $::env(ROV_SDC_FILE)
 estimate_parasitics -placement
-
-
 set registers [register_arrival slow]
 set target $registers
 foreach pair [root_gates] {
   lassign $pair partition gate
+  set master [[$partition getMaster] getName]
   set total($partition) [expr {[clock_arrival [get_pins [$partition getName]/clk] max slow] \
-    + [view_insertion [[$partition getMaster] getName] slow]}]
+    + ([view_clock_tree_path $master slow max] + [view_clock_tree_path $master slow min]) / 2.0}]
   set target [expr {max($target, $total($partition))}]
 }
 set tree_loads {}
@@ -123,9 +126,12 @@ read_sdc $::env(ROV_SDC_FILE)
 estimate_parasitics -placement
 
 # Setup and hold repair at both corners, hold to the margin of HOLD_SLACK_MARGIN
+# The shader ports' 1,640 entry registers each need about 100 ps of hold delay against
+# their budgets' minimum of 0, which took the resizer past its default limit of buffers
+# (RSZ-0060 at 4,277)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/cts_hold_before_repair.rpt
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

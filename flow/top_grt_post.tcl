@@ -14,9 +14,9 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Setup and hold at both corners
+# Setup and hold at both corners, with the tree stage's limit of buffers
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
