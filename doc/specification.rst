@@ -406,17 +406,16 @@ At the top, the root gates are left off the clock net while the tree is
 built, so that the tree builder sees only the top's own registers and gates.
 A common chain of delay buffers at the clock entry then brings the top's
 registers to the latest partition, each root gate gets delay buffers until its
-partition's pin arrival plus its view's insertion lands on the top's
-registers, and ``aclk`` gets a chain of its own at its port up to ``clk``'s
+partition's pin arrival plus the middle of its view's earliest and latest
+clock tree paths lands on the top's registers, and ``aclk`` gets a chain of its own at its port up to ``clk``'s
 mean. The tree stage does this on estimated wires. The timing ECO repeats it
 on the routed database's extracted wires, because routed clock wires came out
 up to 100 ps away from their estimates in ``top_route_2``. There each of the
 top's own gates also gets delay buffers ahead of its clock pin until its
 registers' mean arrival lies within 10 ps of the ungated registers', since a
 gate's clock pin sits ahead of its own subtree and the builder balances gated
-and free branches only coarsely, and each partition is balanced through the
-middle of its view's earliest and latest clock tree paths, which stands for
-the mean arrival at its registers. The gate groups are not balanced at the
+and free branches only coarsely. The middle of a view's paths stands for the
+mean arrival at the partition's registers. The gate groups are not balanced at the
 tree stage, because the hold buffers that the delays called for there ran
 into the resizer's limit. Sign-off checks port skew and clock-pin slew at each
 level, and the project's skew check reads the spread over every ``clk``
