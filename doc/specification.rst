@@ -402,24 +402,24 @@ partition's 330 ps is about six stages at SS: the root buffer, two or three
 levels of the tree, a clock gate and its BUFx8. The two partitions may differ
 within their band, because the top balances each one on its own.
 
-At the top, the root gates are left off the clock net while the tree is
-built, so that the tree builder sees only the top's own registers and gates.
-A common chain of delay buffers at the clock entry then brings the top's
-registers to the latest partition, each root gate gets delay buffers until its
-partition's pin arrival plus the middle of its view's earliest and latest
-clock tree paths lands on the top's registers, and ``aclk`` gets a chain of its own at its port up to ``clk``'s
-mean. The tree stage does this on estimated wires. The timing ECO repeats it
-on the routed database's extracted wires, because routed clock wires came out
-up to 100 ps away from their estimates in ``top_route_2``. There each of the
-top's own gates also gets delay buffers ahead of its clock pin until its
-registers' mean arrival lies within 10 ps of the ungated registers', since a
-gate's clock pin sits ahead of its own subtree and the builder balances gated
-and free branches only coarsely. The middle of a view's paths stands for the
-mean arrival at the partition's registers. The gate groups are not balanced at the
-tree stage, because the hold buffers that the delays called for there ran
-into the resizer's limit. Sign-off checks port skew and clock-pin slew at each
-level, and the project's skew check reads the spread over every ``clk``
-register of the flat design at SS and FF.
+At the top, the root gates are left off the clock net while the tree is built,
+so that the tree builder sees only the top's own registers and gates. A common
+chain of delay buffers at the clock entry then brings the top's registers to
+the latest partition, each root gate gets delay buffers until its partition's
+pin arrival plus the middle of its view's earliest and latest clock tree paths
+lands on the top's registers, and ``aclk`` gets a chain of its own at its port
+up to ``clk``'s mean. The tree stage does this on estimated wires. The timing
+ECO repeats it on the routed database's extracted wires, because routed clock
+wires came out up to 100 ps away from their estimates in ``top_route_2``.
+There each of the top's own gates also gets delay buffers ahead of its clock
+pin until its registers' mean arrival lies within 10 ps of the ungated
+registers', since a gate's clock pin sits ahead of its own subtree and the
+builder balances gated and free branches only coarsely. The middle of a view's
+paths stands for the mean arrival at the partition's registers. The gate
+groups are balanced on the extracted wires only, since at the tree stage their
+estimates were the ones that came out furthest off. Sign-off checks port skew
+and clock-pin slew at each level, and the project's skew check reads the
+spread over every ``clk`` register of the flat design at SS and FF.
 
 Timing budget
 -------------
