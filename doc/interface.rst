@@ -118,6 +118,10 @@ The register block takes one write and one read at a time. It raises
 ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting.
 It raises ``axi_arready`` once ``axi_arvalid`` is high and no read response is
 waiting. The response follows in the next ``aclk`` cycle at the earliest.
+The read address is sampled on the edge that raises ``axi_arready``, one edge
+before the handshake, so a master must hold ``axi_araddr`` steady while
+``axi_arvalid`` is high, as AXI requires. If it changes the address in the
+handshake cycle, the response still belongs to the address sampled before.
 ``axi_awprot`` and ``axi_arprot`` are ignored, and the address bits 1:0 are
 ignored. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2), as the
 register map gives.

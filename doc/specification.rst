@@ -232,7 +232,9 @@ hold buffers for the entries on the port's trunk (record ``top_route_2``).
 The price is clocking while idle. A ready port clocks one entry's 205
 payload flops on every edge, whether a write comes or not, so four idle ports
 clock 820 flops that a gate on the accept would hold. Under traffic those
-entries load on most edges anyway.
+entries load on most edges anyway. A shader cluster that changes its payload
+while ``sw<k>_valid`` is low also toggles those flops' data. The idle figure
+is measured with each port's payload held at its last write.
 
 The arbiters, the input stages and the credit counters sit together at the
 centre of the band, beside the ``sw`` pins. The request and grant loop is
@@ -295,9 +297,9 @@ The top also ANDs ``rs_ready``, ``td_valid`` and ``l2b<j>_valid`` with the
 partition's registered core reset, because a partition sees the reset two
 registers after the top does.
 
-The top's own output registers and counters are gated by their load enables,
-and the input stages and retire stages by the registered supersets described
-above.
+The top's own output registers, counters and the retire stages' skid entries
+are gated by their load enables, and the input stages and the retire stages'
+main registers by the registered supersets described above.
 
 Register block
 ^^^^^^^^^^^^^^
