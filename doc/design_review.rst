@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed before any design work by three passes that had only the
-requirements and the plan, and a second review later added four cases. Each
-finding below was worked through a concrete case. The fixes are part of the
-specification, and the last column names the testbench run (``+test=NAME``) or
-the flow result that covers the finding.
+requirements and the plan, a second review later added four cases, and the
+RTL changes after the freeze had a review of their own. Each finding below was
+worked through a concrete case. The fixes are part of the specification, and
+the last column names the testbench run (``+test=NAME``) or the flow result
+that covers the finding.
 
 Plan review
 -----------
@@ -148,3 +149,59 @@ more faults in the rules, after the second review.
      - With a bound of 4 and 6 slots, the order t2, t2, t2, t1, t1 (last), t2 (last), t3 (last), t0 (last) keeps every write within 4 places of the ending write of the ticket before it, yet 7 writes wait and the slice overflows.
      - The bound counts from the last ending write of all older tickets of the quad, and then at most ``PENDING_ENTRIES`` writes wait.
      - slice pipeline model; ``reorder``
+
+Review of the post-freeze changes
+---------------------------------
+
+The RTL changes after the freeze took clock gate enables and the register
+read decode off the late paths of ``top_route_2``. They are the crossbar's
+entry gates, the retire stages' main gates with their copies of the root-gate
+enables, and the register block's registered read selects, and a stricter
+bench check of the first stamp after idle came with them. Each was reviewed
+from the specification, the interface and the RTL, with the cases below worked
+through at the ports. The runs named were made on this revision of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - Port 0 holds write A for slice 2 in entry 0, slice 2 has no credit, and ``sw0_ready`` is high. In cycle c the port takes write B into entry 1. A gate that opened on ``sw0_ready`` alone would load B's payload into entry 0 on the same edge, so slice 2 later gets B's quad, ticket and data under A's request, and A is lost. An entry that loads while ``sw0_valid`` is low holds whatever the port carries, which must never reach a slice.
+     - Entry 0's gate opens only while entry 0 is empty and entry 1's only while entry 0 holds a write. A registered ``sw<k>_ready`` is high only while one entry is free, so only a free entry is clocked. The request register loads only on an accept, so an entry loaded without a write keeps a zero request and the output mux passes nothing of it.
+     - ``random``, ``backpressure``, ``ordering`` and seven more runs fail with entry 0's gate opened on ``sw<k>_ready`` alone, and nine runs with entry 1's. Every run fails with the request loaded on an open gate.
+   * - P2
+     - moderate
+     - With no ordered traffic and every port ready, each port's entry 0 loads on every edge, so 820 flops and four ICGx1 that used to stay closed now run. At the typical corner, before wires and clock tree, OpenSTA gives them 0.46 mW on this revision's synthesized top with each payload held, and 1.55 mW with every payload bit changing every second cycle while ``sw<k>_valid`` is low, which the interface allows. The idle figure of ``top_route_2`` was 1.747 mW, or 3.41% of 51.217 mW, and the bench's ``idle`` run holds each payload at its last write.
+     - No RTL change. Added to the idle figure of ``top_route_2``, the estimates give about 4.3% and 6.4% of the workload's power before wires and clock tree, against 15%. The idle figure is measured again on a top built from this RTL, and the specification says that it is taken with the payloads held.
+     - open: ``make check-idle-power`` on a top routed from this RTL
+   * - P3
+     - serious
+     - Slice 1's retire stage holds R1 while the ticket unit's ``rt1_ready`` is low, and slice 1 offers R2. A main gate that opened on ``in_valid`` whatever the stage holds would load R2's quad over R1 while the skid entry took R2 too, so R1's quad would lose a retire and R2's would get two.
+     - The main gate opens on the ticket unit's ready while the stage holds a retire, and on the slice's offer only while it is empty. Each is a superset of the load that leaves a held retire alone, and the skid entry keeps its load as its enable.
+     - open: the ticket unit's ready is low only in the edges after a core reset, and its enable only while no ticket is outstanding, so no retire waits against either. No run reaches the case, a main gate open on every edge passes all twelve runs, and the case rests on the argument in the fix.
+   * - P4
+     - serious
+     - ``g_retire[3]``'s copy of the ticket unit's enable reads 0 on an edge that the ticket unit's gate passes, with ``rt3_ready`` high. The ticket unit takes the retire while the stage keeps it and offers it again, so the ticket unit counts it on every following edge, its drain copy runs ahead of the slice, and stamps stop. With that copy held at 0, the workload runs at 0 writes a cycle.
+     - Each copy is loaded from the D net of the register beside the root gate, takes the same synchronous reset and runs on the ungated clock. The copies can therefore differ from it only through a timing miss, which sign-off checks at every register, or after scan shift until the functional reset. Synthesis is told to keep them apart.
+     - synthesis of this revision: the four slice enables with four copies and the ticket unit's enable with four, each group on one D net; their timing, and their place beside the retire stages, are open until the top is placed
+   * - P5
+     - moderate
+     - The last read was of ``STAMPS``, and the master raises ``axi_arvalid`` for ``ID``. If the selects loaded on the handshake edge, the read data registered on that edge would still come from ``STAMPS``'s select.
+     - The selects load on every edge that sees ``axi_arvalid`` high and ``axi_arready`` low, which includes the edge that raises ``axi_arready``. The read data is formed on the handshake edge from the registers' values before that edge, so a write of the same register in that cycle is not seen. A register reset between the two edges drops the read, and the next request loads the selects again.
+     - ``registers``: every register and unmapped address, a write and a read of ``CONTROL`` in one cycle, and a read that waits for the previous response; ``axi_reset``: reads after each register reset. Selects loaded on the handshake fail every run at its first read.
+   * - P6
+     - minor
+     - A master, against the AXI rules, raises ``axi_arvalid`` with the address of ``ID`` and changes it to an unmapped address in the handshake cycle. The read returns the ``ID`` value with OKAY rather than SLVERR, because the address was sampled one edge earlier. Reads change no state, and the next read is decoded afresh.
+     - The interface states that the read address is sampled on the edge that raises ``axi_arready`` and what a changed address then returns.
+     - no bench case, since a compliant master holds the address
+   * - P7
+     - moderate
+     - The ticket unit's wake is held at 1, so its root gate never closes and its clock runs through every idle gap. Every run of the bench passed with it.
+     - ``latency`` requires each stamp offered after an idle gap to wait exactly one cycle at ``rs_``, which it does only when the ticket unit's clock has stopped.
+     - ``latency``, which fails on the first stamp after idle with the wake held at 1

@@ -22,6 +22,13 @@
 //   S4  grant loop across the band                  no bench case; placed timing of the top
 //   M1  returning tile placed in an empty slot      ordering: a tile returns only after another took its slot
 //   M2  chains of waiting writes                    reorder: runs sent newest first; bound counted from all older tickets
+//   P1  held crossbar entry overwritten             random, backpressure: a port takes a write while its other entry waits
+//   P2  entries clocked while every port idles      no bench case; idle gives the activity, payloads held
+//   P3  retire stage main register reloaded         no bench case; no stimulus holds a retire against a low ready
+//   P4  root-gate enable copies disagree            no bench case; the copies share the original's D net
+//   P5  read selects stale at the handshake         registers: every register, a write and a read in one cycle
+//   P6  read address changed before handshake       no bench case; the AXI master holds the address
+//   P7  ticket unit's clock never stops             latency: the first stamp after idle waits exactly one cycle
 module rov_top_tb;
   import rov_tb_pkg::*;
 
