@@ -184,7 +184,7 @@ through at the ports. The runs named were made on this revision of the RTL.
      - serious
      - Slice 1's retire stage holds R1 while the ticket unit's ``rt1_ready`` is low, and slice 1 offers R2. A main gate that opened on ``in_valid`` whatever the stage holds would load R2's quad over R1 while the skid entry took R2 too, so R1's quad would lose a retire and R2's would get two.
      - The main gate opens on the ticket unit's ready while the stage holds a retire, and on the slice's offer only while it is empty. Each is a superset of the load that leaves a held retire alone, and the skid entry keeps its load as its enable.
-     - open: the ticket unit's ready is low only in the edges after a core reset, and its enable only while no ticket is outstanding, so no retire waits against either. No run reaches the case, a main gate open on every edge passes all twelve runs, and the case rests on the argument in the fix.
+     - open: the ticket unit's ready is low only in the edges after a core reset, and its enable only while no ticket is outstanding, so no retire waits against either. No run reaches the case, a main gate open on every edge passes all twelve runs, and coverage finds the skid entry's lines alone unreached (lines 99.2%, branches 99.0%). The case rests on the argument in the fix.
    * - P4
      - serious
      - ``g_retire[3]``'s copy of the ticket unit's enable reads 0 on an edge that the ticket unit's gate passes, with ``rt3_ready`` high. The ticket unit takes the retire while the stage keeps it and offers it again, so the ticket unit counts it on every following edge, its drain copy runs ahead of the slice, and stamps stop. With that copy held at 0, the workload runs at 0 writes a cycle.
