@@ -173,11 +173,11 @@ through at the ports. The runs named were made on this revision of the RTL.
    * - P1
      - serious
      - Port 0 holds write A for slice 2 in entry 0, slice 2 has no credit, and ``sw0_ready`` is high. In cycle c the port takes write B into entry 1. A gate that opened on ``sw0_ready`` alone would load B's payload into entry 0 on the same edge, so slice 2 later gets B's quad, ticket and data under A's request, and A is lost. An entry that loads while ``sw0_valid`` is low holds whatever the port carries, which must never reach a slice.
-     - Entry 0's gate opens only while entry 0 is empty and entry 1's only while entry 0 holds a write. A registered ``sw<k>_ready`` is high only while one entry is free, so only a free entry is clocked. The request register loads only on an accept, so an entry loaded without a write keeps a zero request and the output mux passes nothing of it.
+     - Entry 0's gate opens only while entry 0 is empty and entry 1's only while entry 0 holds a write. A registered ``sw<k>_ready`` is high only while at most one entry holds a write, so only a free entry is clocked. The request register loads only on an accept, so an entry loaded without a write keeps a zero request and the output mux passes nothing of it.
      - ``random``, ``backpressure``, ``ordering`` and seven more runs fail with entry 0's gate opened on ``sw<k>_ready`` alone, and nine runs with entry 1's. Every run fails with the request loaded on an open gate.
    * - P2
      - moderate
-     - With no ordered traffic and every port ready, each port's entry 0 loads on every edge, so 820 flops and four ICGx1 that used to stay closed now run. At the typical corner, before wires and clock tree, OpenSTA gives them 0.46 mW on this revision's synthesized top with each payload held, and 1.55 mW with every payload bit changing every second cycle while ``sw<k>_valid`` is low, which the interface allows. The idle figure of ``top_route_2`` was 1.747 mW, or 3.41% of 51.217 mW, and the bench's ``idle`` run holds each payload at its last write.
+     - With no ordered traffic and every port ready, each port's entry 0 loads on every edge, so 820 flops behind four ICGx1 gates that used to stay closed now run. At the typical corner, before wires and clock tree, OpenSTA gives them 0.46 mW on this revision's synthesized top with each payload held, and 1.55 mW with every payload bit changing every second cycle while ``sw<k>_valid`` is low, which the interface allows. The idle figure of ``top_route_2`` was 1.747 mW, or 3.41% of 51.217 mW, and the bench's ``idle`` run holds each payload at its last write.
      - No RTL change. Added to the idle figure of ``top_route_2``, the estimates give about 4.3% and 6.4% of the workload's power before wires and clock tree, against 15%. The idle figure is measured again on a top built from this RTL, and the specification says that it is taken with the payloads held.
      - open: ``make check-idle-power`` on a top routed from this RTL
    * - P3
