@@ -102,6 +102,24 @@ The routed top passes crossings on the new synchronizer (`top_route_2`).
 Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
+After the freeze, three changes to the top's own RTL answer setup misses of
+`top_route_2` that a port budget or an early gate clock holds, and that a
+timing ECO could therefore not recover. The crossbar's input-entry gates open
+on `sw_ready` and the entry's valid rather than on the accept, so `sw*_valid`
+reaches only ungated registers (-79.8 ps at the gates' enables). The register
+block decodes the read address into one-hot selects, registered on the edge
+that raises `axi_arready`, so no port reaches `axi_rdata` and the counters
+pass only an AND-OR, with the read latency unchanged (-60.9 ps on the read
+path). Each retire stage has copies of its slice's and the ticket unit's
+root-gate enable registers beside it, and its main gate opens on a superset
+of its load from those registers (-74.2 ps at `g_retire[3]`'s main gate). The
+partitions' RTL and netlists are unchanged. The bench now also requires the
+first stamp after idle to wait exactly one cycle, which catches a mutant that
+keeps the ticket unit's clock running. A fresh review of the changes (the
+design review's section on them, P1 to P7) found no functional fault. Its
+open items are the idle power of the entry registers, which now clock while
+a ready port idles, and the timing of the enable copies.
+
 ## Using it
 
 | command | what it does |
