@@ -30,3 +30,7 @@ top_grt_2,9f2fa39,rov_top,global route on the signed-off slice and the rebuilt t
 top_route_2,e86e896,rov_top,"detailed route, timing ECO and whole sign-off (SIGNOFF OPEN: ir slack clocks electrical levels)",-79.8,-1304.2,-46.7,0,0,3050
 top_grt_3,f1b1c87,rov_top,global route with the constraints read again over it and the dense supply mesh (stopped there),-53.6,,8.0,0,,2282
 top_eco_2,2c7a5db,rov_top,timing ECO on extracted wires (detailed route left 16 violations; no database),-1.3,-1.3,-7.3,,16,
+top_place_7,28d8fa0,rov_top,placement with the status counters in a region (tree stage stopped on DPL-0036),,,,,,
+top_cts_2,e537623,rov_top,tree stage on the post-freeze RTL with the gate groups balanced (hold repair stopped on RSZ-0060),,,,,,
+top_cts_3,df47f6d,rov_top,tree stage without the gate groups balanced (hold repair stopped on RSZ-0060),,,,,,
+top_grt_4,bf84969,rov_top,global route on the post-freeze RTL (stopped there),-20.4,-35.1,1.4,0,,2897
