@@ -33,4 +33,4 @@ top_eco_2,2c7a5db,rov_top,timing ECO on extracted wires (detailed route left 16 
 top_place_7,28d8fa0,rov_top,placement with the status counters in a region (tree stage stopped on DPL-0036),,,,,,
 top_cts_2,e537623,rov_top,tree stage on the post-freeze RTL with the gate groups balanced (hold repair stopped on RSZ-0060),,,,,,
 top_cts_3,df47f6d,rov_top,tree stage without the gate groups balanced (hold repair stopped on RSZ-0060),,,,,,
-top_grt_4,bf84969,rov_top,global route on the post-freeze RTL (stopped there),-20.4,-35.1,1.4,0,,2897
+top_grt_4,bf84969,rov_top,global route on the post-freeze RTL (stopped there),-20.4,-35.1,1.4,0,,2287
