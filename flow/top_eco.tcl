@@ -119,19 +119,8 @@ foreach net [$block getNets] {
 utl::info FLW 998 "$leaf_buffers clock nets got a buffer beside their pins over [expr {$::env(ECO_CLOCK_SLEW)}] ps"
 refresh_parasitics $block $before_nets
 
-# The top's own gate groups, reported on the extracted wires
-# Delaying the early groups to the ungated registers (35 buffers ahead of 28 gates)
-# called for 648 hold buffers on the shader ports' inputs along the north edge, and the
-# ECO's route then kept about 7,000 violations there after five passes (top_route_3)
-set groups [gate_group_arrivals slow]
-set earliest 1e9
-set latest -1e9
-dict for {group entry} $groups {
-  set earliest [expr {min($earliest, [lindex $entry 0])}]
-  set latest [expr {max($latest, [lindex $entry 0])}]
-}
-utl::info FLW 974 [format "gate groups: means %.1f to %.1f ps at the slow corner, ungated registers %.1f ps" \
-  $earliest $latest [lindex [dict get $groups ungated] 0]]
+# The top's own gates, balanced again on the extracted wires
+balance_gate_groups 10 {refresh_parasitics $::block $::before_nets}
 
 # aclk to clk
 # The tree stage brought aclk's registers to clk's mean on estimated wires, and they read
