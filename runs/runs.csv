@@ -34,3 +34,5 @@ top_place_7,28d8fa0,rov_top,placement with the status counters in a region (tree
 top_cts_2,e537623,rov_top,tree stage on the post-freeze RTL with the gate groups balanced (hold repair stopped on RSZ-0060),,,,,,
 top_cts_3,df47f6d,rov_top,tree stage without the gate groups balanced (hold repair stopped on RSZ-0060),,,,,,
 top_grt_4,bf84969,rov_top,global route on the post-freeze RTL (stopped there),-20.4,-35.1,1.4,0,,2287
+top_route_3,bf84969,rov_top,detailed route (0 violations after 22 passes); timing ECO on extracted wires stopped in its route (6939 violations after 5 passes),-29.8,-29.8,-16.6,0,6939,
+top_eco_3,7f48712,rov_top,timing ECO without the gate groups delayed (stopped after its route's first pass with 36037 violations),-59.5,-117.5,-26.9,,36037,
