@@ -39,23 +39,23 @@ uncertainty, with scan flops and clock gates in; their records are in
 | eligible write to L2, cold slice and merges | at most 12 cycles | 10 | bench `latency` |
 | random targets (documented only) | none | 2.783 per cycle | bench `random` |
 | bench time, twelve runs | under 40 s | 13.8 s and 12.3 s (`rtl_simulation_s` of the two whole runs) | `top_route_2` |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 29/30 and 20/20, ticket unit 30/30 and 20/20, top 29/30 and 20/20 | `signoff run --only bench,mutants` at each level with the bench of commit 73dd810; the top's in `top_route_2` |
-| line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion | `top_route_2` |
-| setup at placement, 960 MHz | met | slice +42.4 ps, ticket unit +49.3 ps, top +86.1 ps | `slice_place_4`, `ticket_place_4`, `top_place_6` |
-| setup at placement, judged at 1.0 GHz | met | slice +0.7 ps, ticket unit +7.6 ps, top +44.4 ps | same runs |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/30 and 20/20, ticket unit 30/30 and 20/20; top 29/30 and 20/20 on the post-freeze RTL | `signoff run --only bench,mutants` at each level with the bench of commit 73dd810; the top's with the bench of fa5a5e3 in CI on a clean clone of that commit |
+| line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion, on the post-freeze RTL (the same on the frozen RTL in `top_route_2`) | `signoff run --only coverage` at commit e573293 |
+| setup at placement, 960 MHz | met | slice +42.4 ps, ticket unit +49.3 ps, top +86.1 ps; top on the post-freeze RTL -7.2 ps (a slice's `l2_valid` pin to its L2 port) | `slice_place_4`, `ticket_place_4`, `top_place_6`; `top_grt_4` |
+| setup at placement, judged at 1.0 GHz | met | slice +0.7 ps, ticket unit +7.6 ps, top +44.4 ps; top on the post-freeze RTL -48.9 ps | same runs |
 | setup and hold after routing, slice | met | sign-off: setup +8.4 ps at SS, hold +1.0 ps at FF and +10.9 ps at SS; the flow's final report read the same (+8.2 ps, +1.0 ps) | `slice_route_2` |
 | slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS` | `slice_route_2` |
 | slice drop | at most 1% | 0.882% (6.2 mV) | `slice_route_2` |
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 32.6 ps at TT; port skew 41.6 ps at SS against 52.1 ps; clock skew 94 ps | `slice_route_2` |
 | setup and hold after routing, ticket unit | met | sign-off: setup +4.0 ps at SS, hold +7.6 ps at SS and -2.0 ps at FF (one scan link); 0 routing violations after the ECO's third attempt | `ticket_route_2` |
 | ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 52.1 ps at TT with its word gates buffered at the clock tree stage (349 ps in `ticket_route_1`); port skew 128.5 ps at SS on 2 of 384 port registers | `ticket_route_2` |
-| setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt | `top_route_2` |
-| top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps | `top_route_2` |
+| setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
+| top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
 | top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS passes | `top_route_2` |
 | top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | drop 6.72% of VDD and 5.91% of VSS against 2%; power 156.7 mW; equivalence, crossings (on the new synchronizer), structure and gate-level simulation pass; 250 pins over the slew limit | `top_route_2` |
 | slice cells (`PENDING_ENTRIES` = 38) | about 19,000 | 19,294 synthesized, 19,198 placed | `slice_place_4` |
 | ticket unit cells | about 22,000 | 25,091 synthesized, 23,893 placed (+9%) | `ticket_place_4` |
-| top's own cells | about 9,000 | 12,233 synthesized, 13,808 placed (+53%) | `top_place_6` |
+| top's own cells | about 9,000 | 12,233 synthesized, 13,808 placed (+53%); post-freeze RTL 11,819 synthesized, 13,677 placed (+52%) | `top_place_6`; `top_grt_4` |
 | placed cells in all | about 107,000 | about 114,500 (+7%) | the three runs above |
 | slice utilization | 52% | 52.1% placed; 57.5% routed, after the tree, hold repair and the ECO | `slice_route_2` (placement and sign-off) |
 | ticket unit utilization | 58% | 57.5% placed; 65.6% routed, after the word-gate buffers and 4,049 hold buffers | `ticket_route_2` (placement and sign-off) |
@@ -65,7 +65,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | flops behind clock gates | at least 90% | routed: top 92.4%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,196 of its own flops, 2,806 shift cycles through the top and its partitions in Icarus (401 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
-| idle standard-cell power | at most 15% of workload | 3.41% on the final netlists with extracted parasitics (1.747 of 51.217 mW); 3.41% at global route as well | `make check-idle-power` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route run's [record](runs/idle_power_grt_1.rst) |
+| idle standard-cell power | at most 15% of workload | 3.41% on the final netlists with extracted parasitics (1.747 of 51.217 mW); 3.41% at global route as well. On the post-freeze RTL 7.93% at global route (3.952 of 49.823 mW), since a ready port's next entry now clocks in idle | `make check-idle-power` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route runs' records [1](runs/idle_power_grt_1.rst) and [2](runs/idle_power_grt_2.rst) (`top_grt_4`) |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -183.5 ps (a scan input into a ticket drain flop's SI, through the ticket unit's hold buffers), hold +8.9 ps (-46.7 ps at FF); clk spreads 189.6 ps over all registers at SS (101.7 ps at FF); root-gate enables keep 122.5 ps of setup | `make check-flat-timing check-skew` on `top_route_2`, `slice_route_2`, `ticket_route_2` |
 
 The own checks' figures on routed databases are from runs on the final
