@@ -81,7 +81,12 @@ What limits it
 - 37 data pins over the slew limit and 7 clock pins over 60 ps at SS after
   repair.
 - The ECO's hold buffers and the ports' own input buffers crowd the north
-  edge, and neither attempt's route could clear it.
+  edge, and neither attempt's route could clear it. A trial in a scratch copy
+  of the ECO script that kept new cells out of a 12 um strip along that edge
+  with a placement blockage stopped at the legalizer's check (DPL-0033),
+  because the strip's own cells stand inside the blockage. Spreading the
+  shader ports' pins and their entry registers along more of the edge is the
+  next thing to try, at placement.
 
 Not checked here: the final report, extraction after the ECO, sign-off and
 the project's checks on this top.
