@@ -75,13 +75,15 @@ databases of the records named.
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
 - The ticket unit (`ticket_route_2`, `SIGNOFF OPEN`): hold -2.0 ps at FF on one scan link, port skew 128.5 ps on two drain-word registers whose clock comes 128 ps after the mean (the word's ICGx1 drives 17.5 fF to its gate buffer at 277 ps of slew), and 53 data pins over the slew limit (0.383 ns at the drain-copy words' D pins), which its ECO repaired on estimated wires only. Clock-pin slew, routing, DRC, LVS, drop and the function checks pass.
-- The top (`top_route_2`, `SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf and port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The timing ECO repairs on estimated wires, which read +0.2 ps and +8.0 ps where extraction reads -79.8 ps and -46.7 ps, and the flow's case analysis of `test_mode` keeps 126 of the slew misses from repair. The worst setup paths are the crossbar's input-entry gate enables from `sw*_valid`, whose trunk carries hold buffers for the entry registers behind the gate, and the register read path. The drop comes from the thin M9 mesh. The [run record](runs/top_route_2.rst) has the detail.
-- The top's flow has moved on since `top_route_2` was built: a denser M8 and M9 mesh, estimated at 1.59% and 1.76% of drop, and repair at global route after the constraints are read again over its own parasitics (`top_grt_3`, judged at global route only and not yet routed), and a timing ECO that repairs on the routed wires' extraction with `test_mode` and `scan_en` free for slew repair (`top_eco_2`). On the database of `top_route_2` that ECO read setup -80.9 ps and hold -46.9 ps before repair, within 1 ps of sign-off, and -1.3 ps and -7.3 ps after it, with 40 slew misses left of 250. Its detailed route still held 16 violations after 16 passes beside the clock entry, where 20 of its hold buffers stand, so it wrote no database and the final report and sign-off did not run on it. `make` therefore rebuilds the top from its floorplan, and the ECO's route is the first thing to settle.
+- The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
+- The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
+- `make` rebuilds the top from its floorplan, since the partitions' views and the top's flow have changed since its last database.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
 - The project's own checks ran on the final databases of `slice_route_2`, `ticket_route_2` and `top_route_2`: scan shift, four-state, SLVT, gating and idle power pass; utilization, flat timing and skew fail with the figures in the table.
 - With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
-- The ticket unit is 9% and the top's own logic 53% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
+- The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines: a mutant that holds the retire stage's new main-gate enable or an enable copy's AND at 1 passes every bench run, for the same reason that the retire FIFO's empty flag survives.
+- The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
 - `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values. It also pairs two new bench sequences, which share a wait for the shaders' queues to empty, and the top ECO's repair round with the shared `eco_repair`, which the top's ECO no longer calls because that proc estimates every wire again. Changing the shared proc would rerun the signed-off slice's ECO and everything above it.
 
