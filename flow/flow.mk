@@ -5,7 +5,7 @@ FLOW_DIR := $(CURDIR)/flow
 FLOW_WORK := $(CURDIR)/build/flow
 # Threads of each level's runs, pinned, since the router repeats exactly only at a
 # fixed count. FLOW_CORES on the command line overrides all three.
-FLOW_CORES_rov_slice ?= 8
+FLOW_CORES_rov_slice ?= 4
 FLOW_CORES_rov_ticket ?= 4
 FLOW_CORES_rov_top ?= 8
 flow_cores = $(if $(FLOW_CORES),$(FLOW_CORES),$(FLOW_CORES_$(1)))
@@ -70,6 +70,8 @@ synth_hooks_rov_top := $(FLOW_DIR)/synth_top.tcl
 pdn_script_rov_slice := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_ticket := $(FLOW_DIR)/pdn_partition.tcl
 pdn_script_rov_top := $(FLOW_DIR)/pdn_top.tcl
+place_hooks_rov_slice := $(FLOW_DIR)/scan_stitch_gates.tcl
+place_hooks_rov_ticket := $(FLOW_DIR)/scan_stitch_gates.tcl
 place_hooks_rov_top := $(FLOW_DIR)/reset_place.tcl
 gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 eco_script_rov_slice := $(FLOW_DIR)/eco.tcl

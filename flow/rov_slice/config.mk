@@ -31,13 +31,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(WORK_HOME)/floorplan/hold_room.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PLACE_DENSITY = 0.62
+# At 0.62 the cells left the south-west corner empty (slice_route_2); 0.56 stands just
+# above the 52.6% that global placement reads.
+export PLACE_DENSITY = 0.56
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# Scan chains, stitched by location out from the north edge and back
+# Scan chains, stitched by location in clock-gate order out from the north edge and back
 export SCAN_CHAINS = 4
 export SCAN_EDGE = north
 

@@ -24,13 +24,15 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PLACE_DENSITY = 0.66
+# At 0.66 the cells packed into nine tenths of the core and left its south strip empty
+# (ticket_route_2); 0.62 stands just above the 59.3% that global placement reads.
+export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# Scan chains, stitched by location out from the east edge and back
+# Scan chains, stitched by location in clock-gate order out from the east edge and back
 export SCAN_CHAINS = 8
 export SCAN_EDGE = east
 
