@@ -44,28 +44,26 @@ export SCAN_EDGE = east
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post_gates.tcl
 export ROV_CTS_POST_TCL = $(FLOW_DIR)/cts_post.tcl
-# Ahead of repair, each word gate whose flops span 5 um or more with it drives them through
-# a BUFx8 at their middle, or through two where they span more than 70 um.
-export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers.tcl
-export ROV_GATE_BUFFER = BUFx8_ASAP7_75t_R
-export ROV_GATE_SPAN = 5
-export ROV_GATE_SPLIT = 70
+# Each word gate moves to its 8 flops' middle and becomes an ICGx5, which drives them
+# without a buffer, so that the tree builder balances them against the ungated registers.
+# The ICGx1 and its BUFx8 had spread the registers' clock over 184 ps (ticket_route_2).
+export ROV_GATE_CELL = ICGx5_ASAP7_75t_R
+export ROV_CLOCK_MEAN = 330
+export ROV_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROV_SDC_FILE = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export HOLD_SLACK_MARGIN = 8
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# BUFx12 and BUFx16f take the register tree from four levels to three
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
 
 # Timing ECO
-# On the routed database (flow/eco.tcl): each clock gate whose registers span 5 um or
-# more with it drives them through a BUFx8 at their middle, or through two, one for each
-# half, where they span more than 70 um; the SRAMs' clock pins get a BUFx4 of their own.
-export ECO_GATE_BUFFER = BUFx8_ASAP7_75t_R
-export ECO_GATE_SPAN = 5
-export ECO_GATE_SPLIT = 70
+# On the routed database and its extracted wires (flow/eco.tcl). The word gates drive their
+# flops themselves, so the ECO adds no gate buffers, which would set their flops apart from
+# the rest.
 export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
 
 # Finishing
