@@ -1,19 +1,61 @@
-# Timing ECO on a routed partition: a clock buffer under each clock gate whose registers
-# lie spread out and that has none yet, a buffer ahead of each SRAM clock pin, then slew,
-# setup and hold repair, and an incremental global and detailed route of the nets that
-# changed. Unchanged cells keep their place and their wires. Loading, repair and routing
-# are the steps that every level's ECO shares (flow/eco_common.tcl, whose head lists the
-# settings that it reads).
+# Timing ECO on a routed partition, timed on its extracted wires: a clock buffer under each
+# clock gate whose registers lie spread out and that has none yet, where the level names a
+# buffer for it, a buffer ahead of each SRAM clock pin, then slew, setup and hold repair,
+# and an incremental global and detailed route of the nets that changed. Unchanged cells
+# keep their place and their wires. Loading and routing are the steps that every level's
+# ECO shares (flow/eco_common.tcl, whose head lists the settings that it reads).
 #
 # ECO_GATE_BUFFER, ECO_GATE_SPAN, ECO_GATE_SPLIT, ECO_SRAM_BUFFER: see the steps below
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
+# Extracted wires
+# Repair on estimated wires left 53 data pins over the slew limit that extraction then read
+# (ticket_route_2). The routed wires are extracted in a session of their own, as the top's
+# ECO does, and read at both corners. With the estimator's source set to placement, each
+# net that an edit changes is estimated again and every other net keeps its extracted wire.
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_eco_routed.spef
+exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] top_extract.tcl] >@ stdout 2>@ stderr
+
+proc read_extracted {block before_nets} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  est::set_parasitics_src placement
+  set nets [dict create]
+  foreach net [get_nets *] {
+    dict set nets [[sta::sta_to_db_net $net] getName] $net
+  }
+  set estimated 0
+  dict for {name pins} [net_signatures $block] {
+    if {(![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins)
+        && [dict exists $nets $name]} {
+      est::estimate_parasitic_net [dict get $nets $name]
+      incr estimated
+    }
+  }
+  sta::worst_slack_cmd max
+  utl::info FLW 976 "$estimated changed nets estimated, the others extracted"
+}
+
+proc electrical_report {label} {
+  utl::info FLW 977 [format "%s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+read_extracted $block $before_nets
+eco_report "extracted"
+electrical_report "extracted"
+
 # 1. A buffer under each clock gate whose registers span more than the gate drives well
-#    (flow/gate_buffers.tcl). A gated net is left alone where it already has a tree, as
-#    where the clock tree stage gave it its buffer.
-source [file join [file dirname [info script]] gate_buffers.tcl]
-insert_gate_buffers $::env(ECO_GATE_BUFFER) $::env(ECO_GATE_SPAN) $::env(ECO_GATE_SPLIT)
+#    (flow/gate_buffers.tcl), where the level names one. A gated net is left alone where it
+#    already has a tree, as where the clock tree stage gave it its buffer.
+if {[env_var_exists_and_non_empty ECO_GATE_BUFFER]} {
+  source [file join [file dirname [info script]] gate_buffers.tcl]
+  insert_gate_buffers $::env(ECO_GATE_BUFFER) $::env(ECO_GATE_SPAN) $::env(ECO_GATE_SPLIT)
+}
 
 # 2. A buffer ahead of each SRAM's clock pins, beside them, so that their load leaves the
 #    register leaf that they were joined to
@@ -64,9 +106,27 @@ foreach net [$block getNets] {
 }
 
 legalize_new $block $before_insts
-estimate_parasitics -placement
+read_extracted $block $before_nets
 eco_report "clock buffers"
 
-# 3. Slew, setup and hold repair, then the route of what changed
-eco_repair $block $before_insts
+# 3. Slew repair with the test pins free, then setup and hold, and the route of what changed
+# Both modes hold scan_en and test_mode by case analysis, which keeps repair_design off the
+# nets behind them, though their slew is checked. The case is lifted for repair_design only.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_helper
+set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
+electrical_report "slew repaired"
+
+repair_timing_helper -setup
+set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
+unset_dont_use $hold_buffers
+repair_timing_helper -hold
+set_dont_use $hold_buffers
+legalize_new $block $before_insts
+read_extracted $block $before_nets
+eco_report "repaired"
+electrical_report "repaired"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
+
 eco_reroute $block $before_nets $before_insts

@@ -77,7 +77,7 @@ gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 eco_script_rov_slice := $(FLOW_DIR)/eco.tcl
 eco_script_rov_ticket := $(FLOW_DIR)/eco.tcl
 eco_script_rov_top := $(FLOW_DIR)/top_eco.tcl
-eco_sources_rov_slice := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/gate_buffers.tcl
+eco_sources_rov_slice := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/gate_buffers.tcl $(FLOW_DIR)/top_extract.tcl
 eco_sources_rov_ticket := $(eco_sources_rov_slice)
 eco_sources_rov_top := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/top_clock_procs.tcl $(FLOW_DIR)/rename_nets.tcl $(FLOW_DIR)/top_extract.tcl
 
@@ -203,6 +203,14 @@ eco: $(foreach level,$(LEVELS),build/$(level)/eco.odb)
 final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 gds: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+
+# Clock arrival at a partition's registers on its final database, each corner in a session
+# of its own, with every register's arrival listed in the level's reports folder
+.PHONY: $(addprefix clock-report-,$(PARTITIONS))
+$(addprefix clock-report-,$(PARTITIONS)): clock-report-%: build/%/final.odb
+	$(foreach corner,slow fast,$(call flow_make,$*) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_$(corner) CORNERS=$(corner) \
+	  CLOCK_REPORT=$(FLOW_WORK)/$*/reports/asap7/$*/base/clock_arrival_$(corner).txt;)
 
 # CI: the slice through global placement, failing on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an unconnected supply
