@@ -6,6 +6,9 @@
 if {[env_var_exists_and_non_empty ROV_GATE_BUFFER]} {
   source $::env(ROV_GATE_BUFFERS_TCL)
   insert_gate_buffers $::env(ROV_GATE_BUFFER) $::env(ROV_GATE_SPAN) $::env(ROV_GATE_SPLIT)
+  if {[env_var_exists_and_non_empty ROV_GATE_SMALL_BUFFER]} {
+    insert_gate_buffers $::env(ROV_GATE_SMALL_BUFFER) 0 $::env(ROV_GATE_SPLIT)
+  }
 }
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -95,8 +98,9 @@ report_register_clock "tree"
 
 # Gates with trees of their own
 # The tree builder balances a gate's clock pin against the registers, and the gate's own
-# tree then comes on top of it. Such a gate's clock pin moves up the clock tree, a level at
-# a time, while its registers arrive later than the others by more than half the step.
+# tree then comes on top of it. Such a gate's clock pin moves up the clock
+# tree to the level whose earlier arrival best makes up for its registers' lateness against
+# the other registers, read once from the tree as it stands.
 proc tree_gate_registers {gate} {
   set pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -120,63 +124,87 @@ proc tree_gate_registers {gate} {
   return $pins
 }
 
-proc mean_clock_arrival {pins} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + ([slow_clock_arrival $pin max] + [slow_clock_arrival $pin min]) / 2.0}]
-  }
-  return [expr {$sum / [llength $pins]}]
+proc middle_arrival {pin} {
+  return [expr {([slow_clock_arrival $pin max] + [slow_clock_arrival $pin min]) / 2.0}]
 }
 
 set tree_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set loads [[[$inst findITerm GCLK] getNet] getITerms]
-    if {[lsearch -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*] >= 0} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
+        && ![string match gate_buf* [$load getName]]} {
       lappend tree_gates $inst
+      break
     }
   }
 }
 if {[llength $tree_gates]} {
-  set behind {}
+  sta::worst_slack_cmd max
+  set behind [dict create]
   foreach gate $tree_gates {
-    lappend behind {*}[tree_gate_registers $gate]
+    foreach pin [tree_gate_registers $gate] {
+      dict set behind $pin 1
+    }
   }
-  set others {}
+  set sum 0.0
+  set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master getType] ne "BLOCK" && ![string match ICG* [$master getName]] && [lsearch -exact $behind $pin] < 0} {
-      lappend others $pin
+    if {[$master getType] ne "BLOCK" && ![string match ICG* [$master getName]] && ![dict exists $behind $pin]} {
+      set sum [expr {$sum + [middle_arrival $pin]}]
+      incr count
     }
   }
-  set reference [mean_clock_arrival $others]
+  set reference [expr {$sum / $count}]
+  set moves {}
+  set levels [dict create]
   foreach gate $tree_gates {
     set pins [tree_gate_registers $gate]
-    set step 40.0
-    for {set level 0} {$level < 4} {incr level} {
-      set late [expr {[mean_clock_arrival $pins] - $reference}]
-      if {$late < $step / 2} {
-        break
-      }
-      set clock_pin [$gate findITerm CLK]
-      set parent ""
-      foreach iterm [[$clock_pin getNet] getITerms] {
+    set late 0.0
+    foreach pin $pins {
+      set late [expr {$late + ([middle_arrival $pin] - $reference) / [llength $pins]}]
+    }
+    # The tree buffers above the gate, each with the arrival at its input
+    set clock_arrival [middle_arrival [get_pins [$gate getName]/CLK]]
+    set net [[$gate findITerm CLK] getNet]
+    set best_net ""
+    set best_error [expr {abs($late)}]
+    set best_level 0
+    for {set level 1} {$level <= 4} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set parent [[[$iterm getInst] findITerm A] getNet]
+          set driver [$iterm getInst]
         }
       }
-      if {$parent eq "" || $parent eq "NULL"} {
+      if {$driver eq ""} {
         break
       }
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      estimate_parasitics -placement
-      set step [expr {max(10.0, $late - ([mean_clock_arrival $pins] - $reference))}]
+      set net [[$driver findITerm A] getNet]
+      set gain [expr {$clock_arrival - [middle_arrival [get_pins [$driver getName]/A]]}]
+      if {abs($late - $gain) < $best_error} {
+        set best_error [expr {abs($late - $gain)}]
+        set best_net $net
+        set best_level $level
+      }
     }
-    utl::info FLW 965 [format "%s: clock pin %d levels up, its registers %.1f ps from the others' mean" \
-      [$gate getName] $level [expr {[mean_clock_arrival $pins] - $reference}]]
+    if {$best_net ne ""} {
+      lappend moves [list $gate $best_net]
+    }
+    dict incr levels $best_level
   }
+  foreach move $moves {
+    lassign $move gate net
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  estimate_parasitics -placement
+  utl::info FLW 965 "[llength $tree_gates] gates with trees of their own, clock pins moved by levels: [lsort -integer -stride 2 $levels]"
   report_register_clock "gates with trees"
 }
 

@@ -44,10 +44,19 @@ export SCAN_EDGE = east
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post_gates.tcl
 export ROV_CTS_POST_TCL = $(FLOW_DIR)/cts_post.tcl
-# Each word gate moves to its 8 flops' middle and becomes an ICGx5, which drives them
-# without a buffer, so that the tree builder balances them against the ungated registers.
-# The ICGx1 and its BUFx8 had spread the registers' clock over 184 ps (ticket_route_2).
-export ROV_GATE_CELL = ICGx5_ASAP7_75t_R
+# Each word gate moves to its 8 flops' middle and drives them through a BUFx8 there, or a
+# BUFx4 where they lie within 30 um, so that the gated registers come out within 35 ps of
+# each other and the tree balances them through the gates. The ICGx1 far from its BUFx8
+# had spread the registers' clock over 184 ps (ticket_route_2). An ICGx5 driving its
+# flops directly reached those 40 um apart or more with over 57 ps of clock slew at the
+# slow corner on estimated wires, too close to the 60 ps allowed at the typical corner
+# once extracted. No word spans the 100 um beyond which a gate gets two buffers, since
+# an ICGx1 drove two BUFx8 35 um apart 72 ps late.
+export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers.tcl
+export ROV_GATE_BUFFER = BUFx8_ASAP7_75t_R
+export ROV_GATE_SPAN = 30
+export ROV_GATE_SMALL_BUFFER = BUFx4_ASAP7_75t_R
+export ROV_GATE_SPLIT = 100
 export ROV_CLOCK_MEAN = 330
 export ROV_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
