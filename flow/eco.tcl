@@ -118,7 +118,13 @@ repair_design_helper
 set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
 electrical_report "slew repaired"
 
+# Setup is repaired to ECO_SETUP_MARGIN ps. The route of the changed nets and sign-off's own
+# extraction took 14 ps from the slice's worst port path, which the ECO had read at +4.8 ps.
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
 repair_timing_helper -setup
+unset -nocomplain ::env(SETUP_SLACK_MARGIN)
 set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 unset_dont_use $hold_buffers
 repair_timing_helper -hold

@@ -73,6 +73,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
 # On the routed database and its extracted wires (flow/eco.tcl): the SRAMs' clock pins get
 # a BUFx4 of their own.
 export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
+export ECO_SETUP_MARGIN = 15
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

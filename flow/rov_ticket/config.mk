@@ -74,6 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
 # flops themselves, so the ECO adds no gate buffers, which would set their flops apart from
 # the rest.
 export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
+export ECO_SETUP_MARGIN = 15
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
