@@ -5,7 +5,8 @@
 # keep their place and their wires. Loading and routing are the steps that every level's
 # ECO shares (flow/eco_common.tcl, whose head lists the settings that it reads).
 #
-# ECO_GATE_BUFFER, ECO_GATE_SPAN, ECO_GATE_SPLIT, ECO_SRAM_BUFFER: see the steps below
+# ECO_CLOCK_SLEW, ECO_CLOCK_BUFFER, ECO_GATE_BUFFER, ECO_GATE_SPAN, ECO_GATE_SPLIT,
+# ECO_SRAM_BUFFER, ECO_SETUP_MARGIN: see the steps below
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -48,6 +49,29 @@ proc electrical_report {label} {
 read_extracted $block $before_nets
 eco_report "extracted"
 electrical_report "extracted"
+
+# Clock pins over ECO_CLOCK_SLEW ps at the slow corner on the extracted wires: the gate
+# buffer that drives them becomes ECO_CLOCK_BUFFER. The ticket unit's word gate nets read
+# up to 1.7 times their estimated clock slew once extracted (103 ps against 60 ps).
+if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
+  set stronger [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+  set resized [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match gate_buf* [$driver getName]]
+          && [[$driver getMaster] getName] ne $::env(ECO_CLOCK_BUFFER)} {
+        $driver swapMaster $stronger
+        dict set resized [$driver getName] 1
+      }
+    }
+  }
+  utl::info FLW 978 "[dict size $resized] gate buffers with clock pins over $::env(ECO_CLOCK_SLEW) ps became $::env(ECO_CLOCK_BUFFER)"
+}
 
 # 1. A buffer under each clock gate whose registers span more than the gate drives well
 #    (flow/gate_buffers.tcl), where the level names one. A gated net is left alone where it
@@ -133,6 +157,17 @@ legalize_new $block $before_insts
 read_extracted $block $before_nets
 eco_report "repaired"
 electrical_report "repaired"
+
+# A second slew round where the first left violations on the nets that it estimated
+if {[sta::max_slew_violation_count] > 0} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design_helper
+  set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
+  legalize_new $block $before_insts
+  read_extracted $block $before_nets
+  eco_report "second slew round"
+  electrical_report "second slew round"
+}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
 
 eco_reroute $block $before_nets $before_insts

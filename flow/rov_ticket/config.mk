@@ -70,11 +70,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
 
 # Timing ECO
-# On the routed database and its extracted wires (flow/eco.tcl). The word gates drive their
-# flops themselves, so the ECO adds no gate buffers, which would set their flops apart from
-# the rest.
+# On the routed database and its extracted wires (flow/eco.tcl). The word gates got their
+# buffers at the clock tree stage, so the ECO adds none.
 export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 15
+# Word gates' buffers whose flops read over 75 ps of clock slew at the slow corner on the
+# extracted wires, about 57 ps at the typical corner, become BUFx16f
+export ECO_CLOCK_SLEW = 75
+export ECO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
