@@ -73,10 +73,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
 # On the routed database and its extracted wires (flow/eco.tcl): the SRAMs' clock pins get
 # a BUFx4 of their own.
 export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
-# At 15 ps the ECO read its worst port path, from l2_ready, at +16.9 ps and the final report
-# at -4.2 ps: the register that stands for the mean clock arrival, and the SRAM leaves'
-# clock wires, which the ECO estimates, read 16 ps apart between the two.
-export ECO_SETUP_MARGIN = 30
+# The ECO's worst port path, from l2_ready, read +16.9 ps at a 15 ps margin where the final
+# report read -4.2 ps, and +30.0 ps at a 30 ps margin where the final report read +0.7 ps
+# and sign-off -4.5 ps: the register that stands for the mean clock arrival, and the SRAM
+# leaves' clock wires, which the ECO estimates, read apart between the sessions.
+export ECO_SETUP_MARGIN = 45
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
