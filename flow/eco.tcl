@@ -158,10 +158,14 @@ read_extracted $block $before_nets
 eco_report "repaired"
 electrical_report "repaired"
 
-# A second slew round where the first left violations on the nets that it estimated
+# A second slew round where the first left violations. repair_design left 17 load pins of
+# the ticket unit's long select nets 13 ps over the limit while their drivers met it, so
+# this round works to a 20% margin.
 if {[sta::max_slew_violation_count] > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set ::env(SLEW_MARGIN) 20
   repair_design_helper
+  unset ::env(SLEW_MARGIN)
   set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
   legalize_new $block $before_insts
   read_extracted $block $before_nets
