@@ -288,15 +288,22 @@ functional flop that needs a reset uses a synchronous one. Every clock gate is
 synchronizer, and chains are at most about 1,250 flops long: four in a slice,
 eight in the ticket unit and four of the top's own.
 
-In layout, an ``ICGx1`` reaches a word's 7 or 8 flops with up to 350 ps of
-clock slew where they lie far apart, against the 60 ps that sign-off allows.
-Each gate therefore drives its flops through a BUFx8 at their middle (two
-beyond 70 um), put in at the clock tree stage ahead of repair: in the slice
-every gate with two or more flops, since a tag gate left without one put its
-port registers 2 ps beyond the port skew limit, and in the ticket unit every
-gate whose flops lie 5 um or more apart. The timing ECO on the routed
-database buffers any gate still without a tree, and gives each SRAM's two
-clock pins a buffer of their own. At the top the root gates
+In layout, each clock gate without a tree of its own stands at the middle of
+its registers, where placement had put it by its enable logic up to 48 um
+away, and the scan chains are stitched in clock-gate order, so that most scan
+links join two flops of one gate and need no hold buffer. The ticket unit's
+word gates stay ``ICGx1`` and drive their 8 flops through a BUFx8 at that
+middle, or a BUFx4 where the flops lie within 30 um, since an ICGx5 driving
+them directly left too little clock slew margin where they lie 40 um apart.
+In the slice the word and tag gates, of 7 to 17 flops, become ``ICGx5`` and
+drive their flops directly, and each FIFO entry gate of 188 flops gets a tree
+of its own, whose clock pin is taken up the clock tree by as many levels as
+make up for that tree. The tree builder balances the gates' clock pins against
+the ungated registers, the register tree's delay buffers then bring the gated
+and ungated registers together, and delay buffers at the clock pin bring the
+mean register clock arrival at the slow corner to the partition's insertion
+delay of the clock plan. The timing ECO on the routed database gives each
+SRAM's two clock pins a buffer of their own. At the top the root gates
 become ``ICGx4``, which drive a partition's 14 fF clock pin, and each
 partition is balanced against the top's registers through the middle of its
 view's earliest and latest clock tree paths, which stands for the mean arrival

@@ -12,18 +12,18 @@ rov_slice,bench_reorder_accepted_per_cycle,4
 rov_slice,bench_reorder_issued_per_cycle,4
 rov_slice,bench_workload_end_ns,2966.9
 rov_slice,bench_workload_start_ns,468.5
-rov_slice,cell_area_um2,3691.09
+rov_slice,cell_area_um2,3603.2
 rov_slice,core_area_um2,7707.57
 rov_slice,die_area_um2,8062.16
 rov_slice,excepted_endpoints,0
 rov_slice,exceptions,1
-rov_slice,hold_slack_ns,0.001004
+rov_slice,hold_slack_ns,0.005866
 rov_slice,period_ns,1.04167
-rov_slice,power_mw,34.3641
-rov_slice,setup_slack_ns,0.008375
+rov_slice,power_mw,34.3871
+rov_slice,setup_slack_ns,0.013211
 rov_slice,synth_cells,19291
 rov_slice,timed_endpoints,20600
-rov_slice,wire_length_um,189600
+rov_slice,wire_length_um,185289
 rov_ticket,bench_accepted_per_cycle,4
 rov_ticket,bench_cycles,3060
 rov_ticket,bench_eligible_latency_cycles,10
