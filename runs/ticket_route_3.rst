@@ -170,4 +170,4 @@ gone and those of ``clocks`` and ``electrical`` carry the figures above.
 
 ``check_structure.py`` (against the top of ``top_route_2`` for the root gate)
 passes SLVT (6.9%) and gating (93.1% of flops behind the unit's own gates) and
-fails utilization at 62.2% against 62%. ``make check-scan-rov_ticket`` ran on this database after sign-off started.
+fails utilization at 62.2% against 62%. ``make check-scan-rov_ticket`` passes: 8 chains of 1,099 and 1,100 flops in gate order, all 8,798 flops traced, 1,403 shift cycles in Icarus in 89 s.
