@@ -30,5 +30,5 @@ top_grt_2,9f2fa39,rov_top,global route on the signed-off slice and the rebuilt t
 top_route_2,e86e896,rov_top,"detailed route, timing ECO and whole sign-off (SIGNOFF OPEN: ir slack clocks electrical levels)",-79.8,-1304.2,-46.7,0,0,3050
 top_grt_3,f1b1c87,rov_top,global route with the constraints read again over it and the dense supply mesh (stopped there),-53.6,,8.0,0,,2282
 top_eco_2,2c7a5db,rov_top,timing ECO on extracted wires (detailed route left 16 violations; no database),-1.3,-1.3,-7.3,,16,
-ticket_route_3,625d3e2,rov_ticket,"placement, gate-order chains, clock tree to the plan, route, ECO on extracted wires, whole sign-off",12.3,0.0,7.9,0,0,
+ticket_route_3,625d3e2,rov_ticket,"placement, gate-order chains, clock tree to the plan, route, ECO on extracted wires, whole sign-off (SIGNOFF OPEN: clocks electrical)",21.2,0.0,7.9,0,0,5594
 slice_route_3,625d3e2,rov_slice,"placement, gate-order chains, clock tree to the plan, route, ECO on extracted wires, whole sign-off (SIGNOFF PASS)",13.2,0.0,5.9,0,0,3603

@@ -150,7 +150,14 @@ Sign-off
 --------
 
 ``signoff run signoff/rov_ticket.toml -j 8 --record`` on this database.
-Its verdict is below once the run has ended.
+::
+
+    SIGNOFF OPEN rov_ticket (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Figures of the run: setup +21.2 ps at SS, hold +7.9 ps at FF, clock latency
+330.1 ps, clock skew 77.7 ps, port skew 41.7 ps against 52.1 ps, clock-pin
+slew 78.2 ps at TT, drop 0.19%, 5,594 um2 of cells, 354,226 um of signal wire
+(311,931 um before) and 6.89 mW.
 
 Setup and hold pass (the final report read +12.3 ps at SS and +7.9 ps at FF),
 and port skew passes, which missed at 128.5 ps before. Two items stay open:
