@@ -24,13 +24,15 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PLACE_DENSITY = 0.66
+# At 0.66 the cells packed into nine tenths of the core and left its south strip empty
+# (ticket_route_2); 0.62 stands just above the 59.3% that global placement reads.
+export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# Scan chains, stitched by location out from the east edge and back
+# Scan chains, stitched by location in clock-gate order out from the east edge and back
 export SCAN_CHAINS = 8
 export SCAN_EDGE = east
 
@@ -42,29 +44,40 @@ export SCAN_EDGE = east
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post_gates.tcl
 export ROV_CTS_POST_TCL = $(FLOW_DIR)/cts_post.tcl
-# Ahead of repair, each word gate whose flops span 5 um or more with it drives them through
-# a BUFx8 at their middle, or through two where they span more than 70 um.
+# Each word gate moves to its 8 flops' middle and drives them through a BUFx8 there, or a
+# BUFx4 where they lie within 30 um, so that the gated registers come out within 35 ps of
+# each other and the tree balances them through the gates. The ICGx1 far from its BUFx8
+# had spread the registers' clock over 184 ps (ticket_route_2). An ICGx5 driving its
+# flops directly reached those 40 um apart or more with over 57 ps of clock slew at the
+# slow corner on estimated wires, too close to the 60 ps allowed at the typical corner
+# once extracted. No word spans the 100 um beyond which a gate gets two buffers, since
+# an ICGx1 drove two BUFx8 35 um apart 72 ps late.
 export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers.tcl
 export ROV_GATE_BUFFER = BUFx8_ASAP7_75t_R
-export ROV_GATE_SPAN = 5
-export ROV_GATE_SPLIT = 70
+export ROV_GATE_SPAN = 30
+export ROV_GATE_SMALL_BUFFER = BUFx4_ASAP7_75t_R
+export ROV_GATE_SPLIT = 100
+export ROV_CLOCK_MEAN = 330
+export ROV_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROV_SDC_FILE = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export HOLD_SLACK_MARGIN = 8
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# BUFx12 and BUFx16f take the register tree from four levels to three
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_partition.tcl
 
 # Timing ECO
-# On the routed database (flow/eco.tcl): each clock gate whose registers span 5 um or
-# more with it drives them through a BUFx8 at their middle, or through two, one for each
-# half, where they span more than 70 um; the SRAMs' clock pins get a BUFx4 of their own.
-export ECO_GATE_BUFFER = BUFx8_ASAP7_75t_R
-export ECO_GATE_SPAN = 5
-export ECO_GATE_SPLIT = 70
+# On the routed database and its extracted wires (flow/eco.tcl). The word gates got their
+# buffers at the clock tree stage, so the ECO adds none.
 export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
+export ECO_SETUP_MARGIN = 15
+# Word gates' buffers whose flops read over 75 ps of clock slew at the slow corner on the
+# extracted wires, about 57 ps at the typical corner, become BUFx16f
+export ECO_CLOCK_SLEW = 75
+export ECO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
