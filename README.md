@@ -43,12 +43,12 @@ uncertainty, with scan flops and clock gates in; their records are in
 | line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion, on the post-freeze RTL (the same on the frozen RTL in `top_route_2`) | `signoff run --only coverage` at commit e573293 |
 | setup at placement, 960 MHz | met | slice +42.4 ps, ticket unit +49.3 ps, top +86.1 ps; top on the post-freeze RTL -7.2 ps (a slice's `l2_valid` pin to its L2 port) | `slice_place_4`, `ticket_place_4`, `top_place_6`; `top_grt_4` |
 | setup at placement, judged at 1.0 GHz | met | slice +0.7 ps, ticket unit +7.6 ps, top +44.4 ps; top on the post-freeze RTL -48.9 ps | same runs |
-| setup and hold after routing, slice | met | sign-off: setup +8.4 ps at SS, hold +1.0 ps at FF and +10.9 ps at SS; the flow's final report read the same (+8.2 ps, +1.0 ps) | `slice_route_2` |
-| slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS` | `slice_route_2` |
-| slice drop | at most 1% | 0.882% (6.2 mV) | `slice_route_2` |
-| slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 32.6 ps at TT; port skew 41.6 ps at SS against 52.1 ps; clock skew 94 ps | `slice_route_2` |
-| setup and hold after routing, ticket unit | met | sign-off: setup +4.0 ps at SS, hold +7.6 ps at SS and -2.0 ps at FF (one scan link); 0 routing violations after the ECO's third attempt | `ticket_route_2` |
-| ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 52.1 ps at TT with its word gates buffered at the clock tree stage (349 ps in `ticket_route_1`); port skew 128.5 ps at SS on 2 of 384 port registers | `ticket_route_2` |
+| setup and hold after routing, slice | met | sign-off: setup +13.2 ps at SS, hold +5.9 ps at FF (`slice_route_2`: +8.4 ps, +1.0 ps) | `slice_route_3` |
+| slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed; detailed route 35 min on 4 threads | `slice_route_3` |
+| slice drop | at most 1% | 0.88% | `slice_route_3` |
+| slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
+| setup and hold after routing, ticket unit | met | sign-off: setup +21.2 ps at SS, hold +7.9 ps at FF (`ticket_route_2`: +4.0 ps, -2.0 ps); 0 routing violations after the ECO; detailed route 1 h 42 min on 4 threads | `ticket_route_3` |
+| ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 78.2 ps at TT on 6 pins, all flops of one word gate whose BUFx8 drives flops about 70 um apart; port skew 41.7 ps at SS against 52.1 ps (128.5 ps in `ticket_route_2`); 8 data pins 1.2 ps over the slew limit at FF | `ticket_route_3` (`SIGNOFF OPEN`, 25 passed) |
 | setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
 | top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
 | top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS passes | `top_route_2` |
@@ -57,15 +57,16 @@ uncertainty, with scan flops and clock gates in; their records are in
 | ticket unit cells | about 22,000 | 25,091 synthesized, 23,893 placed (+9%) | `ticket_place_4` |
 | top's own cells | about 9,000 | 12,233 synthesized, 13,808 placed (+53%); post-freeze RTL 11,819 synthesized, 13,677 placed (+52%) | `top_place_6`; `top_grt_4` |
 | placed cells in all | about 107,000 | about 114,500 (+7%) | the three runs above |
-| slice utilization | 52% | 52.1% placed; 57.5% routed, after the tree, hold repair and the ECO | `slice_route_2` (placement and sign-off) |
-| ticket unit utilization | 58% | 57.5% placed; 65.6% routed, after the word-gate buffers and 4,049 hold buffers | `ticket_route_2` (placement and sign-off) |
+| slice utilization | 52% | 52.0% placed; 56.4% routed, against 56% (57.5% in `slice_route_2`), with 1,282 hold buffers at the tree stage (1,779 before) | `slice_route_3` |
+| ticket unit utilization | 58% | 57.5% placed; 62.2% routed, against 62% (65.6% in `ticket_route_2`), with 167 hold buffers in all (4,049 before) now that its scan chains follow the word gates | `ticket_route_3` |
 | top outline | about 2:1 | 365.9 x 164.2 um (2.23:1) | `top_place_5` |
 | channels between partitions | at most 12 um | 10.4 um | `top_place_5` |
-| SLVT share | at most 35% | routed: slice 12.4%, ticket unit 5.9%, top 9.7%, design 10.6% | `make check-structure` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
+| SLVT share | at most 35% | routed: slice 13.2%, ticket unit 6.9% (`slice_route_3`, `ticket_route_3`); top 9.7%, design 10.6% (`top_route_2` with the partitions of `slice_route_2` and `ticket_route_2`) | `scripts/check_structure.py` and `make check-structure` |
 | flops behind clock gates | at least 90% | routed: top 92.4%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,196 of its own flops, 2,806 shift cycles through the top and its partitions in Icarus (401 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
 | idle standard-cell power | at most 15% of workload | 3.41% on the final netlists with extracted parasitics (1.747 of 51.217 mW); 3.41% at global route as well. On the post-freeze RTL 7.93% at global route (3.952 of 49.823 mW), since a ready port's next entry now clocks in idle | `make check-idle-power` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route runs' records [1](runs/idle_power_grt_1.rst) and [2](runs/idle_power_grt_2.rst) (`top_grt_4`) |
+| partitions' clock trees against the clock tree plan | mean 330 ps within 30 ps, spread 60 ps at SS and 40 ps at FF | slice 308.8 ps, spread 53.5 ps at SS and 45.6 ps at FF; ticket unit 330.1 ps, spread 77.7 ps at SS and 47.1 ps at FF (98% of its registers within 309.5 to 365.1 ps) | `slice_route_3`, `ticket_route_3` (sign-off figures and `make clock-report-LEVEL`) |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -183.5 ps (a scan input into a ticket drain flop's SI, through the ticket unit's hold buffers), hold +8.9 ps (-46.7 ps at FF); clk spreads 189.6 ps over all registers at SS (101.7 ps at FF); root-gate enables keep 122.5 ps of setup | `make check-flat-timing check-skew` on `top_route_2`, `slice_route_2`, `ticket_route_2` |
 
 The own checks' figures on routed databases are from runs on the final
