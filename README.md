@@ -14,12 +14,16 @@ AXI4-Lite register block and the root clock gates. It is built on ASAP7 for
 **Status: the slice is signed off; the ticket unit and the top are not.**
 The RTL, testbench, reference and protocol models, constraints and the
 project's own checks exist for every level, at full size, and every function
-check passes. RTL freeze is declared at commit 718a7e5. `rov_slice` passes
-its whole `signoff run` (`slice_route_2`, `SIGNOFF PASS`), and the ticket
-unit's is open on three checks (`ticket_route_2`). Both were rebuilt on the
-frozen RTL. The top was routed to GDS on the frozen RTL and the partitions'
-final views, and its whole `signoff run` is open on setup, hold, slew,
-clock-pin slew and drop (`top_route_2`, `SIGNOFF OPEN`). The open items are listed below.
+check passes. RTL freeze was declared at commit 718a7e5, and three changes to
+the top's own RTL since then answer setup paths of its sign-off (see RTL
+freeze below). Both partitions were rebuilt to the clock tree plan of the
+specification: `rov_slice` passes its whole `signoff run` (`slice_route_3`,
+`SIGNOFF PASS`), and the ticket unit's is open on one word's clock-pin slew
+and eight data pins 1.2 ps over the slew limit (`ticket_route_3`). The top's
+last whole `signoff run` is that of `top_route_2`, on the frozen RTL and the
+partitions' earlier views (`SIGNOFF OPEN`). On the post-freeze RTL the top was
+routed clean (`top_route_3`), but its timing ECO's route did not clear, so it
+has no sign-off yet. The open items are listed below.
 
 ## Targets and results
 
@@ -75,13 +79,14 @@ databases of the records named.
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_2`, `SIGNOFF OPEN`): hold -2.0 ps at FF on one scan link, port skew 128.5 ps on two drain-word registers whose clock comes 128 ps after the mean (the word's ICGx1 drives 17.5 fF to its gate buffer at 277 ps of slew), and 53 data pins over the slew limit (0.383 ns at the drain-copy words' D pins), which its ECO repaired on estimated wires only. Clock-pin slew, routing, DRC, LVS, drop and the function checks pass.
+- The ticket unit (`ticket_route_3`, `SIGNOFF OPEN`, 25 passed): clock-pin slew 78.2 ps at TT on the six flops of one word gate, whose BUFx8 drives flops about 70 um apart, and 8 drain-copy D pins at 0.3212 ns at FF against 0.32 ns, which the ECO read clean with the nets that it had changed estimated. Setup, hold, port skew, routing, DRC, LVS, drop and the function checks pass. Its tree now meets the plan's mean (330.1 ps) but spreads 77.7 ps at SS and 47.1 ps at FF against 60 and 40 ps, from five wide words and about 40 ungated registers at the register tree's east leaves.
+- The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
 - `make` rebuilds the top from its floorplan, since the partitions' views and the top's flow have changed since its last database.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
-- Routed utilization is 57.5% for the slice and 65.6% for the ticket unit, against 52% and 58% within 4 points, which they met at placement.
-- The project's own checks ran on the final databases of `slice_route_2`, `ticket_route_2` and `top_route_2`: scan shift, four-state, SLVT, gating and idle power pass; utilization, flat timing and skew fail with the figures in the table.
+- Routed utilization is 56.4% for the slice and 62.2% for the ticket unit, against 52% and 58% within 4 points, which they met at placement (57.5% and 65.6% before the partitions' rebuild).
+- The project's own checks across the hierarchy (flat timing, skew, the top's scan shift and idle power on final netlists) last ran on `slice_route_2`, `ticket_route_2` and `top_route_2`, where flat timing and skew fail with the figures in the table; they have not run on the rebuilt partitions, because the top has no final database on their views. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
 - With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
 - The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines: a mutant that holds the retire stage's new main-gate enable or an enable copy's AND at 1 passes every bench run, for the same reason that the retire FIFO's empty flag survives.
 - The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
