@@ -141,10 +141,11 @@ a ready port idles, and the timing of the enable copies.
 | `make signoff` | every level to GDS, then `signoff run` on each level and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
 | `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power), each with a `-bad` target that must fail |
+| `make clock-report-rov_slice`, `clock-report-rov_ticket` | every register's clock arrival on a partition's final database, one corner a session |
 | `make check-eco-retry` | the timing ECO's reading of the router's DRT-1231 lines, on the placed slice, with the bad lines that must stop it |
 
-Each level's runs use a fixed number of threads (eight for the slice and the
-top, four for the ticket unit), since detailed routing repeats exactly only
+Each level's runs use a fixed number of threads (four for each partition and
+eight for the top), since detailed routing repeats exactly only
 at a fixed count; `FLOW_CORES=N` overrides all three, and then the results
 differ from the records.
 
