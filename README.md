@@ -27,10 +27,11 @@ has no sign-off yet. The open items are listed below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Bench and coverage
-figures are from the top's whole run in `top_route_2`, with the bench of
-commit 73dd810 on the frozen RTL, and the partitions' mutant figures from
-`signoff run --only bench,mutants` at each level with the same bench. Flow figures
+Figures come from the runs named in the last column. Bench figures are from
+the top's whole run in `top_route_2`, with the bench of commit 73dd810 on the
+frozen RTL, and the same runs on the post-freeze RTL gave the same figures.
+The partitions' mutant figures are from `signoff run --only bench,mutants` at
+each level with the bench of 73dd810. Flow figures
 are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of
 uncertainty, with scan flops and clock gates in; their records are in
 [runs](runs/runs.csv).
