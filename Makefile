@@ -52,6 +52,7 @@ signoff: gds abstracts
 
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/structure.mk
 include scripts/timing.mk
