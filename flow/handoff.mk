@@ -98,7 +98,7 @@ handoff_check = python3 scripts/check_handoff.py $(HANDOFF_DIR)/$(1) --levels $(
   --clk-period $(word 1,$(handoff_periods_$(1))) --aclk-period $(word 2,$(handoff_periods_$(1))) \
   --shift-period $(handoff_shift_period)
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) check-handoff-bad
 
 handoff: handoff-base
 	@$(MAKE) --no-print-directory handoff-eco
@@ -114,3 +114,17 @@ endif
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision_rules,$(revision))))
+
+# The check must fail on a copy of the base revision's slice views with its typical Liberty
+# emptied, its shift constraints removed and clk at the ECO's period in func
+check-handoff-bad: $(filter $(HANDOFF_DIR)/base/rov_slice/%,$(call handoff_views,base))
+	@mkdir -p build/checks
+	python3 tests/cases/handoff_bad_views.py $(HANDOFF_DIR)/base build/checks/handoff_bad
+	@if python3 scripts/check_handoff.py build/checks/handoff_bad --levels rov_slice \
+	  --clk-period $(word 1,$(handoff_periods_base)) --aclk-period $(word 2,$(handoff_periods_base)) \
+	  --shift-period $(handoff_shift_period) > build/checks/handoff_bad.log 2>&1; then \
+	  echo "check-handoff-bad: the check passed the bad views"; exit 1; fi
+	@for item in FAIL.liberty_typical FAIL.sdc_shift FAIL.sdc_func PASS.liberty_slow PASS.spef_typical PASS.gds; do \
+	  grep -q "^$${item%%.*}  rov_slice/$${item#*.}:" build/checks/handoff_bad.log || { \
+	    echo "check-handoff-bad: no $${item%%.*} for $${item#*.}"; cat build/checks/handoff_bad.log; exit 1; }; done
+	@echo "check-handoff-bad: the check failed the emptied Liberty, the missing shift constraints and the wrong period"
