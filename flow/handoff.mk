@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.spef: $(call handoff_field,$(1),$(2),1)
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_typical.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_fast.spef: $(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.spef
 	ln -f $$< $$@
 
-# Constraints of each mode, read as sign-off reads them and written out whole
+# Constraints of each mode, read over the built tree and written out whole
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(mode).sdc: $(call handoff_field,$(1),$(2),1) $(call handoff_field,$(1),$(2),5) $(call handoff_library_needs,$(1),$(2)) $(FLOW_DIR)/handoff.tcl
 	$$(call handoff_session,$(1),$(2),constraints_$(mode)) CORNERS='$(HANDOFF_CORNERS)' ROV_MODE=$(mode) ROV_TIMING_VIEW=0 \

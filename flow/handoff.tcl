@@ -16,7 +16,7 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Extracted parasitics, the same file at every loaded corner
+# Liberty and the extracted parasitics, the same file at every corner loaded
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(HANDOFF_SPEF)
