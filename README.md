@@ -138,6 +138,7 @@ a ready port idles, and the timing of the enable copies.
 | `make model` | the Murphi models of the ordering protocol and the slice pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow of every level, one stage at a time; `eco` is the timing ECO on the routed database |
 | `make abstracts` | the partitions' LEF and Liberty views for the top, one corner a session |
+| `make handoff-base`, `make handoff` | the hand-off views of the base revision, or of both revisions, under `build/handoff`, each checked at the end (`make check-handoff-bad` must fail that check) |
 | `make ir-estimate` | an estimate of the top grid's static drop over its global route, at the sign-off feed points and the partitions' recorded power |
 | `make signoff` | every level to GDS, then `signoff run` on each level and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
