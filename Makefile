@@ -55,3 +55,4 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/structure.mk
 include scripts/timing.mk
+include eco/eco.mk

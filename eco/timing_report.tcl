@@ -1,0 +1,91 @@
+# Setup and hold of a routed database on its extracted parasitics, at each corner in one mode,
+# with the failing setup endpoints at the slow corner grouped by path class
+#
+# ECO_REPORT_ODB          database
+# ECO_REPORT_PARASITICS   folder of SS.spef, TT.spef and FF.spef
+# ECO_REPORT_FILE         report written
+# ROV_MODE                func or shift
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_REPORT_ODB)
+
+# Parasitics before the constraints, as sign-off reads them, so that the register that stands
+# for the mean clock arrival is chosen on the extracted wires
+array set spef_corner {slow SS typical TT fast FF}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_REPORT_PARASITICS)/$spef_corner($corner).spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set report [open $::env(ECO_REPORT_FILE) w]
+proc figure {text} {
+  puts $::report $text
+  utl::info FLW 901 $text
+}
+
+# Slack by corner
+foreach corner $::env(CORNERS) {
+  foreach {side label} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    figure [format "%s %s %s: wns %.1f ps, tns %.1f ps, %d failing endpoints" $::env(ROV_MODE) \
+      $spef_corner($corner) $label [sta::worst_slack -$side -scene $corner] \
+      [sta::total_negative_slack -$side -scene $corner] [llength $ends]]
+  }
+}
+
+# Path classes: where a failing path starts and ends, by port group, SRAM, clock gate or module
+proc place_of {pin} {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    return "port [lindex [split $name _] 0]_*"
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match fakeregfile* $master]} {
+    return "SRAM [lindex [split $name ./] 0]"
+  }
+  set module [lindex [split $name .] 0]
+  if {[string first . $name] < 0} {
+    set module "slice"
+  }
+  if {[string match ICG* $master]} {
+    return "gate enable $module"
+  }
+  return $module
+}
+
+set classes [dict create]
+set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
+  -endpoint_path_count 1 -slack_max 0]
+foreach end $ends {
+  set class "[place_of [get_property $end startpoint]] to [place_of [get_property $end endpoint]]"
+  set slack [expr {[get_property $end slack]}]
+  if {![dict exists $classes $class]} {
+    dict set classes $class [list 0 0.0 0.0]
+  }
+  lassign [dict get $classes $class] count tns wns
+  dict set classes $class [list [incr count] [expr {$tns + $slack}] [expr {min($wns, $slack)}]]
+}
+figure "setup at SS by path class: endpoints, wns ps, tns ps"
+foreach {class figures} [lsort -stride 2 -real -index {1 2} $classes] {
+  lassign $figures count tns wns
+  figure [format "  %-40s %5d %8.1f %9.1f" $class $count $wns $tns]
+}
+
+# SLVT share of the standard cells, fill and taps aside
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  incr slvt [string match *_SL [$master getName]]
+}
+figure [format "SLVT: %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $report
