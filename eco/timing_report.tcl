@@ -1,5 +1,5 @@
 # Setup and hold of a routed database on its extracted parasitics, at each corner in one mode,
-# with the failing setup endpoints at the slow corner grouped by path class
+# with the setup endpoints at the slow corner that fail or nearly fail grouped by path class
 #
 # ECO_REPORT_ODB          database
 # ECO_REPORT_PARASITICS   folder of SS.spef, TT.spef and FF.spef
@@ -58,22 +58,29 @@ proc place_of {pin} {
   return $module
 }
 
+# Endpoints within 50 ps of failing count too, so that the classes next in line show
 set classes [dict create]
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
-  -endpoint_path_count 1 -slack_max 0]
+  -endpoint_path_count 1 -slack_max 50]
 foreach end $ends {
   set class "[place_of [get_property $end startpoint]] to [place_of [get_property $end endpoint]]"
   set slack [expr {[get_property $end slack]}]
   if {![dict exists $classes $class]} {
-    dict set classes $class [list 0 0.0 0.0]
+    dict set classes $class [list 0 0 0.0 $slack]
   }
-  lassign [dict get $classes $class] count tns wns
-  dict set classes $class [list [incr count] [expr {$tns + $slack}] [expr {min($wns, $slack)}]]
+  lassign [dict get $classes $class] failing near tns wns
+  if {$slack < 0} {
+    incr failing
+    set tns [expr {$tns + $slack}]
+  } else {
+    incr near
+  }
+  dict set classes $class [list $failing $near $tns [expr {min($wns, $slack)}]]
 }
-figure "setup at SS by path class: endpoints, wns ps, tns ps"
-foreach {class figures} [lsort -stride 2 -real -index {1 2} $classes] {
-  lassign $figures count tns wns
-  figure [format "  %-40s %5d %8.1f %9.1f" $class $count $wns $tns]
+figure "setup at SS by path class: failing endpoints, endpoints within 50 ps, wns ps, tns ps"
+foreach {class figures} [lsort -stride 2 -real -index {1 3} $classes] {
+  lassign $figures failing near tns wns
+  figure [format "  %-44s %5d %5d %8.1f %9.1f" $class $failing $near $wns $tns]
 }
 
 # SLVT share of the standard cells, fill and taps aside
