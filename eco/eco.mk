@@ -31,7 +31,7 @@ $(addprefix eco-outlook-,$(ECO_LEVELS)): eco-outlook-%: build/%/final.odb
 # parasitics, and each later round from the one before.
 ECO_ROUNDS_rov_slice := 1
 
-eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/finish.tcl $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk \
+eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/finish.tcl $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk \
   $(FLOW_DIR)/$(1)/config.mk $(wildcard $(ECO_DIR)/$(1)/*.sdc) $(SDC_DIR)/rov_modes.tcl
 eco_input = $(if $(filter 1,$(2)),build/$(1)/final.odb,$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/final.odb)
 eco_input_parasitics = $(if $(filter 1,$(2)),$(call eco_base_parasitics,$(1)),$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/parasitics)

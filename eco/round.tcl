@@ -11,6 +11,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(ECO_DIR)/read_extracted.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
@@ -60,24 +61,18 @@ grt::set_verbose 0
 global_route -start_incremental
 
 # Parasitics, then constraints
-# The SDC comes after the parasitics, as sign-off reads them, so that the register that
-# stands for the mean clock arrival is chosen on the extracted wires. A net that an edit
-# changes is estimated again, and every other net keeps its extracted wire.
+# A net that an edit changes is estimated again, and every other net keeps its extracted wire.
 estimate_parasitics -placement
-array set spef_corner {slow SS typical TT fast FF}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$spef_corner($corner).spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_extracted $::env(ECO_PARASITICS)
 est::set_parasitics_src placement
 timing_report "extracted"
 
 # Setup repair
 # Only sizing, Vt swaps and buffering: no pin swaps, cloning or buffer removal, which would
 # change the netlist's structure beyond what the frozen logic allows. Flops and clock gates
-# are out of reach, since their masters are all on the flow's don't-use list.
+# are out of reach, since their masters are all on the flow's don't-use list, which the
+# flow's own stages set and a session of one's own must set again.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 timing_report "setup repaired"

@@ -8,17 +8,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ECO_DIR)/read_extracted.tcl
 read_db $::env(ECO_REPORT_ODB)
-
-# Parasitics before the constraints, as sign-off reads them, so that the register that stands
-# for the mean clock arrival is chosen on the extracted wires
-array set spef_corner {slow SS typical TT fast FF}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_REPORT_PARASITICS)/$spef_corner($corner).spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_extracted $::env(ECO_REPORT_PARASITICS)
 
 set report [open $::env(ECO_REPORT_FILE) w]
 proc figure {text} {
