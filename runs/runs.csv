@@ -38,3 +38,5 @@ top_route_3,bf84969,rov_top,detailed route (0 violations after 22 passes); timin
 top_eco_3,7f48712,rov_top,timing ECO without the gate groups delayed (stopped after its route's first pass with 36037 violations),-59.5,-117.5,-26.9,,36037,
 ticket_route_3,625d3e2,rov_ticket,"placement, gate-order chains, clock tree to the plan, route, ECO on extracted wires, whole sign-off (SIGNOFF OPEN: clocks electrical)",21.2,0.0,7.9,0,0,5594
 slice_route_3,625d3e2,rov_slice,"placement, gate-order chains, clock tree to the plan, route, ECO on extracted wires, whole sign-off (SIGNOFF PASS)",13.2,0.0,5.9,0,0,3603
+slice_eco1g_1,d37ec57,rov_slice,"ECO round 1 at 1.0 GHz without the flow's don't-use list, whole sign-off (SIGNOFF PASS)",12.4,0.0,8.2,,0,3604
+slice_eco1g_2,7f46e53,rov_slice,"ECO round 1 at 1.0 GHz, whole sign-off (SIGNOFF PASS)",12.6,0.0,8.1,,0,3604

@@ -24,6 +24,32 @@ rov_slice,setup_slack_ns,0.013211
 rov_slice,synth_cells,19291
 rov_slice,timed_endpoints,20600
 rov_slice,wire_length_um,185289
+rov_slice_eco,bench_accepted_per_cycle,4
+rov_slice_eco,bench_cycles,3060
+rov_slice_eco,bench_eligible_latency_cycles,10
+rov_slice_eco,bench_idle_end_ns,3604
+rov_slice_eco,bench_idle_start_ns,604
+rov_slice_eco,bench_issued_per_cycle,4
+rov_slice_eco,bench_overlap_drain_per_cycle,1
+rov_slice_eco,bench_random_accepted_per_cycle,2.783
+rov_slice_eco,bench_random_issued_per_cycle,2.788
+rov_slice_eco,bench_reorder_accepted_per_cycle,4
+rov_slice_eco,bench_reorder_issued_per_cycle,4
+rov_slice_eco,bench_workload_end_ns,2850
+rov_slice_eco,bench_workload_start_ns,450
+rov_slice_eco,cell_area_um2,3603.83
+rov_slice_eco,core_area_um2,7707.57
+rov_slice_eco,die_area_um2,8062.16
+rov_slice_eco,eco_changed_cells,97
+rov_slice_eco,excepted_endpoints,0
+rov_slice_eco,exceptions,1
+rov_slice_eco,hold_slack_ns,0.008114
+rov_slice_eco,period_ns,1
+rov_slice_eco,power_mw,35.2994
+rov_slice_eco,setup_slack_ns,0.012605
+rov_slice_eco,synth_cells,21430
+rov_slice_eco,timed_endpoints,20600
+rov_slice_eco,wire_length_um,185256
 rov_ticket,bench_accepted_per_cycle,4
 rov_ticket,bench_cycles,3060
 rov_ticket,bench_eligible_latency_cycles,10
