@@ -440,6 +440,39 @@ OCV derates. That leaves about 810 ps of logic between flops at 960 MHz and
 enable. The single-cycle loops (the slice's pick, retire and wake, and the
 ticket bank's read, increment and write) are built for those figures.
 
+Timing at 1.0 GHz
+-----------------
+
+The ECO revision is judged on the base revision's routed databases, timed at
+1.000 ns (``aclk`` 2.000 ns) on the parasitics that the base's sign-off
+extracted. The pin budgets keep their picoseconds, so a path from or to a pin
+loses the whole 41.7 ps of the shorter period inside the partition, as a path
+between registers does. Hold does not depend on the period.
+
+On the slice's base database (``slice_route_3``) setup misses by 30.9 ps at
+SS on 165 endpoints, 1,941.5 ps in all, and every failing path starts at a
+pin:
+
+=================================== ======== ============ ========= ==========
+class                               failing  within 50 ps WNS (ps)  TNS (ps)
+=================================== ======== ============ ========= ==========
+``l2_ready`` into the L2 FIFO       156      34           -30.9     -1,879.7
+``rt_ready`` into the retire FIFO   7        14           -8.2      -47.6
+``scan_in`` into the tag table      2        2            -7.4      -14.2
+input register into the tag table   0        171          +9.7      0
+=================================== ======== ============ ========= ==========
+
+``l2_ready`` reaches the L2 FIFO's output register through the pin's buffer,
+an OR and a buffer with 49 loads, and ``rt_ready`` the retire FIFO's entries
+through a buffer, an AND and an AO21 with 13 loads. The scan input reaches the
+first flop of its chain, which func times with the test budget. Each class is
+a few cells deep between the pin and the flops, so the ECO recovers it by Vt
+swaps and sizing on those cells, about 100 cells against the 642 (3%) of the
+slice's 21,430 instances that it may change (record ``slice_eco1g_2``). The
+SLVT share is 13.2% on the base, far from the cap of 35%. The paths between
+registers keep at least 9.7 ps, so no class needs the RTL, the floorplan or
+the tree.
+
 Latency
 -------
 
