@@ -77,6 +77,42 @@ uncertainty, with scan flops and clock gates in; their records are in
 The own checks' figures on routed databases are from runs on the final
 databases of the records named.
 
+## ECO revision at 1.0 GHz
+
+The ECO revision takes each level's final database of the base revision to
+1.0 GHz (`aclk` 500 MHz) in rounds, with the scripts in `eco/` (`make
+eco-revision`). A round reads the database with the parasitics of its last
+extraction, the base's sign-off parasitics for round 1, repairs setup by Vt
+swaps, sizing and buffering and then hold, legalizes only the cells that it
+changed, routes the nets that changed and extracts again. Each level's own
+sign-off configuration (`signoff/LEVEL_eco.toml`) includes the level's locked
+limits, times it at 1.000 ns with the base's pin budgets in picoseconds,
+proves its netlist against the base's final one, holds the base's netlist,
+tree, pins and outline as frozen, and allows at most 3% of the level's
+instances to change. `make check-eco-changes` counts the Vt swaps with the
+other changes, and `make eco-outlook-LEVEL` times the base at 1.0 GHz.
+
+Before its round the slice read -30.9 ps of setup at SS on 165 endpoints at
+1.0 GHz, every one on a path from a pin (`l2_ready`, `rt_ready` and a scan
+input). The specification's section on timing at 1.0 GHz has the classes.
+
+| round | level | resized | swapped Vt | buffers added | moved | instances changed | equivalence | sign-off | record |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS`, 28 passed | `slice_eco1g_2` |
+
+Slack after the round, from its sign-off run (ps; TNS is 0 wherever WNS is
+positive):
+
+| round | level | mode | setup WNS at SS, TT, FF | setup TNS | hold WNS at SS, TT, FF | hold TNS |
+|---|---|---|---|---|---|---|
+| 1 | `rov_slice` | func | +12.6, +95.7, +136.0 | 0 | +33.2, +18.5, +8.1 | 0 |
+| 1 | `rov_slice` | shift | +4,533.5, +4,668.0, +4,735.9 | 0 | +33.2, +18.5, +8.1 | 0 |
+
+The slice's other sign-off figures at 1.0 GHz are clock skew 53.8 ps, port
+skew 24.7 ps against 50 ps, clock-pin slew 47.8 ps at TT, drop 0.90%, SLVT
+13.6%, routed utilization 56.4% and 35.30 mW. Its scan chains shift end to
+end on the ECO database. The ticket unit and the top have no round yet.
+
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
