@@ -18,7 +18,7 @@ build/signoff/%/parasitics/SS.spef: build/%/final.odb
 	signoff run signoff/$*.toml --only parasitics
 
 # Setup and hold at 1.0 GHz on the base database and its sign-off parasitics, each mode in
-# a session of its own, with the failing paths grouped by class
+# a session of its own, with the failing and nearly failing paths grouped by class
 .PHONY: $(addprefix eco-outlook-,$(ECO_LEVELS))
 $(addprefix eco-outlook-,$(ECO_LEVELS)): eco-outlook-%: build/%/final.odb
 	@mkdir -p $(ECO_WORK)/$*
@@ -31,8 +31,9 @@ $(addprefix eco-outlook-,$(ECO_LEVELS)): eco-outlook-%: build/%/final.odb
 # parasitics, and each later round from the one before.
 ECO_ROUNDS_rov_slice := 1
 
-eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/finish.tcl $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk \
-  $(FLOW_DIR)/$(1)/config.mk $(wildcard $(ECO_DIR)/$(1)/*.sdc) $(SDC_DIR)/rov_modes.tcl
+eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/finish.tcl \
+  $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/config.mk \
+  $(wildcard $(ECO_DIR)/$(1)/*.sdc) $(SDC_DIR)/rov_modes.tcl
 eco_input = $(if $(filter 1,$(2)),build/$(1)/final.odb,$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/final.odb)
 eco_input_parasitics = $(if $(filter 1,$(2)),$(call eco_base_parasitics,$(1)),$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/parasitics)
 
