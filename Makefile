@@ -56,3 +56,4 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/structure.mk
 include scripts/timing.mk
+include eco/eco.mk
