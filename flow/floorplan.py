@@ -42,7 +42,6 @@ EAST_STRIP = 10.0
 SRAM_MASTER = "fakeregfile_64x64"
 HOLD_BUFFER_STRIP = 6.0
 
-PIN_TRACK = 0.048
 
 
 def up(value, grid):
@@ -298,14 +297,25 @@ def top_floorplan(work, out, build):
     ])
 
     center = width / 2
-    sw_count = sum(1 for p in ports if fnmatch.fnmatch(p, "sw*"))
-    sw_span = up(sw_count * 2 * PIN_TRACK * 1.25, X_GRID)
     east_span = f"right:{fmt(height / 2)}-{fmt(height - 1)}"
+    # Shader port j spans the north edge over slice j. All 836 inputs over the middle
+    # 100 um crowded their entry registers and hold buffers there, and the ECO's route
+    # did not clear it (6,939 violations at x 199 to 233 um, top_route_3).
+    sw_ports = sorted({re.match(r"(sw\d+)_", p).group(1) for p in ports if re.match(r"sw\d+_", p)},
+                      key=lambda name: int(name[2:]))
+    if len(sw_ports) != 4:
+        sys.exit(f"floorplan.py: {len(sw_ports)} shader ports, the pin plan has one for each of 4 slices")
+    sw_groups = []
+    for index, name in enumerate(sw_ports):
+        left = slice_x + index * (slice_width + channel) + 1
+        right = left + slice_width - 2
+        # slice 1's span holds the clock and reset pins too, which the placer keeps apart
+        sw_groups.append((f"Shader write port {index}, north edge over slice {index}",
+                          [f"{name}_*"], f"top:{fmt(left)}-{fmt(right)}"))
     groups = [
         ("Core clock and reset at the middle of the north edge",
          ["clk", "rst_n"], f"top:{fmt(center - 1.5)}-{fmt(center + 1.5)}"),
-        ("Shader write ports at the middle of the north edge, over the crossbar",
-         ["sw*"], f"top:{fmt(center - sw_span / 2)}-{fmt(center + sw_span / 2)}"),
+        *sw_groups,
         ("Rasterizer stamps and ticket return, west edge", ["rs_*", "td_*"], "left:*"),
         ("Register port, its clock and reset, and test, east edge",
          ["aclk", "aresetn", "axi_*", "scan_*", "test_mode"], east_span),
@@ -313,8 +323,11 @@ def top_floorplan(work, out, build):
     l2_groups = [("L2 banks, south edge", ["l2b*"], "bottom:*")]
     check_ports(ports, groups + l2_groups)
     lines = pin_lines(groups)
+    # Each L2 port stands straight under its slice's pin, on the same M5 track. The
+    # slices were signed off with the whole L2 budget at their pins, and a 38 um jog from
+    # l2b2_ready to its pin cost 16 ps of setup at global route (top_grt_7).
     lines += [
-        "# L2 bank j, south edge under slice j",
+        "# L2 bank j, south edge, each port under slice j's pin",
         "source [file join [file dirname [info script]] l2_bank.tcl]",
         "set block [ord::get_db_block]",
         "foreach inst [$block getInsts] {",
@@ -322,10 +335,19 @@ def top_floorplan(work, out, build):
         "    continue",
         "  }",
         "  set prefix l2b[l2_bank $inst]_",
-        "  set box [$inst getBBox]",
-        "  set left [expr {[$box xMin] / 1000.0 + 1}]",
-        "  set right [expr {[$box xMax] / 1000.0 - 1}]",
-        "  set_io_pin_constraint -region bottom:$left-$right -pin_names [get_ports ${prefix}*]",
+        "  foreach iterm [$inst getITerms] {",
+        "    set name [[$iterm getMTerm] getName]",
+        "    if {![string match l2_* $name]} {",
+        "      continue",
+        "    }",
+        "    set port $prefix[string range $name 3 end]",
+        "    if {[$block findBTerm $port] eq \"NULL\"} {",
+        "      utl::error FLW 903 \"[$inst getName]/$name has no port $port\"",
+        "    }",
+        "    set box [$iterm getBBox]",
+        "    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]",
+        f"    place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {{0.024 0.084}} -force_to_die_boundary",
+        "  }",
         "}",
     ]
     write(out / "pins.tcl", lines)

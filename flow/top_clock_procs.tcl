@@ -194,3 +194,240 @@ proc balance_gate_groups {tolerance refresh} {
   }
   return $added
 }
+
+# Delay stages ahead of some loads until the clock at the probe nears a target at both
+# corners, as {slow fast}. A chain of BUFx2 alone scales about 2.1 times from the fast
+# corner to the slow one, against about 1.8 for the partitions' trees, so a balance made
+# at the slow corner left the slices' registers late at the fast one (a hold miss of
+# 16.6 ps there in top_route_3's ECO). A mix of the two cells below meets both targets.
+# Each cell's delay as an inner stage of the chain is measured once, in the first group
+# that needs 100 ps or more, and later passes correct the rest. New stages go next to the
+# loads, the low-ratio cells first, so that a BUFx2 always drives the loads. The refresh
+# script brings the parasitics up to date. Returns the count of each cell.
+set ::clock_delay_cells {BUFx2_ASAP7_75t_R BUFx12_ASAP7_75t_L}
+
+proc clock_arrivals {probe clock_name refresh} {
+  uplevel #0 $refresh
+  sta::worst_slack_cmd max
+  return [list [clock_arrival $probe max slow $clock_name] [clock_arrival $probe max fast $clock_name]]
+}
+
+proc delay_mix {need_slow need_fast} {
+  lassign $::clock_delay_steps high low
+  lassign $high high_slow high_fast
+  lassign $low low_slow low_fast
+  set det [expr {$high_slow * $low_fast - $low_slow * $high_fast}]
+  set high_count -1
+  set low_count -1
+  if {abs($det) > 1.0} {
+    set high_count [expr {($need_slow * $low_fast - $low_slow * $need_fast) / $det}]
+    set low_count [expr {($high_slow * $need_fast - $need_slow * $high_fast) / $det}]
+  }
+  if {$high_count < 0} {
+    set high_count 0
+    set low_count [expr {($need_slow * $low_slow + $need_fast * $low_fast) / ($low_slow ** 2 + $low_fast ** 2)}]
+  } elseif {$low_count < 0} {
+    set low_count 0
+    set high_count [expr {($need_slow * $high_slow + $need_fast * $high_fast) / ($high_slow ** 2 + $high_fast ** 2)}]
+  }
+  return [list [expr {min(24, max(0, round($high_count)))}] [expr {min(24, max(0, round($low_count)))}]]
+}
+
+# The cell that drives a pin's net
+proc pin_driver {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc insert_delay_stage {loads cell location name} {
+  insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name ${name}_net
+  return [pin_driver [lindex $loads 0]]
+}
+
+# Steps read off the chains that an earlier stage built: for each cell, the first stage
+# of that cell that drives another of its kind
+proc chain_steps {clock_name} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(clock|root|aclk)_delay} [$inst getName]] || $cell ni $::clock_delay_cells
+        || [dict exists $found $cell]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $cell} {
+      continue
+    }
+    set here [get_pins [$inst getName]/A]
+    set next [get_pins [[lindex $loads 0] getName]/A]
+    set step {}
+    foreach corner {slow fast} {
+      set early [clock_arrival $here max $corner $clock_name]
+      set late [clock_arrival $next max $corner $clock_name]
+      if {$early eq "" || $late eq ""} {
+        break
+      }
+      lappend step [expr {$late - $early}]
+    }
+    if {[llength $step] == 2} {
+      dict set found $cell $step
+    }
+  }
+  if {[dict size $found] == 2} {
+    set ::clock_delay_steps {}
+    foreach cell $::clock_delay_cells {
+      lappend ::clock_delay_steps [dict get $found $cell]
+    }
+    utl::info FLW 970 [format "clock delay stages read off the chains: %s %.1f and %.1f ps, %s %.1f and %.1f ps" \
+      [lindex $::clock_delay_cells 0] {*}[lindex $::clock_delay_steps 0] \
+      [lindex $::clock_delay_cells 1] {*}[lindex $::clock_delay_steps 1]]
+  }
+}
+
+proc delay_clock_to {loads probe targets location refresh {clock_name clk} {name clock_delay}} {
+  lassign $targets target_slow target_fast
+  lassign [clock_arrivals $probe $clock_name $refresh] slow fast
+  set counts {0 0}
+  if {![info exists ::clock_delay_steps]} {
+    chain_steps $clock_name
+  }
+  if {![info exists ::clock_delay_steps]} {
+    if {$target_slow - $slow < 100} {
+      return $counts
+    }
+    lassign $::clock_delay_cells high low
+    set stages {}
+    foreach cell [list $low $low $high $high] {
+      lappend stages [insert_delay_stage $loads $cell $location $name]
+    }
+    set counts {2 2}
+    lassign [clock_arrivals $probe $clock_name $refresh] slow fast
+    utl::info FLW 968 [format "%s: four measuring stages, now %.1f and %.1f ps against %.1f and %.1f ps" \
+      $name $slow $fast $target_slow $target_fast]
+    set inputs {}
+    foreach stage $stages {
+      set pin [get_pins [$stage getName]/A]
+      lappend inputs [list [clock_arrival $pin max slow $clock_name] [clock_arrival $pin max fast $clock_name]]
+    }
+    set ::clock_delay_steps {}
+    foreach later {3 1} earlier {2 0} {
+      lappend ::clock_delay_steps [list \
+        [expr {[lindex $inputs $later 0] - [lindex $inputs $earlier 0]}] \
+        [expr {[lindex $inputs $later 1] - [lindex $inputs $earlier 1]}]]
+    }
+    utl::info FLW 971 [format "clock delay stages: %s %.1f and %.1f ps, %s %.1f and %.1f ps at the slow and fast corners" \
+      $high {*}[lindex $::clock_delay_steps 0] $low {*}[lindex $::clock_delay_steps 1]]
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set mix [delay_mix [expr {$target_slow - $slow}] [expr {$target_fast - $fast}]]
+    if {[lindex $mix 0] + [lindex $mix 1] == 0} {
+      break
+    }
+    foreach index {1 0} {
+      for {set stage 0} {$stage < [lindex $mix $index]} {incr stage} {
+        insert_delay_stage $loads [lindex $::clock_delay_cells $index] $location $name
+      }
+      lset counts $index [expr {[lindex $counts $index] + [lindex $mix $index]}]
+    }
+    lassign [clock_arrivals $probe $clock_name $refresh] slow fast
+
+    # A stage next to the loads can add more than its step, since it takes over their
+    # wire: stages are taken off again while both corners are late
+    while {$slow > $target_slow + 5 && $fast > $target_fast + 3} {
+      set driver [pin_driver [lindex $loads 0]]
+      set index [lsearch -exact $::clock_delay_cells [[$driver getMaster] getName]]
+      if {![string match $name* [$driver getName]] || $index < 0 || [lindex $counts $index] == 0} {
+        break
+      }
+      remove_buffers [list [$driver getName]]
+      lset counts $index [expr {[lindex $counts $index] - 1}]
+      lset mix $index [expr {[lindex $mix $index] - 1}]
+      lassign [clock_arrivals $probe $clock_name $refresh] slow fast
+    }
+    utl::info FLW 969 [format "%s pass %d: %s stages, now %.1f and %.1f ps against %.1f and %.1f ps" \
+      $name $pass $mix $slow $fast $target_slow $target_fast]
+  }
+  return $counts
+}
+
+# Leaves of the top's own clk tree
+# The tree builder left the top's register leaves 703 to 822 ps apart at the slow corner
+# (top_grt_9), the far ends of the band late and the leaves beside the root early, since
+# its branches bend round the partitions. Each leaf whose registers' mean arrival lies more
+# than the tolerance (ps) ahead of the target gets delay stages ahead of its buffer. The
+# target at each corner is the leaf mean that the given share of the registers reaches,
+# so that a few far leaves don't set it. Returns the leaves delayed.
+proc balance_leaves {tolerance share refresh} {
+  set block [ord::get_db_block]
+  uplevel #0 $refresh
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set slow [clock_arrival $pin max slow]
+    set fast [clock_arrival $pin max fast]
+    if {$slow eq "" || $fast eq ""} {
+      continue
+    }
+    set driver [pin_driver $pin]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict lappend sums [$driver getName] [list $slow $fast $pin]
+  }
+  set registers 0
+  dict for {leaf entries} $sums {
+    incr registers [llength $entries]
+  }
+  foreach corner {0 1} {
+    set weighted {}
+    dict for {leaf entries} $sums {
+      set total 0.0
+      foreach entry $entries {
+        set total [expr {$total + [lindex $entry $corner]}]
+      }
+      dict set mean($corner) $leaf [expr {$total / [llength $entries]}]
+      lappend weighted [list [dict get $mean($corner) $leaf] [llength $entries]]
+    }
+    set count 0
+    foreach entry [lsort -real -index 0 $weighted] {
+      incr count [lindex $entry 1]
+      set target($corner) [lindex $entry 0]
+      if {$count >= $share * $registers} {
+        break
+      }
+    }
+  }
+  set delayed 0
+  dict for {leaf entries} $sums {
+    set need_slow [expr {$target(0) - [dict get $mean(0) $leaf]}]
+    if {$need_slow < $tolerance} {
+      continue
+    }
+    set need_fast [expr {$target(1) - [dict get $mean(1) $leaf]}]
+    set probe [lindex $entries 0 2]
+    set targets [list [expr {[lindex $entries 0 0] + $need_slow}] [expr {[lindex $entries 0 1] + $need_fast}]]
+    set inst [$block findInst $leaf]
+    set box [$inst getBBox]
+    delay_clock_to [get_pins $leaf/A] $probe $targets \
+      [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] $refresh clk leaf_delay
+    incr delayed
+  }
+  utl::info FLW 967 [format "leaves: %d of %d delayed toward %.1f and %.1f ps at the slow and fast corners" \
+    $delayed [dict size $sums] $target(0) $target(1)]
+  return $delayed
+}

@@ -31,37 +31,11 @@ foreach entry $::root_gate_clocks {
     -buffer_name root_gate_clk -net_name root_gate_clk_net
 }
 
-# Delay buffers ahead of some loads until their clock arrives near a target. The
-# first buffer gives the step, and a last pass corrects the count.
-proc delay_clock {loads probe target location {clock_name clk}} {
-  set inserted 0
-  set start [clock_arrival $probe max slow $clock_name]
-  for {set pass 0} {$pass < 3 && $start < $target - 5} {incr pass} {
-    set count 1
-    if {$inserted > 0} {
-      set count [expr {max(1, round(($target - $start) / $::clock_delay_step))}]
-    }
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -location $location \
-        -buffer_name clock_delay -net_name clock_delay_net
-    }
-    incr inserted $count
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set arrival [clock_arrival $probe max slow $clock_name]
-    if {$inserted == 1} {
-      set ::clock_delay_step [expr {$arrival - $start}]
-    }
-    set start $arrival
-  }
-  return $inserted
-}
-
 # Balance against the partitions' views
 # Each partition's registers are reached at its pin's arrival plus the middle of its
 # view's earliest and latest clock tree paths, which stands for their mean, as in the
-# timing ECO. The latest of these and the top's registers sets the target, and the
-# others are delayed to it at the slow corner: the partitions at their root gates, and
+# timing ECO. At each corner the latest of these and the top's registers sets the
+# target, and the others are delayed to it: the partitions at their root gates, and
 # the top's own registers ahead of the tree's root buffer. Balancing the views' latest
 # paths instead took the common chain to 459 ps, which every port path's hold check
 # carries without credit for the shared clock path, and left the ticket unit's
@@ -69,56 +43,78 @@ proc delay_clock {loads probe target location {clock_name clk}} {
 set ::clock_tree_built 1
 read_sdc $::env(ROV_SDC_FILE)
 estimate_parasitics -placement
-set registers [register_arrival slow]
-set target $registers
-foreach pair [root_gates] {
-  lassign $pair partition gate
-  set master [[$partition getMaster] getName]
-  set total($partition) [expr {[clock_arrival [get_pins [$partition getName]/clk] max slow] \
-    + ([view_clock_tree_path $master slow max] + [view_clock_tree_path $master slow min]) / 2.0}]
-  set target [expr {max($target, $total($partition))}]
-}
-set tree_loads {}
-foreach iterm [[$block findNet clk] getITerms] {
-  if {[$iterm isInputSignal] && ![string match root_gate_clk* [[$iterm getInst] getName]]} {
-    lappend tree_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+proc balance_clocks {round entry_location} {
+  set block [ord::get_db_block]
+  set refresh {estimate_parasitics -placement}
+  foreach corner {slow fast} {
+    set registers($corner) [register_arrival $corner]
+    set target($corner) $registers($corner)
+    foreach pair [root_gates] {
+      lassign $pair partition gate
+      set master [[$partition getMaster] getName]
+      set total($partition,$corner) [expr {[clock_arrival [get_pins [$partition getName]/clk] max $corner] \
+        + ([view_clock_tree_path $master $corner max] + [view_clock_tree_path $master $corner min]) / 2.0}]
+      set target($corner) [expr {max($target($corner), $total($partition,$corner))}]
+    }
   }
-}
-if {[llength $tree_loads] == 0} {
-  utl::error FLW 986 "clk drives no tree"
-}
-set probe [lindex $tree_loads 0]
-set stages [delay_clock $tree_loads $probe [expr {[clock_arrival $probe max slow] + $target - $registers}] \
-  $entry_location]
-utl::info FLW 987 "top registers: $stages delay buffers for [format %.1f [expr {$target - $registers}]] ps"
-foreach pair [root_gates] {
-  lassign $pair partition gate
-  set pin [get_pins [$gate getName]/CLK]
-  set box [$gate getBBox]
-  set stages [delay_clock $pin $pin [expr {[clock_arrival $pin max slow] + $target - $total($partition)}] \
-    [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]]
-  utl::info FLW 988 "[$partition getName]: $stages delay buffers for\
-    [format %.1f [expr {$target - $total($partition)}]] ps"
+  set tree_loads {}
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm isInputSignal] && ![string match root_gate_clk* [[$iterm getInst] getName]]} {
+      lappend tree_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $tree_loads] == 0} {
+    utl::error FLW 986 "clk drives no tree"
+  }
+  set probe [lindex $tree_loads 0]
+  set targets {}
+  foreach corner {slow fast} {
+    lappend targets [expr {[clock_arrival $probe max $corner] + $target($corner) - $registers($corner)}]
+  }
+  set stages [delay_clock_to $tree_loads $probe $targets $entry_location $refresh]
+  utl::info FLW 987 [format "round %d, top registers: %s delay stages for %.1f and %.1f ps at the slow and fast corners" \
+    $round $stages [expr {$target(slow) - $registers(slow)}] [expr {$target(fast) - $registers(fast)}]]
+  foreach pair [root_gates] {
+    lassign $pair partition gate
+    set pin [get_pins [$gate getName]/CLK]
+    set box [$gate getBBox]
+    set targets {}
+    foreach corner {slow fast} {
+      lappend targets [expr {[clock_arrival $pin max $corner] + $target($corner) - $total($partition,$corner)}]
+    }
+    set stages [delay_clock_to $pin $pin $targets \
+      [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]] $refresh]
+    utl::info FLW 988 [format "round %d, %s: %s delay stages for %.1f and %.1f ps" $round [$partition getName] \
+      $stages [expr {$target(slow) - $total($partition,slow)}] [expr {$target(fast) - $total($partition,fast)}]]
+  }
+
+  # aclk delayed to clk
+  # The register block's aclk tree is small, so every path between the two clocks would
+  # lose the clk registers' latency. Stages at the aclk port bring the aclk registers'
+  # mean arrival to clk's.
+  set port_box [[$block findBTerm aclk] getBBox]
+  set aclk_location [list [expr {[$port_box xMin] / 1000.0 - 3}] [expr {[$port_box yMin] / 1000.0}]]
+  set aclk_loads {}
+  foreach iterm [[$block findNet aclk] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend aclk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set probe [lindex $aclk_loads 0]
+  set targets {}
+  set shifts {}
+  foreach corner {slow fast} {
+    set shift [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
+    lappend shifts $shift
+    lappend targets [expr {[clock_arrival $probe max $corner aclk] + $shift}]
+  }
+  set stages [delay_clock_to $aclk_loads $probe $targets $aclk_location $refresh aclk]
+  utl::info FLW 983 [format "round %d, aclk: %s delay stages for %.1f and %.1f ps" $round $stages {*}$shifts]
 }
 
-# aclk delayed to clk
-# The register block's aclk tree is small, so every path between the two clocks would
-# lose the clk registers' latency. Buffers at the aclk port bring the aclk registers'
-# mean arrival to clk's.
-set port_box [[$block findBTerm aclk] getBBox]
-set aclk_location [list [expr {[$port_box xMin] / 1000.0 - 3}] [expr {[$port_box yMin] / 1000.0}]]
-set aclk_loads {}
-foreach iterm [[$block findNet aclk] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend aclk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-set probe [lindex $aclk_loads 0]
-set registers [mean_clock_arrival clk slow]
-set shift [expr {$registers - [mean_clock_arrival aclk slow]}]
-set stages [delay_clock $aclk_loads $probe [expr {[clock_arrival $probe max slow aclk] + $shift}] \
-  $aclk_location aclk]
-utl::info FLW 983 "aclk: $stages delay buffers for [format %.1f $shift] ps"
+balance_clocks 0 $entry_location
+balance_leaves 15 0.85 {estimate_parasitics -placement}
 
 # Constraints again over the finished tree, so that the port budgets count from the
 # registers' mean clock arrival. ORFS has dropped SDC_FILE by this stage.
@@ -131,6 +127,17 @@ estimate_parasitics -placement
 # (RSZ-0060 at 4,277)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/cts_hold_before_repair.rpt
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+
+# Balance again after legalization
+# The first round's stages read 35 to 80 ps over their targets once the repair's buffers
+# were legalized around them (top_grt_8), so each group is brought up once more to the
+# latest at each corner, and hold is repaired for what moved.
+estimate_parasitics -placement
+balance_clocks 1 $entry_location
+read_sdc $::env(ROV_SDC_FILE)
+estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

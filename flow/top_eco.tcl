@@ -128,7 +128,6 @@ balance_gate_groups 10 {refresh_parasitics $::block $::before_nets}
 if {[info commands mean_clock_arrival] eq ""} {
   source /opt/signoff/sdc.tcl
 }
-set aclk_shift [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
 set aclk_loads {}
 foreach iterm [[$block findNet aclk] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -137,28 +136,33 @@ foreach iterm [[$block findNet aclk] getITerms] {
 }
 set port_box [[$block findBTerm aclk] getBBox]
 set aclk_location [list [expr {[$port_box xMin] / 1000.0 - 3}] [expr {[$port_box yMin] / 1000.0}]]
-set aclk_buffers [expr {max(0, round($aclk_shift / 25.0))}]
-for {set index 0} {$index < $aclk_buffers} {incr index} {
-  insert_buffer -load_pins $aclk_loads -buffer_cell BUFx2_ASAP7_75t_R -location $aclk_location \
-    -buffer_name aclk_delay -net_name aclk_delay_net
+set probe [lindex $aclk_loads 0]
+set targets {}
+set shifts {}
+foreach corner {slow fast} {
+  set shift [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
+  lappend shifts $shift
+  lappend targets [expr {[clock_arrival $probe max $corner aclk] + $shift}]
 }
-refresh_parasitics $block $before_nets
-utl::info FLW 973 [format "aclk: %d delay buffers for %.1f ps, registers' mean now %.1f ps against clk's %.1f ps" \
-  $aclk_buffers $aclk_shift [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
+set refresh {refresh_parasitics $::block $::before_nets}
+set aclk_stages [delay_clock_to $aclk_loads $probe $targets $aclk_location $refresh aclk aclk_delay]
+utl::info FLW 973 [format "aclk: %s delay stages for %.1f and %.1f ps, registers' mean now %.1f ps against clk's %.1f ps at the slow corner" \
+  $aclk_stages {*}$shifts [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
 
 # Each partition's registers are brought to the top's own: the clock at the partition's
-# pin plus the middle of its view's earliest and latest clock tree paths, at the slow
-# corner, against the top registers' mean late arrival. The middle stands for the
+# pin plus the middle of its view's earliest and latest clock tree paths, at both
+# corners, against the top registers' mean late arrival. The middle stands for the
 # partition registers' mean arrival, from which its port budgets count (the tree stage
 # balanced the latest path, which left the ticket unit's registers about 100 ps early).
-# Delay buffers ahead of the root gate are added, or the tree stage's removed.
-# The delay buffer that drives a root gate's clock pin directly, or nothing
+# Delay stages ahead of the root gate are added, or the tree stage's removed where the
+# partition is late at both corners.
+# The delay stage that drives a root gate's clock pin directly, or nothing
 proc delay_ahead {gate} {
   set net [[$gate findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-      if {[[$driver getMaster] getName] eq "BUFx2_ASAP7_75t_R"
+      if {[[$driver getMaster] getName] in $::clock_delay_cells
           && [regexp {^(clock|root)_delay} [$driver getName]]} {
         return $driver
       }
@@ -167,44 +171,42 @@ proc delay_ahead {gate} {
   return ""
 }
 
-set registers [register_arrival slow]
+foreach corner {slow fast} {
+  set registers($corner) [register_arrival $corner]
+}
 foreach pair [root_gates] {
   lassign $pair partition gate
   set pin [get_pins [$partition getName]/clk]
   lassign [dict get $partition_arrival [$partition getName]] before slew_before
   set master [[$partition getMaster] getName]
-  set insertion [expr {([view_clock_tree_path $master slow max] + [view_clock_tree_path $master slow min]) / 2.0}]
-  set wanted [expr {$registers - $insertion}]
-  set after [clock_arrival $pin max slow]
+  set wanted {}
+  set late 1
+  foreach corner {slow fast} {
+    set insertion($corner) [expr {([view_clock_tree_path $master $corner max] + [view_clock_tree_path $master $corner min]) / 2.0}]
+    lappend wanted [expr {$registers($corner) - $insertion($corner)}]
+    if {[clock_arrival $pin max $corner] < [lindex $wanted end] + 10} {
+      set late 0
+    }
+  }
   set box [$gate getBBox]
   set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-  set added 0
+  set added [delay_clock_to [get_pins [$gate getName]/CLK] $pin $wanted $location $refresh clk root_delay]
   set removed 0
-  set step 25.0
-  while {$added < 16 && $after < $wanted - $step / 2} {
-    set previous $after
-    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell BUFx2_ASAP7_75t_R \
-      -location $location -buffer_name root_delay_buf -net_name root_delay_net
-    refresh_parasitics $block $before_nets
-    set after [clock_arrival $pin max slow]
-    set step [expr {max(10.0, $after - $previous)}]
-    incr added
-  }
-  while {$added == 0 && $removed < 16 && $after > $wanted + $step / 2} {
+  while {$late && $removed < 16} {
     set driver [delay_ahead $gate]
     if {$driver eq ""} {
       break
     }
-    set previous $after
     remove_buffers [list [$driver getName]]
-    refresh_parasitics $block $before_nets
-    set after [clock_arrival $pin max slow]
-    set step [expr {max(10.0, $previous - $after)}]
     incr removed
+    lassign [clock_arrivals $pin clk $refresh] slow fast
+    if {$slow < [lindex $wanted 0] + 10 || $fast < [lindex $wanted 1] + 10} {
+      break
+    }
   }
-  utl::info FLW 997 [format "%s: %s; clock at its pin %.1f ps (slew %.1f ps) before, %.1f ps (slew %.1f ps) with %d delay buffers added and %d removed, against %.1f ps for registers at %.1f ps through %.1f ps of mean insertion" \
-    [$partition getName] $::env(ECO_ROOT_GATE) $before $slew_before $after [get_property $pin slew_max] \
-    $added $removed $wanted $registers $insertion]
+  utl::info FLW 997 [format "%s: %s; clock at its pin %.1f ps (slew %.1f ps) before, %.1f and %.1f ps at the slow and fast corners (slew %.1f ps) with %s delay stages added and %d removed, against %.1f and %.1f ps" \
+    [$partition getName] $::env(ECO_ROOT_GATE) $before $slew_before \
+    {*}[clock_arrivals $pin clk $refresh] [get_property $pin slew_max] $added $removed {*}$wanted]
 }
 
 # New cells keep a site free on each side

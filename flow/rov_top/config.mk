@@ -40,6 +40,7 @@ export PRE_IO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # The crossbar at the centre of the band overflowed global routing when placed at 0.55
 export PLACE_DENSITY = 0.40
+export PRE_RESIZE_TCL = $(FLOW_DIR)/top_place_release.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
