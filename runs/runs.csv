@@ -40,3 +40,9 @@ ticket_route_3,625d3e2,rov_ticket,"placement, gate-order chains, clock tree to t
 slice_route_3,625d3e2,rov_slice,"placement, gate-order chains, clock tree to the plan, route, ECO on extracted wires, whole sign-off (SIGNOFF PASS)",13.2,0.0,5.9,0,0,3603
 slice_eco1g_1,d37ec57,rov_slice,"ECO round 1 at 1.0 GHz without the flow's don't-use list, whole sign-off (SIGNOFF PASS)",12.4,0.0,8.2,,0,3604
 slice_eco1g_2,7f46e53,rov_slice,"ECO round 1 at 1.0 GHz, whole sign-off (SIGNOFF PASS)",12.6,0.0,8.1,,0,3604
+top_grt_5,9a2d4a2,rov_top,"global route, shader ports over their slices, clock balance at both corners with steps measured at the loads (stopped in global route's repair)",-104.8,,,0,,
+top_grt_6,9a2d4a2,rov_top,"global route, steps across inner chain stages",-19.8,-57.0,-11.8,0,,
+top_grt_7,9a2d4a2,rov_top,"global route, L2 valid gates beside the slices' pins (stopped in global route's last pass)",-16.0,,-11.8,0,,
+top_grt_8,9a2d4a2,rov_top,"global route, L2 ports under the slices' pins",-97.0,-639.2,-10.1,0,,
+top_grt_9,9a2d4a2,rov_top,"global route, overshooting stages taken off and a second balance round",-33.8,-164.4,-13.4,0,,
+top_grt_10,9a2d4a2,rov_top,"global route, leaves of the top's tree balanced",-33.1,-62.8,-4.5,0,,
