@@ -2,7 +2,7 @@
 
 ECO_DIR := $(CURDIR)/eco
 ECO_WORK := build/eco
-ECO_LEVELS := rov_slice
+ECO_LEVELS := rov_slice rov_ticket
 
 # A level's ECO runs in a flow variant of its own, so that the base's results stay as they are
 eco_make = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -30,8 +30,9 @@ $(addprefix eco-outlook-,$(ECO_LEVELS)): eco-outlook-%: build/%/final.odb
 # Rounds of each level. Round 1 starts from the base's final database and its sign-off
 # parasitics, and each later round from the one before.
 ECO_ROUNDS_rov_slice := 1
+ECO_ROUNDS_rov_ticket := 1
 
-eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/finish.tcl \
+eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/electrical.tcl $(ECO_DIR)/finish.tcl \
   $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/config.mk \
   $(wildcard $(ECO_DIR)/$(1)/*.sdc) $(SDC_DIR)/rov_modes.tcl
 eco_input = $(if $(filter 1,$(2)),build/$(1)/final.odb,$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/final.odb)

@@ -6,7 +6,9 @@
 # ECO_FILLERS          list of the fillers that stand again after the route
 # ECO_SETUP_MARGIN     setup slack in ps that the repair works to
 # ECO_SETUP_MOVES      repair_timing's moves
+# ECO_SETUP_HOLD_CELLS 1 to let setup repair change the hold buffers among the hold cells
 # ECO_MEASURE          1 to stop after the edits, before routing
+# ECO_SLEW_*, ECO_CLOCK_PIN_*   see eco/electrical.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -67,18 +69,32 @@ read_extracted $::env(ECO_PARASITICS)
 est::set_parasitics_src placement
 timing_report "extracted"
 
+# Cells for repair
+# Flops and clock gates are out of reach, since their masters are all on the flow's don't-use
+# list, which the flow's own stages set and a session of one's own must set again.
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
+
+# Slew and clock-pin slew, where the level asks for them (eco/electrical.tcl)
+if {[env_var_exists_and_non_empty ECO_SLEW_SPLIT] || [env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW]} {
+  source $::env(ECO_DIR)/electrical.tcl
+}
+
 # Setup repair
 # Only sizing, Vt swaps and buffering: no pin swaps, cloning or buffer removal, which would
-# change the netlist's structure beyond what the frozen logic allows. Flops and clock gates
-# are out of reach, since their masters are all on the flow's don't-use list, which the
-# flow's own stages set and a session of one's own must set again.
-set_dont_use $::env(DONT_USE_CELLS)
+# change the netlist's structure beyond what the frozen logic allows. With ECO_SETUP_HOLD_CELLS
+# at 1, a hold buffer of the base on a failing path may take another Vt or size among the hold
+# cells. Where they are barred, its only faster twin is a plain buffer, which gave up 26 ps of
+# hold at FF on a scan input of the ticket unit to win 8 ps of setup at SS.
+if {[env_var_equals ECO_SETUP_HOLD_CELLS 1]} {
+  unset_dont_use $hold_buffers
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_dont_use $hold_buffers
 timing_report "setup repaired"
 
 # Hold repair, with the delay cells that the flow keeps for it
-set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal

@@ -1,0 +1,50 @@
+# rov_ticket constraints at 1.0 GHz for the timing ECO, func and shift modes (ps, fF)
+
+source [file join [file dirname [info script]] .. .. constraints rov_modes.tcl]
+
+# Clock
+# The ECO revision's clk period. The pin budgets stay those of the base revision in
+# picoseconds (half of its 1,041.665 ps), since the top's port budgets are absolute times.
+set clk_period 1000
+set base_period 1041.665
+if {$rov_mode eq "shift"} {
+    set clk_period 10000
+    set base_period 10000
+}
+
+# clk is the ticket unit's branch of the top's root clock gate.
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins
+# scan_en and test_mode are 0 in func and 1 in shift, which is what sets the two modes apart. The
+# scan flops' SI setup and hold checks carry no condition on SE, so func still times the shift paths.
+set_case_analysis [expr {$rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
+
+# Port electrical
+if {!$rov_timing_view} {
+    set_driving_cell -lib_cell $port_driver [all_inputs]
+}
+set_load $port_load [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_reference [at_mean_arrival clk]
+set inner_budget [expr {$boundary_share * $base_period}]
+
+# Stamps in and tickets out, west, straight to the top's rs and td ports
+set_port_budget $clk_reference {rs_*} [expr {$budget(stamp) + $port_margin}]
+set_port_budget $clk_reference {td_*} [expr {$budget(ticket) + $port_margin}]
+
+# Retire links, register fields and core reset, east
+set_port_budget $clk_reference {rt0_* rt1_* rt2_* rt3_* st_* idle rst_n} $inner_budget
+
+# Test, east
+set_port_budget $clk_reference {scan_in* scan_out* scan_en test_mode} $test_budget
