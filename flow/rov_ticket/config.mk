@@ -52,7 +52,12 @@ export ROV_CTS_POST_TCL = $(FLOW_DIR)/cts_post.tcl
 # slow corner on estimated wires, too close to the 60 ps allowed at the typical corner
 # once extracted. No word spans the 100 um beyond which a gate gets two buffers, since
 # an ICGx1 drove two BUFx8 35 um apart 72 ps late.
-export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers.tcl
+# The registers of each gate buffer's net are then drawn in to within ROV_GATE_REACH um
+# of it ($(FLOW_DIR)/gate_buffers_drawn.tcl, around $(FLOW_DIR)/gate_buffers.tcl): two
+# words of ticket_route_3 whose flops stood in a ring about 70 um across read 78.2 and
+# 66.5 ps of clock-pin slew at the typical corner on leaf wires of 110 to 120 um.
+export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers_drawn.tcl
+export ROV_GATE_REACH = 16
 export ROV_GATE_BUFFER = BUFx8_ASAP7_75t_R
 export ROV_GATE_SPAN = 30
 export ROV_GATE_SMALL_BUFFER = BUFx4_ASAP7_75t_R
