@@ -6,7 +6,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 # Threads of each level's runs, pinned, since the router repeats exactly only at a
 # fixed count. FLOW_CORES on the command line overrides all three.
 FLOW_CORES_rov_slice ?= 4
-FLOW_CORES_rov_ticket ?= 4
+FLOW_CORES_rov_ticket ?= 8
 FLOW_CORES_rov_top ?= 8
 flow_cores = $(if $(FLOW_CORES),$(FLOW_CORES),$(FLOW_CORES_$(1)))
 PYTHON ?= python3
