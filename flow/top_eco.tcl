@@ -145,6 +145,12 @@ foreach corner {slow fast} {
   lappend targets [expr {[clock_arrival $probe max $corner aclk] + $shift}]
 }
 set refresh {refresh_parasitics $::block $::before_nets}
+# A delay stage's step is read off clk's chains, since aclk has no chain of its own: read
+# off aclk, no step was found, and a shift under 100 ps then added no stage, which left
+# aclk's registers 54.8 ps early at SS and 28.9 ps at FF on top_route_4's extracted wires
+if {![info exists ::clock_delay_steps]} {
+  chain_steps clk
+}
 set aclk_stages [delay_clock_to $aclk_loads $probe $targets $aclk_location $refresh aclk aclk_delay]
 utl::info FLW 973 [format "aclk: %s delay stages for %.1f and %.1f ps, registers' mean now %.1f ps against clk's %.1f ps at the slow corner" \
   $aclk_stages {*}$shifts [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
