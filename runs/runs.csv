@@ -46,3 +46,4 @@ top_grt_7,9a2d4a2,rov_top,"global route, L2 valid gates beside the slices' pins 
 top_grt_8,9a2d4a2,rov_top,"global route, L2 ports under the slices' pins",-97.0,-639.2,-10.1,0,,
 top_grt_9,9a2d4a2,rov_top,"global route, overshooting stages taken off and a second balance round",-33.8,-164.4,-13.4,0,,
 top_grt_10,9a2d4a2,rov_top,"global route, leaves of the top's tree balanced",-33.1,-62.8,-4.5,0,,
+top_route_4,9a2d4a2,rov_top,"detailed route of top_grt_10, clean after its passes (1 h 40 min on 8 threads); the timing ECO on its extracted wires read setup +1.7 ps at SS and hold +8.0 ps at FF before its own route, with aclk's registers 54.8 ps early at SS, and was cut off with the session's machine, so no sign-off ran",1.7,,8.0,0,0,

@@ -25,6 +25,13 @@ partitions' earlier views (`SIGNOFF OPEN`). On the post-freeze RTL the top was
 routed clean (`top_route_3`), but its timing ECO's route did not clear, so it
 has no sign-off yet. The open items are listed below.
 
+The build folder was lost with the machine that held it, so every level is
+being built again from the committed files. The slice, rebuilt unchanged
+(`slice_route_4`), gave the same slack, power and electrical figures as
+`slice_route_3`. The ticket unit is being rebuilt with its word gates'
+registers drawn in to their buffers, for the clock-pin slew that it missed;
+the top follows once the ticket unit's views exist.
+
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench figures are from
@@ -111,7 +118,14 @@ positive):
 The slice's other sign-off figures at 1.0 GHz are clock skew 53.8 ps, port
 skew 24.7 ps against 50 ps, clock-pin slew 47.8 ps at TT, drop 0.90%, SLVT
 13.6%, routed utilization 56.4% and 35.30 mW. Its scan chains shift end to
-end on the ECO database. The ticket unit and the top have no round yet.
+end on the ECO database. The ticket unit's round, constraints and sign-off
+configuration (`signoff/rov_ticket_eco.toml`) exist: besides the slice's
+repair, its round draws the registers of a leaf net whose clock pins read
+over 55 ps at TT in to within 8 um of its buffer, and gives the far loads of
+a data net over 288 ps of slew a buffer of their own (`eco/electrical.tcl`).
+It has been run only on the earlier base `ticket_route_3`, where it read
+setup +13.4 ps at SS and hold +8.0 ps at FF with the nets that it changed
+estimated, and not routed to a sign-off. The top has no round yet.
 
 ## Open items
 
@@ -182,8 +196,8 @@ a ready port idles, and the timing of the enable copies.
 | `make clock-report-rov_slice`, `clock-report-rov_ticket` | every register's clock arrival on a partition's final database, one corner a session |
 | `make check-eco-retry` | the timing ECO's reading of the router's DRT-1231 lines, on the placed slice, with the bad lines that must stop it |
 
-Each level's runs use a fixed number of threads (four for each partition and
-eight for the top), since detailed routing repeats exactly only
+Each level's runs use a fixed number of threads (four for the slice and
+eight for the ticket unit and the top), since detailed routing repeats exactly only
 at a fixed count; `FLOW_CORES=N` overrides all three, and then the results
 differ from the records.
 
