@@ -19,7 +19,7 @@ the top's own RTL since then answer setup paths of its sign-off (see RTL
 freeze below). Both partitions were rebuilt to the clock tree plan of the
 specification: `rov_slice` passes its whole `signoff run` (`slice_route_3`,
 `SIGNOFF PASS`), and the ticket unit's is open on one word's clock-pin slew
-and eight data pins 1.2 ps over the slew limit (`ticket_route_3`). The top's
+(`ticket_route_4`). The top's
 last whole `signoff run` is that of `top_route_2`, on the frozen RTL and the
 partitions' earlier views (`SIGNOFF OPEN`). On the post-freeze RTL the top was
 routed clean (`top_route_3`), but its timing ECO's route did not clear, so it
@@ -28,9 +28,11 @@ has no sign-off yet. The open items are listed below.
 The build folder was lost with the machine that held it, so every level is
 being built again from the committed files. The slice, rebuilt unchanged
 (`slice_route_4`), gave the same slack, power and electrical figures as
-`slice_route_3`. The ticket unit is being rebuilt with its word gates'
-registers drawn in to their buffers, for the clock-pin slew that it missed;
-the top follows once the ticket unit's views exist.
+`slice_route_3`. The ticket unit was rebuilt with its word gates' registers
+drawn in to their buffers (`ticket_route_4`): its data slew now passes, and
+the same word still misses clock-pin slew. The top reached global route on
+those views (`top_grt_11`, setup -114.0 ps at SS between two crossbar
+registers whose clocks arrive 246 ps apart), and has not been routed again.
 
 ## Targets and results
 
@@ -59,8 +61,8 @@ uncertainty, with scan flops and clock gates in; their records are in
 | slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed; detailed route 35 min on 4 threads | `slice_route_3` |
 | slice drop | at most 1% | 0.88% | `slice_route_3` |
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
-| setup and hold after routing, ticket unit | met | sign-off: setup +21.2 ps at SS, hold +7.9 ps at FF (`ticket_route_2`: +4.0 ps, -2.0 ps); 0 routing violations after the ECO; detailed route 1 h 42 min on 4 threads | `ticket_route_3` |
-| ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 78.2 ps at TT on 6 pins, all flops of one word gate whose BUFx8 drives flops about 70 um apart; port skew 41.7 ps at SS against 52.1 ps (128.5 ps in `ticket_route_2`); 8 data pins 1.2 ps over the slew limit at FF | `ticket_route_3` (`SIGNOFF OPEN`, 25 passed) |
+| setup and hold after routing, ticket unit | met | sign-off: setup +22.1 ps at SS, hold +8.1 ps at FF (`ticket_route_3`: +21.2 ps, +7.9 ps); 0 routing violations after the ECO; detailed route 63 min on 8 threads | `ticket_route_4` |
+| ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 78.4 ps at TT on 4 pins, flops of the same word gate as in `ticket_route_3` (78.2 ps on 6), which stand in a ring about 22 by 25 um around the word's clock gate with the buffer at its side; port skew 26.6 ps against 52.1 ps (41.7 ps in `ticket_route_3`); no data pin over the slew limit (8 in `ticket_route_3`) | `ticket_route_4` (`SIGNOFF OPEN`, 26 passed) |
 | setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
 | top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
 | top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS passes | `top_route_2` |
@@ -130,7 +132,7 @@ estimated, and not routed to a sign-off. The top has no round yet.
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_3`, `SIGNOFF OPEN`, 25 passed): clock-pin slew 78.2 ps at TT on the six flops of one word gate, whose BUFx8 drives flops about 70 um apart, and 8 drain-copy D pins at 0.3212 ns at FF against 0.32 ns, which the ECO read clean with the nets that it had changed estimated. Setup, hold, port skew, routing, DRC, LVS, drop and the function checks pass. Its tree now meets the plan's mean (330.1 ps) but spreads 77.7 ps at SS and 47.1 ps at FF against 60 and 40 ps, from five wide words and about 40 ungated registers at the register tree's east leaves.
+- The ticket unit (`ticket_route_4`, `SIGNOFF OPEN`, 26 passed): clock-pin slew 78.4 ps at TT on four flops of one word gate, the same word as in `ticket_route_3`. Drawing each word's registers in to 16 um of its buffer at the tree stage cleared the data slew misses but not this one, since the word's flops stand in a ring around its clock gate and the buffer beside the gate, 18 um from the farthest flop; the [record](runs/ticket_route_4.rst) names the next attempt. Setup, hold, port skew, electrical, routing, DRC, LVS, drop and the function checks pass. The tree figures in the table below are those of `ticket_route_3`, and `make clock-report-rov_ticket` has not run on `ticket_route_4`. Its tree now meets the plan's mean (330.1 ps) but spreads 77.7 ps at SS and 47.1 ps at FF against 60 and 40 ps, from five wide words and about 40 ungated registers at the register tree's east leaves.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
