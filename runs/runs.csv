@@ -50,3 +50,4 @@ top_route_4,9a2d4a2,rov_top,"detailed route of top_grt_10, clean after its passe
 slice_route_4,991f7d7,rov_slice,"rebuilt unchanged from an empty build folder; whole sign-off equal to slice_route_3 in every figure (27 passed, drc and lvs run apart once the GDS was built, both pass)",13.2,0.0,5.9,0,0,3603
 ticket_route_4,55992c4,rov_ticket,"word gates' registers drawn in to 16 um of their buffer at the tree stage, 8 threads, whole sign-off (SIGNOFF OPEN: clocks, 78.4 ps at TT on 4 pins of the same word; electrical passes)",22.1,0.0,8.1,0,0,5582
 top_grt_11,d24f59e,rov_top,"global route on the views of slice_route_4 and ticket_route_4: setup -114.0 ps (crossbar first_older into xw_write[127], launched at 901.4 ps and captured at 655.3 ps), hold -5.3 ps (l2b2_ready into u_slice2), TNS -258.6 ps",-114.0,-258.6,-5.3,,,
+slice_eco1g_3,6bf6651,rov_slice,"the 1.0 GHz round rerun on slice_route_4 with the merged round script; whole ECO sign-off SIGNOFF PASS (30 passed), the same slack as slice_eco1g_2",12.6,0.0,8.1,0,0,3604
