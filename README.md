@@ -80,7 +80,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
 | scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,196 of its own flops, 2,806 shift cycles through the top and its partitions in Icarus (401 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2` |
 | idle standard-cell power | at most 15% of workload | 3.41% on the final netlists with extracted parasitics (1.747 of 51.217 mW); 3.41% at global route as well. On the post-freeze RTL 7.93% at global route (3.952 of 49.823 mW), since a ready port's next entry now clocks in idle | `make check-idle-power` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route runs' records [1](runs/idle_power_grt_1.rst) and [2](runs/idle_power_grt_2.rst) (`top_grt_4`) |
-| partitions' clock trees against the clock tree plan | mean 330 ps within 30 ps, spread 60 ps at SS and 40 ps at FF | slice 308.8 ps, spread 53.5 ps at SS and 45.6 ps at FF; ticket unit 330.1 ps, spread 77.7 ps at SS and 47.1 ps at FF (98% of its registers within 309.5 to 365.1 ps) | `slice_route_3`, `ticket_route_3` (sign-off figures and `make clock-report-LEVEL`) |
+| partitions' clock trees against the clock tree plan | mean 330 ps within 30 ps, spread 60 ps at SS and 40 ps at FF | slice 308.8 ps, spread 53.5 ps at SS and 45.6 ps at FF; ticket unit 339.3 ps, spread 79.5 ps at SS and 54.0 ps at FF (98% of its registers within 319.2 to 368.6 ps; 330.1 ps, 77.7 and 47.1 ps in `ticket_route_3`) | `slice_route_3`, `ticket_route_4` (sign-off figures and `make clock-report-LEVEL`) |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -183.5 ps (a scan input into a ticket drain flop's SI, through the ticket unit's hold buffers), hold +8.9 ps (-46.7 ps at FF); clk spreads 189.6 ps over all registers at SS (101.7 ps at FF); root-gate enables keep 122.5 ps of setup | `make check-flat-timing check-skew` on `top_route_2`, `slice_route_2`, `ticket_route_2` |
 
 The own checks' figures on routed databases are from runs on the final
@@ -132,7 +132,7 @@ estimated, and not routed to a sign-off. The top has no round yet.
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_4`, `SIGNOFF OPEN`, 26 passed): clock-pin slew 78.4 ps at TT on four flops of one word gate, the same word as in `ticket_route_3`. Drawing each word's registers in to 16 um of its buffer at the tree stage cleared the data slew misses but not this one, since the word's flops stand in a ring around its clock gate and the buffer beside the gate, 18 um from the farthest flop; the [record](runs/ticket_route_4.rst) names the next attempt. Setup, hold, port skew, electrical, routing, DRC, LVS, drop and the function checks pass. The tree figures in the table below are those of `ticket_route_3`, and `make clock-report-rov_ticket` has not run on `ticket_route_4`. Its tree now meets the plan's mean (330.1 ps) but spreads 77.7 ps at SS and 47.1 ps at FF against 60 and 40 ps, from five wide words and about 40 ungated registers at the register tree's east leaves.
+- The ticket unit (`ticket_route_4`, `SIGNOFF OPEN`, 26 passed): clock-pin slew 78.4 ps at TT on four flops of one word gate, the same word as in `ticket_route_3`. Drawing each word's registers in to 16 um of its buffer at the tree stage cleared the data slew misses but not this one, since the word's flops stand in a ring around its clock gate and the buffer beside the gate, 18 um from the farthest flop; the [record](runs/ticket_route_4.rst) names the next attempt. Setup, hold, port skew, electrical, routing, DRC, LVS, drop and the function checks pass. Its tree meets the plan's mean (339.3 ps at SS against 330 ps within 30 ps) but spreads 79.5 ps at SS and 54.0 ps at FF against 60 and 40 ps (`make clock-report-rov_ticket` on `ticket_route_4`); in `ticket_route_3` the spread of 77.7 and 47.1 ps came from five wide words and about 40 ungated registers at the register tree's east leaves, and the new spread has not been split by cause.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
