@@ -40,13 +40,17 @@ ci-floorplan: build/rov_slice/placed.odb
 	openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/rov_slice/placed.odb
 
 # Sign-off: every level built to GDS, then the command on each level, the partitions
-# first because the top's check of levels reads their runs, then the project's own checks.
-# A failing level or check does not stop the others.
+# first because the top's check of levels reads their runs; then the ECO revision, whose
+# first round reads the base's sign-off parasitics, and the command on each level that has
+# an ECO configuration; then the project's own checks. A failing level or check does not
+# stop the others. The top has no ECO round yet (ECO_LEVELS in eco/eco.mk).
 OWN_CHECKS ?= structure-checks timing-checks
 
 signoff: gds abstracts
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory eco-revision || status=1; \
+	for level in $(ECO_LEVELS); do signoff run signoff/$${level}_eco.toml || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

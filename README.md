@@ -192,7 +192,7 @@ a ready port idles, and the timing of the enable copies.
 | `make abstracts` | the partitions' LEF and Liberty views for the top, one corner a session |
 | `make handoff-base`, `make handoff` | the hand-off views of the base revision, or of both revisions, under `build/handoff`, each checked at the end (`make check-handoff-bad` must fail that check) |
 | `make ir-estimate` | an estimate of the top grid's static drop over its global route, at the sign-off feed points and the partitions' recorded power |
-| `make signoff` | every level to GDS, then `signoff run` on each level and the project's own checks |
+| `make signoff` | every level to GDS, then `signoff run` on each level, the ECO revision of the levels that have one (the slice and the ticket unit) with `signoff run` on their ECO configurations, and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
 | `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power), each with a `-bad` target that must fail |
 | `make clock-report-rov_slice`, `clock-report-rov_ticket` | every register's clock arrival on a partition's final database, one corner a session |
