@@ -71,6 +71,43 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
     }
   }
   utl::info FLW 978 "[dict size $resized] gate buffers with clock pins over $::env(ECO_CLOCK_SLEW) ps became $::env(ECO_CLOCK_BUFFER)"
+
+  # The same leaves' registers farther than ECO_CLOCK_REACH um from their buffer are drawn
+  # in along the line to it. ticket_route_4 kept 78.4 ps at the typical corner on a word
+  # whose buffer, swapped, stood at the side of its ring of flops, 18 um from the farthest:
+  # the leaf's wire, not the buffer, held the slew. Drawing every word in to 8 um at the
+  # tree stage overflowed global routing, so only the leaves that read over the limit move
+  # here, and the legalization and route of the changed nets below take them.
+  if {[env_var_exists_and_non_empty ECO_CLOCK_REACH]} {
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_CLOCK_REACH) * $units}]
+    set drawn 0
+    foreach name [dict keys $resized] {
+      set driver [$block findInst $name]
+      set box [$driver getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver || ![[$inst getMaster] isSequential]} {
+          continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+        if {$distance <= $reach} {
+          continue
+        }
+        set scale [expr {1.0 - $reach / $distance}]
+        lassign [$inst getLocation] left bottom
+        $inst setLocation [expr {$left - round(($x - $driver_x) * $scale)}] \
+          [expr {$bottom - round(($y - $driver_y) * $scale)}]
+        incr drawn
+      }
+    }
+    utl::info FLW 979 "$drawn registers of those buffers drawn in to within $::env(ECO_CLOCK_REACH) um of them"
+  }
 }
 
 # 1. A buffer under each clock gate whose registers span more than the gate drives well

@@ -56,6 +56,9 @@ export ROV_CTS_POST_TCL = $(FLOW_DIR)/cts_post.tcl
 # of it ($(FLOW_DIR)/gate_buffers_drawn.tcl, around $(FLOW_DIR)/gate_buffers.tcl): two
 # words of ticket_route_3 whose flops stood in a ring about 70 um across read 78.2 and
 # 66.5 ps of clock-pin slew at the typical corner on leaf wires of 110 to 120 um.
+# At 16 um (ticket_route_4) one word still read 78.4 ps, which the timing ECO below takes
+# up. At 8 um 5,692 registers moved, and global routing kept overflow after the tree
+# stage's repair (GRT-0116), M3 at 75% of its resources.
 export ROV_GATE_BUFFERS_TCL = $(FLOW_DIR)/gate_buffers_drawn.tcl
 export ROV_GATE_REACH = 16
 export ROV_GATE_BUFFER = BUFx8_ASAP7_75t_R
@@ -81,8 +84,10 @@ export ECO_SRAM_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 15
 # Word gates' buffers whose flops read over 75 ps of clock slew at the slow corner on the
 # extracted wires, about 57 ps at the typical corner, become BUFx16f
+# and their registers are drawn in to within 8 um of them
 export ECO_CLOCK_SLEW = 75
 export ECO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+export ECO_CLOCK_REACH = 8
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
