@@ -75,6 +75,14 @@ $(ECO_WORK)/$(1)/final.gds: $(ECO_WORK)/$(1)/final.odb
 	$(call eco_make,$(1)) do-gds
 	cp $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco/6_final.gds $$@
 
+# The last round's netlist and its extracted parasitics, as hand-off views (flow/handoff.mk)
+$(ECO_WORK)/$(1)/final.v: $(ECO_WORK)/$(1)/final.odb
+	$(call eco_make,$(1)) run RUN_SCRIPT=$(ECO_DIR)/views.tcl RUN_LOG_NAME_STEM=eco_netlist \
+	  ECO_VIEW_ODB=$(CURDIR)/$$< ECO_VIEW_VERILOG=$(CURDIR)/$$@
+
+$(ECO_WORK)/$(1)/final.spef: $(ECO_WORK)/$(1)/final.odb
+	cp $(ECO_WORK)/$(1)/round$(ECO_ROUNDS_$(1))/parasitics/SS.spef $$@
+
 # The base's final netlist, against which equivalence proves the ECO's
 $(ECO_WORK)/$(1)/base.v: build/$(1)/final.odb
 	@mkdir -p $$(@D)

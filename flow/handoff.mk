@@ -17,8 +17,10 @@ handoff_shift_period := 10000
 handoff_base_rov_slice := build/rov_slice/final.odb build/rov_slice/final.gds $(call flow_results,rov_slice)/6_final.v $(call flow_results,rov_slice)/6_final.spef constraints/rov_slice.sdc build/rov_slice/rov_slice.lef
 handoff_base_rov_ticket := build/rov_ticket/final.odb build/rov_ticket/final.gds $(call flow_results,rov_ticket)/6_final.v $(call flow_results,rov_ticket)/6_final.spef constraints/rov_ticket.sdc build/rov_ticket/rov_ticket.lef
 handoff_base_rov_top := build/rov_top/final.odb build/rov_top/final.gds $(call flow_results,rov_top)/6_final.v $(call flow_results,rov_top)/6_final.spef constraints/rov_top.sdc -
-handoff_eco_rov_slice :=
-handoff_eco_rov_ticket :=
+# The ECO revision's partitions: the last round's database, GDS, netlist and parasitics
+# (eco/eco.mk) with the ECO's constraints. The top has no ECO round yet, so its row is empty.
+handoff_eco_rov_slice := build/eco/rov_slice/final.odb build/eco/rov_slice/final.gds build/eco/rov_slice/final.v build/eco/rov_slice/final.spef eco/rov_slice/rov_slice_eco.sdc -
+handoff_eco_rov_ticket := build/eco/rov_ticket/final.odb build/eco/rov_ticket/final.gds build/eco/rov_ticket/final.v build/eco/rov_ticket/final.spef eco/rov_ticket/rov_ticket_eco.sdc -
 handoff_eco_rov_top :=
 
 handoff_field = $(word $(3),$(handoff_$(1)_$(2)))
@@ -39,7 +41,8 @@ handoff_libraries = $(if $(filter rov_top,$(2)),\
 handoff_library_needs = $(if $(filter rov_top,$(2)),\
   $(foreach level,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(level)/$(level)_$(corner).lib)))
 
-handoff_views = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(1)/$(level)/$(level),\
+handoff_views = $(call handoff_level_views,$(1),$(LEVELS))
+handoff_level_views = $(foreach level,$(2),$(addprefix $(HANDOFF_DIR)/$(1)/$(level)/$(level),\
   .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 define handoff_level_rules
@@ -50,11 +53,17 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(call handoff_field,$(1),$(2),2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(call handoff_field,$(1),$(2),1)
+# The base's netlist and parasitics come with its final database
+$(if $(filter base,$(1)),
+$(call handoff_field,$(1),$(2),3) $(call handoff_field,$(1),$(2),4): $(call handoff_field,$(1),$(2),1)
+	test -s $$@
+)
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(call handoff_field,$(1),$(2),1) $(call handoff_field,$(1),$(2),3)
 	@mkdir -p $$(@D)
 	cp $(call handoff_field,$(1),$(2),3) $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.spef: $(call handoff_field,$(1),$(2),1)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.spef: $(call handoff_field,$(1),$(2),1) $(call handoff_field,$(1),$(2),4)
 	@mkdir -p $$(@D)
 	cp $(call handoff_field,$(1),$(2),4) $$@
 
@@ -108,7 +117,7 @@ ifeq ($(call handoff_missing,$(1)),)
 handoff-$(1): $(call handoff_views,$(1))
 	$(call handoff_check,$(1))
 else
-handoff-$(1):
+handoff-$(1): $(call handoff_level_views,$(1),$(filter-out $(call handoff_missing,$(1)),$(LEVELS)))
 	@echo "handoff-$(1): no final database of $(call handoff_missing,$(1)) in this revision yet; fill in its rows in flow/handoff.mk"; exit 1
 endif
 endef
