@@ -51,3 +51,7 @@ slice_route_4,991f7d7,rov_slice,"rebuilt unchanged from an empty build folder; w
 ticket_route_4,55992c4,rov_ticket,"word gates' registers drawn in to 16 um of their buffer at the tree stage, 8 threads, whole sign-off (SIGNOFF OPEN: clocks, 78.4 ps at TT on 4 pins of the same word; electrical passes)",22.1,0.0,8.1,0,0,5582
 top_grt_11,d24f59e,rov_top,"global route on the views of slice_route_4 and ticket_route_4: setup -114.0 ps (crossbar first_older into xw_write[127], launched at 901.4 ps and captured at 655.3 ps), hold -5.3 ps (l2b2_ready into u_slice2), TNS -258.6 ps",-114.0,-258.6,-5.3,,,
 slice_eco1g_3,6bf6651,rov_slice,"the 1.0 GHz round rerun on slice_route_4 with the merged round script; whole ECO sign-off SIGNOFF PASS (30 passed), the same slack as slice_eco1g_2",12.6,0.0,8.1,0,0,3604
+slice_route_5,4306ec1,rov_slice,"rebuilt unchanged from an empty build folder beside the ticket unit's route (detailed route about 75 min on 4 threads); whole sign-off equal to slice_route_4 in every figure (SIGNOFF PASS, 28 passed)",13.2,0.0,5.9,0,0,3603
+ticket_grt_5,4306ec1,rov_ticket,"word registers drawn in to 8 um of their gate buffer at the tree stage (5,692 moved): global route kept overflow after the tree stage's repair (GRT-0116, M3 at 75%), stopped; the tree stage went back to 16 um",,,,,,
+ticket_route_5,4306ec1,rov_ticket,"tree stage back at 16 um; the timing ECO draws the registers of the two word leaves over 75 ps of clock-pin slew at SS in to 8 um of their buffer (15 registers); detailed route 2 h 39 min on 8 threads beside the slice's route; whole sign-off (SIGNOFF FAIL: electrical, 30 data pins at 0.3344 ns at SS against 0.32; clocks pass with 59.2 ps at TT, so its pending row went)",20.5,0.0,8.1,0,0,5582
+slice_eco1g_4,4306ec1,rov_slice,"the 1.0 GHz round on slice_route_5 (DRT-1231 met once, routed clean on the second attempt); whole ECO sign-off SIGNOFF PASS (30 passed), the same slack and changes as slice_eco1g_3 (5 added, 6 resized, 86 Vt swaps)",12.6,0.0,8.1,0,0,3604

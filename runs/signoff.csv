@@ -68,13 +68,13 @@ rov_ticket,core_area_um2,9076.46
 rov_ticket,die_area_um2,9473.03
 rov_ticket,excepted_endpoints,0
 rov_ticket,exceptions,1
-rov_ticket,hold_slack_ns,0.008085
+rov_ticket,hold_slack_ns,0.008113
 rov_ticket,period_ns,1.04167
-rov_ticket,power_mw,6.87979
-rov_ticket,setup_slack_ns,0.022142
+rov_ticket,power_mw,6.88005
+rov_ticket,setup_slack_ns,0.020549
 rov_ticket,synth_cells,25091
 rov_ticket,timed_endpoints,37420
-rov_ticket,wire_length_um,355389
+rov_ticket,wire_length_um,355844
 rov_top,bench_accepted_per_cycle,4
 rov_top,bench_cycles,3060
 rov_top,bench_eligible_latency_cycles,10

@@ -18,8 +18,9 @@ check passes. RTL freeze was declared at commit 718a7e5, and three changes to
 the top's own RTL since then answer setup paths of its sign-off (see RTL
 freeze below). Both partitions were rebuilt to the clock tree plan of the
 specification: `rov_slice` passes its whole `signoff run` (`slice_route_3`,
-`SIGNOFF PASS`), and the ticket unit's is open on one word's clock-pin slew
-(`ticket_route_4`). The top's
+`SIGNOFF PASS`, rebuilt unchanged in `slice_route_5`), and the ticket unit's
+fails on 30 data pins' slew, 14 ps over the limit, after its clock-pin slew
+miss was cleared (`ticket_route_5`). The top's
 last whole `signoff run` is that of `top_route_2`, on the frozen RTL and the
 partitions' earlier views (`SIGNOFF OPEN`). On the post-freeze RTL the top was
 routed clean (`top_route_3`), but its timing ECO's route did not clear, so it
@@ -30,9 +31,16 @@ being built again from the committed files. The slice, rebuilt unchanged
 (`slice_route_4`), gave the same slack, power and electrical figures as
 `slice_route_3`. The ticket unit was rebuilt with its word gates' registers
 drawn in to their buffers (`ticket_route_4`): its data slew now passes, and
-the same word still misses clock-pin slew. The top reached global route on
+the same word still missed clock-pin slew. The top reached global route on
 those views (`top_grt_11`, setup -114.0 ps at SS between two crossbar
 registers whose clocks arrive 246 ps apart), and has not been routed again.
+
+The machine was replaced once more before the latest session, and the
+partitions were built a third time from the committed files: the slice again
+with the same figures (`slice_route_5`), and the ticket unit with the
+clock-pin fix in its timing ECO (`ticket_route_5`,
+[record](runs/ticket_route_5.rst)). The slice's 1.0 GHz round gives
+`SIGNOFF PASS` again on it (`slice_eco1g_4`).
 
 ## Targets and results
 
@@ -61,8 +69,8 @@ uncertainty, with scan flops and clock gates in; their records are in
 | slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed; detailed route 35 min on 4 threads | `slice_route_3` |
 | slice drop | at most 1% | 0.88% | `slice_route_3` |
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
-| setup and hold after routing, ticket unit | met | sign-off: setup +22.1 ps at SS, hold +8.1 ps at FF (`ticket_route_3`: +21.2 ps, +7.9 ps); 0 routing violations after the ECO; detailed route 63 min on 8 threads | `ticket_route_4` |
-| ticket unit clock-pin slew and port skew | 60 ps, 5% of the period | slew 78.4 ps at TT on 4 pins, flops of the same word gate as in `ticket_route_3` (78.2 ps on 6), which stand in a ring about 22 by 25 um around the word's clock gate with the buffer at its side; port skew 26.6 ps against 52.1 ps (41.7 ps in `ticket_route_3`); no data pin over the slew limit (8 in `ticket_route_3`) | `ticket_route_4` (`SIGNOFF OPEN`, 26 passed) |
+| setup and hold after routing, ticket unit | met | sign-off: setup +20.5 ps at SS, hold +8.1 ps at FF (`ticket_route_4`: +22.1 ps, +8.1 ps); 0 routing violations after the ECO; detailed route 2 h 39 min on 8 threads beside the slice's route (63 min in `ticket_route_4`) | `ticket_route_5` |
+| ticket unit clock-pin slew, port skew, data slew | 60 ps, 5% of the period, the slew limit | clock-pin slew 59.2 ps at TT, port skew 25.9 ps against 52.1 ps: the timing ECO drew the 15 registers of the two word leaves over 75 ps at SS in to 8 um of their buffer (78.4 ps on 4 pins in `ticket_route_4`). Data slew fails: 30 pins at up to 0.3344 ns at SS against 0.32 ns (36 at FF), D pins of drain-copy words in the bank of the word that moved; `ticket_route_4` had none | `ticket_route_5` (`SIGNOFF FAIL`, 25 passed; failed: electrical, and clocks only on its pending row, now removed) |
 | setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
 | top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
 | top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS passes | `top_route_2` |
@@ -107,7 +115,7 @@ input). The specification's section on timing at 1.0 GHz has the classes.
 
 | round | level | resized | swapped Vt | buffers added | moved | instances changed | equivalence | sign-off | record |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS`, 28 passed | `slice_eco1g_2` |
+| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS`, 30 passed | `slice_eco1g_2`, repeated in `slice_eco1g_3` and `slice_eco1g_4` |
 
 Slack after the round, from its sign-off run (ps; TNS is 0 wherever WNS is
 positive):
@@ -132,10 +140,11 @@ estimated, and not routed to a sign-off. The top has no round yet.
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_4`, `SIGNOFF OPEN`, 26 passed): clock-pin slew 78.4 ps at TT on four flops of one word gate, the same word as in `ticket_route_3`. Drawing each word's registers in to 16 um of its buffer at the tree stage cleared the data slew misses but not this one, since the word's flops stand in a ring around its clock gate and the buffer beside the gate, 18 um from the farthest flop; the [record](runs/ticket_route_4.rst) names the next attempt. Setup, hold, port skew, electrical, routing, DRC, LVS, drop and the function checks pass. Its tree meets the plan's mean (339.3 ps at SS against 330 ps within 30 ps) but spreads 79.5 ps at SS and 54.0 ps at FF against 60 and 40 ps (`make clock-report-rov_ticket` on `ticket_route_4`); in `ticket_route_3` the spread of 77.7 and 47.1 ps came from five wide words and about 40 ungated registers at the register tree's east leaves, and the new spread has not been split by cause.
+- The ticket unit (`ticket_route_5`, `SIGNOFF FAIL`, 25 passed): 30 data pins over the slew limit at SS, up to 0.3344 ns against 0.32 ns, and 36 at FF, among them D pins of drain-copy words in `g_bank[1]`. Three attempts went at the clock-pin slew miss of one word (78.4 ps at TT): the ECO's swap of its buffer to a BUFx16f, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth, drawing in to 8 um in the timing ECO only the two leaves over 75 ps at SS, cleared it (59.2 ps at TT), and the data slew miss came with it; the failing nets have not been traced ([record](runs/ticket_route_5.rst)). Setup, hold, port skew, routing, DRC, LVS, drop and the function checks pass. Sign-off reads its clock arrival at 340.1 ps at SS (the plan: a mean of 330 ps within 30 ps); its spread against the plan's 60 and 40 ps was read on `ticket_route_4` (79.5 ps at SS, 54.0 ps at FF) and not split by cause. Its 1.0 GHz round has not run on this base.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
+- The hand-off rules now name the ECO revision's views of the slice and the ticket unit (the last round's database, GDS, a netlist written from it, its extracted parasitics and the ECO's constraints). `make handoff-eco` builds those and then stops, since the top has no ECO round; `make handoff` has not been run since, because the top has no final database on the current views.
 - `make` rebuilds the top from its floorplan, since the partitions' views and the top's flow have changed since its last database.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 56.4% for the slice and 62.2% for the ticket unit, against 52% and 58% within 4 points, which they met at placement (57.5% and 65.6% before the partitions' rebuild).
