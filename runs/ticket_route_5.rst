@@ -56,3 +56,38 @@ pins at TT.
 Detailed route took 2 h 39 min on eight threads here (63 min in
 ``ticket_route_4``, the same database), with the slice's route running beside
 it.
+
+Sign-off
+--------
+
+::
+
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row rov_ticket:clocks: remove the row
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 30 pins over; worst g_bank[1].u_bank.u_drain.g_word[70].word_q[1]$_DFF_P_/D 0.3344 ns (at most 0.32)
+            fail slew/func/FF: 36 pins over; worst _27813_/A1 0.3341 ns (at most 0.32)
+    SIGNOFF FAIL rov_ticket (not signed off): 25 passed; failed: clocks, electrical
+
+Every clock item passes (clock-pin slew 59.2 ps at TT, port skew 25.9 ps), so
+the pending row for clocks is removed. The 30 pins over at SS are all loads of
+one net, ``net4235`` in the final netlist, bit 1 of the data into
+``g_bank[1]``'s drain-copy words; it also reaches
+``g_word[1].word_q[1]``, one of the 15 registers that the ECO moved. The ECO's
+slew repair judged that changed net on its estimate, and the extraction of the
+routed net read it 14 ps over the limit. The pins at FF were not traced.
+
+=============================== ================ ================
+figure                          ticket_route_4   ticket_route_5
+=============================== ================ ================
+setup at SS                     +22.1 ps         +20.5 ps
+hold at FF                      +8.1 ps          +8.1 ps
+clock-pin slew at TT            78.4 ps (4 over) 59.2 ps
+port skew at SS                 26.6 ps          25.9 ps
+data pins over the slew limit   0                30 at SS, 36 at FF
+power                           6.880 mW         6.880 mW
+=============================== ================ ================
+
+Next: in the ECO, the data nets whose loads its draw-in moved get the far-load
+buffer of the 1.0 GHz round (``ECO_SLEW_SPLIT`` in ``eco/electrical.tcl``),
+or their slew is repaired to a margin on the estimate.

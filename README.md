@@ -140,7 +140,7 @@ estimated, and not routed to a sign-off. The top has no round yet.
 ## Open items
 
 - Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_5`, `SIGNOFF FAIL`, 25 passed): 30 data pins over the slew limit at SS, up to 0.3344 ns against 0.32 ns, and 36 at FF, among them D pins of drain-copy words in `g_bank[1]`. Three attempts went at the clock-pin slew miss of one word (78.4 ps at TT): the ECO's swap of its buffer to a BUFx16f, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth, drawing in to 8 um in the timing ECO only the two leaves over 75 ps at SS, cleared it (59.2 ps at TT), and the data slew miss came with it; the failing nets have not been traced ([record](runs/ticket_route_5.rst)). Setup, hold, port skew, routing, DRC, LVS, drop and the function checks pass. Sign-off reads its clock arrival at 340.1 ps at SS (the plan: a mean of 330 ps within 30 ps); its spread against the plan's 60 and 40 ps was read on `ticket_route_4` (79.5 ps at SS, 54.0 ps at FF) and not split by cause. Its 1.0 GHz round has not run on this base.
+- The ticket unit (`ticket_route_5`, `SIGNOFF FAIL`, 25 passed): 30 data pins over the slew limit at SS, up to 0.3344 ns against 0.32 ns, and 36 at FF, among them D pins of drain-copy words in `g_bank[1]`. Three attempts went at the clock-pin slew miss of one word (78.4 ps at TT): the ECO's swap of its buffer to a BUFx16f, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth, drawing in to 8 um in the timing ECO only the two leaves over 75 ps at SS, cleared it (59.2 ps at TT), and the data slew miss came with it: all 30 pins at SS are loads of one net, bit 1 of the data into `g_bank[1]`'s drain-copy words, which also reaches one of the moved registers and which the ECO's slew repair judged on its estimate ([record](runs/ticket_route_5.rst)). Setup, hold, port skew, routing, DRC, LVS, drop and the function checks pass. Sign-off reads its clock arrival at 340.1 ps at SS (the plan: a mean of 330 ps within 30 ps); its spread against the plan's 60 and 40 ps was read on `ticket_route_4` (79.5 ps at SS, 54.0 ps at FF) and not split by cause. Its 1.0 GHz round has not run on this base.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
