@@ -40,7 +40,9 @@ partitions were built a third time from the committed files: the slice again
 with the same figures (`slice_route_5`), and the ticket unit with the
 clock-pin fix in its timing ECO (`ticket_route_5`,
 [record](runs/ticket_route_5.rst)). The slice's 1.0 GHz round gives
-`SIGNOFF PASS` again on it (`slice_eco1g_4`).
+`SIGNOFF PASS` again on it (`slice_eco1g_4`). The top was started on the
+new views and was still balancing its register leaves at the tree stage when
+the session ended, so it has no new figures.
 
 ## Targets and results
 
