@@ -66,6 +66,62 @@ proc gate_behind {iterm} {
   return ""
 }
 
+# The nets of the clock network: from each register's, clock gate's and partition's clock
+# pin up through buffers, inverters and clock gates to the port. tree_nets_dont_touch sets
+# or clears dont-touch on them, so that the hooks' slew repair leaves the tree that they
+# balance as it is: in top_grt_12 the tree stage's repair put four SLVT buffers into the
+# register tree's long branches, a leaf's delay stages then went ahead of one of them and
+# also delayed the nine leaves behind it, and a crossbar register launched 172 ps after
+# the register that captured its data (setup -55.5 ps at global route).
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set pins {}
+    if {[$master getType] eq "BLOCK"} {
+      set pins [list [$inst findITerm clk]]
+    } elseif {[$master isSequential]} {
+      set pins [list [$inst findITerm CLK]]
+    }
+    foreach iterm $pins {
+      while {$iterm ne "NULL" && $iterm ne ""} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+          break
+        }
+        dict set nets [$net getName] $net
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set cell [[$driver getMaster] getName]
+        if {[string match BUF* $cell] || [string match INV* $cell]} {
+          set iterm [$driver findITerm A]
+        } elseif {[string match ICG* $cell]} {
+          set iterm [$driver findITerm CLK]
+        } else {
+          break
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc tree_nets_dont_touch {on} {
+  set nets [tree_nets]
+  foreach net $nets {
+    $net setDoNotTouch $on
+  }
+  utl::info FLW 966 "dont-touch [expr {$on ? "set on" : "cleared from"}] [llength $nets] clock nets"
+}
+
 # Partitions, each with its root gate, as {partition gate}
 proc root_gates {} {
   set found {}
@@ -360,6 +416,35 @@ proc delay_clock_to {loads probe targets location refresh {clock_name clk} {name
   return $counts
 }
 
+# Parasitics of the nets that a leaf's delay stages changed: from the leaf buffer's input up
+# through the stages to the net that feeds the first of them, each estimated on its own.
+# Estimating the whole top again for each leaf took about 30 s a leaf, over an hour for the
+# leaves of top_grt_12's tree stage. Where a net can't be found, the refresh script given
+# estimates every net.
+proc refresh_leaf_nets {leaf refresh} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $leaf] findITerm A]
+  for {set step 0} {$step < 64} {incr step} {
+    set db_net [$iterm getNet]
+    set net [get_nets -quiet [$db_net getName]]
+    if {$net eq ""} {
+      uplevel #0 $refresh
+      return
+    }
+    est::estimate_parasitic_net $net
+    set driver ""
+    foreach pin [$db_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match leaf_delay* [$driver getName]]} {
+      return
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
 # Leaves of the top's own clk tree
 # The tree builder left the top's register leaves 703 to 822 ps apart at the slow corner
 # (top_grt_9), the far ends of the band late and the leaves beside the root early, since
@@ -424,7 +509,8 @@ proc balance_leaves {tolerance share refresh} {
     set inst [$block findInst $leaf]
     set box [$inst getBBox]
     delay_clock_to [get_pins $leaf/A] $probe $targets \
-      [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] $refresh clk leaf_delay
+      [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      [list refresh_leaf_nets $leaf $refresh] clk leaf_delay
     incr delayed
   }
   utl::info FLW 967 [format "leaves: %d of %d delayed toward %.1f and %.1f ps at the slow and fast corners" \

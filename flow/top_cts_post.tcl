@@ -6,9 +6,12 @@ set block [ord::get_db_block]
 # their nets (an OR2x2 behind test_mode drove 87 pins at 1.3 ns of slew in top_route_2),
 # so the case is lifted while repair buffers them. Reading the constraints below sets it
 # again.
+# The clock nets stay as the tree builder made them (tree_nets_dont_touch).
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+tree_nets_dont_touch 1
 repair_design_helper
+tree_nets_dont_touch 0
 
 # Root gates ahead of the tree
 # One buffer at the clock entry drives a buffer beside each root gate.

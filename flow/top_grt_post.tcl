@@ -7,8 +7,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Slew, capacitance and fanout
+# Slew, capacitance and fanout, with the clock nets as the tree stage balanced them
+source [file join [file dirname [info script]] top_clock_procs.tcl]
+tree_nets_dont_touch 1
 repair_design_helper
+tree_nets_dont_touch 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

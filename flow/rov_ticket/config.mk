@@ -90,4 +90,12 @@ export ECO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 export ECO_CLOCK_REACH = 8
 
 # Finishing
+# Data loads that read over 300 ps on the ECO's routed and extracted wires get a buffer of
+# their own (flow/routed_slew.tcl), and the changed nets are routed again. ticket_route_5's ECO
+# judged the nets that it changed on their estimate, and one of them read 334.4 ps against
+# the limit of 320 ps once routed; run on that route, the step split five nets' loads and
+# left no violation on its estimate.
+export ROUTED_SLEW_SCRIPT = $(FLOW_DIR)/routed_slew.tcl
+export ROUTED_SLEW_SPLIT = 300
+export ROUTED_SLEW_BUFFER = BUFx10_ASAP7_75t_R
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
