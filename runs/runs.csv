@@ -55,3 +55,5 @@ slice_route_5,4306ec1,rov_slice,"rebuilt unchanged from an empty build folder be
 ticket_grt_5,4306ec1,rov_ticket,"word registers drawn in to 8 um of their gate buffer at the tree stage (5,692 moved): global route kept overflow after the tree stage's repair (GRT-0116, M3 at 75%), stopped; the tree stage went back to 16 um",,,,,,
 ticket_route_5,4306ec1,rov_ticket,"tree stage back at 16 um; the timing ECO draws the registers of the two word leaves over 75 ps of clock-pin slew at SS in to 8 um of their buffer (15 registers); detailed route 2 h 39 min on 8 threads beside the slice's route; whole sign-off (SIGNOFF FAIL: electrical, 30 data pins at 0.3344 ns at SS against 0.32; clocks pass with 59.2 ps at TT, so its pending row went)",20.5,0.0,8.1,0,0,5582
 slice_eco1g_4,4306ec1,rov_slice,"the 1.0 GHz round on slice_route_5 (DRT-1231 met once, routed clean on the second attempt); whole ECO sign-off SIGNOFF PASS (30 passed), the same slack and changes as slice_eco1g_3 (5 added, 6 resized, 86 Vt swaps)",12.6,0.0,8.1,0,0,3604
+top_grt_12,3c9a712,rov_top,"global route on the views of slice_route_5 and ticket_route_5: setup -55.5 ps at SS on one endpoint (crossbar request register of port 3 into g_slice[0]'s xw_write[146], launched at 757.8 ps and captured at 585.5 ps, since the tree stage's slew repair put four SLVT buffers into the register tree's long branches and a leaf's delay stages went ahead of one that drove ten leaves), hold -4.0 ps; the tree stage's leaf balance took 55 min (113 of 221 leaves delayed)",-55.5,-55.6,-4.0,0,,
+ticket_route_6,3c5dfed,rov_ticket,"finishing stage reran on ticket_route_5's ECO database with the routed-slew step: five data nets' loads over 300 ps on the extracted wires got a BUFx10 each, routed clean on the second attempt after DRT-1231 (44 min on 8 threads); whole sign-off SIGNOFF PASS (27 passed), worst data slew 0.2961 ns at SS",21.3,0.0,8.1,0,0,5583

@@ -63,15 +63,15 @@ rov_ticket,bench_reorder_accepted_per_cycle,4
 rov_ticket,bench_reorder_issued_per_cycle,4
 rov_ticket,bench_workload_end_ns,2966.9
 rov_ticket,bench_workload_start_ns,468.5
-rov_ticket,cell_area_um2,5581.71
+rov_ticket,cell_area_um2,5582.73
 rov_ticket,core_area_um2,9076.46
 rov_ticket,die_area_um2,9473.03
 rov_ticket,excepted_endpoints,0
 rov_ticket,exceptions,1
 rov_ticket,hold_slack_ns,0.008113
 rov_ticket,period_ns,1.04167
-rov_ticket,power_mw,6.88005
-rov_ticket,setup_slack_ns,0.020549
+rov_ticket,power_mw,6.88102
+rov_ticket,setup_slack_ns,0.02125
 rov_ticket,synth_cells,25091
 rov_ticket,timed_endpoints,37420
 rov_ticket,wire_length_um,355844
