@@ -11,38 +11,32 @@ AXI4-Lite register block and the root clock gates. It is built on ASAP7 for
 
 ![Routed top level, record top_route_2](runs/rov_top_routed.png)
 
-**Status: the slice is signed off; the ticket unit and the top are not.**
+**Status: the slice and the ticket unit are signed off; the top is not.**
 The RTL, testbench, reference and protocol models, constraints and the
 project's own checks exist for every level, at full size, and every function
-check passes. RTL freeze was declared at commit 718a7e5, and three changes to
-the top's own RTL since then answer setup paths of its sign-off (see RTL
-freeze below). Both partitions were rebuilt to the clock tree plan of the
-specification: `rov_slice` passes its whole `signoff run` (`slice_route_3`,
-`SIGNOFF PASS`, rebuilt unchanged in `slice_route_5`), and the ticket unit's
-fails on 30 data pins' slew, 14 ps over the limit, after its clock-pin slew
-miss was cleared (`ticket_route_5`). The top's
-last whole `signoff run` is that of `top_route_2`, on the frozen RTL and the
-partitions' earlier views (`SIGNOFF OPEN`). On the post-freeze RTL the top was
-routed clean (`top_route_3`), but its timing ECO's route did not clear, so it
-has no sign-off yet. The open items are listed below.
+check passes. RTL freeze was declared at commit 718a7e5. Since then, three
+changes to the top's own RTL have answered setup paths of its sign-off (see
+RTL freeze below). Both partitions were rebuilt to the clock tree plan of the
+specification. `rov_slice` passes its whole `signoff run` (`slice_route_3`,
+`SIGNOFF PASS`, rebuilt unchanged in `slice_route_5`). So does `rov_ticket`
+(`ticket_route_6`, `SIGNOFF PASS`,
+[record](runs/ticket_route_6.rst)): its finishing stage now splits the far
+loads of data nets that read over 300 ps on the timing ECO's routed wires.
+The top's last whole `signoff run` is that of `top_route_2`, on the frozen
+RTL and the partitions' earlier views (`SIGNOFF OPEN`). The open items are
+listed below.
 
-The build folder was lost with the machine that held it, so every level is
-being built again from the committed files. The slice, rebuilt unchanged
-(`slice_route_4`), gave the same slack, power and electrical figures as
-`slice_route_3`. The ticket unit was rebuilt with its word gates' registers
-drawn in to their buffers (`ticket_route_4`): its data slew now passes, and
-the same word still missed clock-pin slew. The top reached global route on
-those views (`top_grt_11`, setup -114.0 ps at SS between two crossbar
-registers whose clocks arrive 246 ps apart), and has not been routed again.
-
-The machine was replaced once more before the latest session, and the
-partitions were built a third time from the committed files: the slice again
-with the same figures (`slice_route_5`), and the ticket unit with the
-clock-pin fix in its timing ECO (`ticket_route_5`,
-[record](runs/ticket_route_5.rst)). The slice's 1.0 GHz round gives
-`SIGNOFF PASS` again on it (`slice_eco1g_4`). The top was started on the
-new views and was still balancing its register leaves at the tree stage when
-the session ended, so it has no new figures.
+The build folder has been lost twice with the machine that held it, and
+every level was built again from the committed files. The slice gave the
+same figures each time (`slice_route_4`, `slice_route_5`). The ticket unit's
+clock-pin slew miss was cleared in its timing ECO (`ticket_route_5`), and
+the data slew miss that came with it was cleared in `ticket_route_6`. The
+slice's 1.0 GHz round gives `SIGNOFF PASS` on the rebuilt base
+(`slice_eco1g_4`). The top reached global route on the rebuilt views
+(`top_grt_12`, setup -55.5 ps at SS): the tree stage's slew repair had put
+four SLVT buffers into the register tree, so a crossbar register launched
+172 ps after the register that captured its data. The hooks now keep repair
+off the clock nets, and the tree builder buffers its own long branches.
 
 ## Targets and results
 
@@ -71,8 +65,8 @@ uncertainty, with scan flops and clock gates in; their records are in
 | slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed; detailed route 35 min on 4 threads | `slice_route_3` |
 | slice drop | at most 1% | 0.88% | `slice_route_3` |
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
-| setup and hold after routing, ticket unit | met | sign-off: setup +20.5 ps at SS, hold +8.1 ps at FF (`ticket_route_4`: +22.1 ps, +8.1 ps); 0 routing violations after the ECO; detailed route 2 h 39 min on 8 threads beside the slice's route (63 min in `ticket_route_4`) | `ticket_route_5` |
-| ticket unit clock-pin slew, port skew, data slew | 60 ps, 5% of the period, the slew limit | clock-pin slew 59.2 ps at TT, port skew 25.9 ps against 52.1 ps: the timing ECO drew the 15 registers of the two word leaves over 75 ps at SS in to 8 um of their buffer (78.4 ps on 4 pins in `ticket_route_4`). Data slew fails: 30 pins at up to 0.3344 ns at SS against 0.32 ns (36 at FF), D pins of drain-copy words in the bank of the word that moved; `ticket_route_4` had none | `ticket_route_5` (`SIGNOFF FAIL`, 25 passed; failed: electrical, and clocks only on its pending row, now removed) |
+| setup and hold after routing, ticket unit | met | sign-off: setup +21.3 ps at SS, hold +8.1 ps at FF; 0 routing violations after the ECO and the routed-slew step (second attempt after DRT-1231, 44 min on 8 threads) | `ticket_route_6` |
+| ticket unit clock-pin slew, port skew, data slew | 60 ps, 5% of the period, the slew limit | clock-pin slew 59.2 ps at TT, port skew 26.2 ps against 52.1 ps; data slew 0.2961 ns at SS, 0 pins over (30 at 0.3344 ns in `ticket_route_5`, before the routed-slew step); whole run `SIGNOFF PASS`, 27 passed | `ticket_route_6` |
 | setup and hold after routing, top | met | sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
 | top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
 | top DRC, LVS | clean | DRC passes on the 126 windows drawn of 629; LVS passes | `top_route_2` |
@@ -141,8 +135,8 @@ estimated, and not routed to a sign-off. The top has no round yet.
 
 ## Open items
 
-- Only the slice is signed off, and the 1.0 GHz ECO revision has not started. Every miss below is a row in `signoff/pending`, with its figure.
-- The ticket unit (`ticket_route_5`, `SIGNOFF FAIL`, 25 passed): 30 data pins over the slew limit at SS, up to 0.3344 ns against 0.32 ns, and 36 at FF, among them D pins of drain-copy words in `g_bank[1]`. Three attempts went at the clock-pin slew miss of one word (78.4 ps at TT): the ECO's swap of its buffer to a BUFx16f, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth, drawing in to 8 um in the timing ECO only the two leaves over 75 ps at SS, cleared it (59.2 ps at TT), and the data slew miss came with it: all 30 pins at SS are loads of one net, bit 1 of the data into `g_bank[1]`'s drain-copy words, which also reaches one of the moved registers and which the ECO's slew repair judged on its estimate ([record](runs/ticket_route_5.rst)). Setup, hold, port skew, routing, DRC, LVS, drop and the function checks pass. Sign-off reads its clock arrival at 340.1 ps at SS (the plan: a mean of 330 ps within 30 ps); its spread against the plan's 60 and 40 ps was read on `ticket_route_4` (79.5 ps at SS, 54.0 ps at FF) and not split by cause. Its 1.0 GHz round has not run on this base.
+- The slice and the ticket unit are signed off; the top is not. Every miss below is a row in `signoff/pending`, with its figure.
+- The ticket unit is signed off (`ticket_route_6`). It took five attempts. Three went at one word's clock-pin slew (78.4 ps at TT): swapping its buffer to a BUFx16f in the ECO, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth drew in to 8 um, in the timing ECO, only the two leaves over 75 ps at SS (`ticket_route_5`). That cleared the clock-pin slew, but one data net that it changed read 14 ps over the slew limit once routed. The fifth splits such nets' far loads on the routed wires ([record](runs/ticket_route_6.rst)). Its clock arrival reads 340 ps at SS in sign-off (the plan: a mean of 330 ps within 30 ps). Its spread against the plan's 60 and 40 ps was read on `ticket_route_4` (79.5 ps at SS, 54.0 ps at FF) and has not been split by cause.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
