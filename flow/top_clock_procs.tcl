@@ -68,11 +68,8 @@ proc gate_behind {iterm} {
 
 # The nets of the clock network: from each register's, clock gate's and partition's clock
 # pin up through buffers, inverters and clock gates to the port. tree_nets_dont_touch sets
-# or clears dont-touch on them, so that the hooks' slew repair leaves the tree that they
-# balance as it is: in top_grt_12 the tree stage's repair put four SLVT buffers into the
-# register tree's long branches, a leaf's delay stages then went ahead of one of them and
-# also delayed the nine leaves behind it, and a crossbar register launched 172 ps after
-# the register that captured its data (setup -55.5 ps at global route).
+# or clears dont-touch on them, so that the global route stage's slew repair leaves the
+# tree that the tree stage balanced as it is.
 proc tree_nets {} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -445,6 +442,22 @@ proc refresh_leaf_nets {leaf refresh} {
   }
 }
 
+# A leaf buffer drives registers only. In top_grt_12 a repair buffer that drove registers
+# and nine leaf buffers was taken for a leaf, and its delay stages delayed those leaves too.
+proc drives_only_registers {driver} {
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $driver} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Leaves of the top's own clk tree
 # The tree builder left the top's register leaves 703 to 822 ps apart at the slow corner
 # (top_grt_9), the far ends of the band late and the leaves beside the root early, since
@@ -469,7 +482,7 @@ proc balance_leaves {tolerance share refresh} {
       continue
     }
     set driver [pin_driver $pin]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![drives_only_registers $driver]} {
       continue
     }
     dict lappend sums [$driver getName] [list $slow $fast $pin]

@@ -6,12 +6,15 @@ set block [ord::get_db_block]
 # their nets (an OR2x2 behind test_mode drove 87 pins at 1.3 ns of slew in top_route_2),
 # so the case is lifted while repair buffers them. Reading the constraints below sets it
 # again.
-# The clock nets stay as the tree builder made them (tree_nets_dont_touch).
+# The repair also buffers the register tree's long branches, which the builder leaves
+# unbuffered even with CTS_BUF_DISTANCE set: kept off the clock nets here, it left one
+# branch's slew as it was, the balance then aimed at 809 ps in place of 655 ps, and hold
+# repair added 6,323 buffers in place of 4,026, which overflowed global routing at the
+# shader ports (top_grt_13). The balance below runs after this repair, and the global
+# route stage's repair keeps off the clock nets.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-tree_nets_dont_touch 1
 repair_design_helper
-tree_nets_dont_touch 0
 
 # Root gates ahead of the tree
 # One buffer at the clock entry drives a buffer beside each root gate.

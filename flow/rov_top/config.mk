@@ -66,11 +66,6 @@ export HOLD_SLACK_MARGIN = 8
 # of its leaf (271 ps of clock slew and a 47 ps hold miss in top_route_2). Leaves are held
 # to 20 um across.
 export CTS_CLUSTER_DIAMETER = 20
-# The builder buffers its own branches every 60 um. Without it the register tree's branches
-# were long enough that the hook's slew repair put four SLVT buffers into them (top_grt_12),
-# one of which drove ten leaves, up to 155 ps of wire away, on one net. The hooks now keep
-# repair off the clock nets (tree_nets_dont_touch in flow/top_clock_procs.tcl).
-export CTS_BUF_DISTANCE = 60
 # Sourced by the hooks, and named here so that the stage's stamp follows them
 export ROV_CLOCK_SCRIPTS = $(FLOW_DIR)/top_clock_procs.tcl \
   $(FLOW_DIR)/top_clock_report.tcl
