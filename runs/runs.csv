@@ -57,3 +57,5 @@ ticket_route_5,4306ec1,rov_ticket,"tree stage back at 16 um; the timing ECO draw
 slice_eco1g_4,4306ec1,rov_slice,"the 1.0 GHz round on slice_route_5 (DRT-1231 met once, routed clean on the second attempt); whole ECO sign-off SIGNOFF PASS (30 passed), the same slack and changes as slice_eco1g_3 (5 added, 6 resized, 86 Vt swaps)",12.6,0.0,8.1,0,0,3604
 top_grt_12,3c9a712,rov_top,"global route on the views of slice_route_5 and ticket_route_5: setup -55.5 ps at SS on one endpoint (crossbar request register of port 3 into g_slice[0]'s xw_write[146], launched at 757.8 ps and captured at 585.5 ps, since the tree stage's slew repair put four SLVT buffers into the register tree's long branches and a leaf's delay stages went ahead of one that drove ten leaves), hold -4.0 ps; the tree stage's leaf balance took 55 min (113 of 221 leaves delayed)",-55.5,-55.6,-4.0,0,,
 ticket_route_6,3c5dfed,rov_ticket,"finishing stage reran on ticket_route_5's ECO database with the routed-slew step: five data nets' loads over 300 ps on the extracted wires got a BUFx10 each, routed clean on the second attempt after DRT-1231 (44 min on 8 threads); whole sign-off SIGNOFF PASS (27 passed), worst data slew 0.2961 ns at SS",21.3,0.0,8.1,0,0,5583
+top_grt_13,3c5dfed,rov_top,"global route with the tree stage's slew repair kept off the clock nets and CTS_BUF_DISTANCE = 60 (which buffered none of the register tree's branches): one long branch kept its slew, the leaf balance aimed at 808.7 ps in place of 655.3 ps, hold repair added 6,323 buffers in place of 4,026, and global route stopped with 11 overflows at the shader ports (GRT-0116)",,,,11,,
+top_grt_14,dcb4a3b,rov_top,"global route with the tree stage's slew repair on the clock nets again and leaves counted as buffers that drive registers only (36 of 67 delayed toward 667.9 ps at SS, in a few minutes in place of 55); 3,546 hold buffers at the tree stage; no overflow after 12 extra iterations; after repair setup +0.9 ps (u_slice3/l2_ready), hold -16.9 ps (a crossbar entry register's scan input), hold TNS -31.4 ps",0.9,0.0,-16.9,0,,
