@@ -149,7 +149,7 @@ estimated, and not routed to a sign-off. The top has no round yet.
 - The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines: a mutant that holds the retire stage's new main-gate enable or an enable copy's AND at 1 passes every bench run, for the same reason that the retire FIFO's empty flag survives.
 - The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
-- `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values. It also pairs two new bench sequences, which share a wait for the shaders' queues to empty, and the top ECO's repair round with the shared `eco_repair`, which the top's ECO no longer calls because that proc estimates every wire again. Changing the shared proc would rerun the signed-off slice's ECO and everything above it. The partitions' ECO now carries its own copy of the top ECO's estimate of the nets that an edit changed (`flow/eco.tcl` and `flow/top_eco.tcl`), since moving it into the shared `flow/eco_common.tcl` would rerun both partitions' signed-off ECOs. It also pairs the timing ECO's draw-in of a leaf's registers to its buffer (`flow/eco.tcl`) with the tree stage's (`flow/gate_buffers_drawn.tcl`); one shared procedure would serve both, and moving it would change the ticket unit's tree stage inputs and rerun it from there, which was not done in the session that wrote it.
+- `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values. It also pairs two new bench sequences, which share a wait for the shaders' queues to empty, and the top ECO's repair round with the shared `eco_repair`, which the top's ECO no longer calls because that proc estimates every wire again. Changing the shared proc would rerun the signed-off slice's ECO and everything above it. The partitions' ECO now carries its own copy of the top ECO's estimate of the nets that an edit changed (`flow/eco.tcl` and `flow/top_eco.tcl`), since moving it into the shared `flow/eco_common.tcl` would rerun both partitions' signed-off ECOs. It also pairs the timing ECO's draw-in of a leaf's registers to its buffer (`flow/eco.tcl`) with the tree stage's (`flow/gate_buffers_drawn.tcl`); one shared procedure would serve both, and moving it would change the ticket unit's tree stage inputs and rerun it from there, which was not done in the session that wrote it. Two more pairs come from this revision's changes. The routed-slew step's far-load split (`flow/routed_slew.tcl`) repeats the ECO round's (`eco/electrical.tcl`). The top's walk up the clock network (`tree_nets` in `flow/top_clock_procs.tcl`) repeats a partition hook's driver lookup (`flow/cts_post_gates.tcl`). One shared procedure would serve each pair. Moving either would change the inputs of a stage that has already run: the ticket unit's finishing stage and 1.0 GHz round, or a partition's tree stage. That move was not made in the session that wrote them.
 
 ## RTL freeze
 
