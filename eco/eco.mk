@@ -30,7 +30,11 @@ $(addprefix eco-outlook-,$(ECO_LEVELS)): eco-outlook-%: build/%/final.odb
 # Rounds of each level. Round 1 starts from the base's final database and its sign-off
 # parasitics, and each later round from the one before.
 ECO_ROUNDS_rov_slice := 1
-ECO_ROUNDS_rov_ticket := 1
+# The ticket unit's second round splits the far loads of data nets that the first round's
+# route left over the slew threshold on its extracted wires: in ticket_eco1g_1 one round left
+# 13 pins of a select net, which the round's repair had changed and judged on its estimate,
+# at up to 0.3419 ns at SS.
+ECO_ROUNDS_rov_ticket := 2
 
 eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/electrical.tcl $(ECO_DIR)/finish.tcl \
   $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/config.mk \

@@ -17,7 +17,10 @@ export CORNERS = slow typical fast
 # typical corner, and a third 56.6 ps. Their buffers switch in 20 to 42 ps, and the rest is
 # lost on leaf wires of 110 to 120 um, through up to 100 vias, to flops that stand in a ring
 # around the buffer. Such words' registers are drawn in to within 8 um of it.
-export ECO_CLOCK_PIN_SLEW = 55
+# On ticket_route_6 the worst leaf read 59.2 ps at TT, under the limit, and drawing its
+# registers in at a threshold of 55 ps took it to 109.0 ps once its net was routed again
+# (ticket_eco1g_1): the round acts only on a leaf over the limit.
+export ECO_CLOCK_PIN_SLEW = 60
 export ECO_CLOCK_PIN_REACH = 8
 # Data slew to 10% under the kit's 320 ps, since the nets that the round changes are
 # estimated until the next extraction. The drain copies' write-data nets, which a BUFx24
