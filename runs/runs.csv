@@ -59,4 +59,4 @@ top_grt_12,3c9a712,rov_top,"global route on the views of slice_route_5 and ticke
 ticket_route_6,3c5dfed,rov_ticket,"finishing stage reran on ticket_route_5's ECO database with the routed-slew step: five data nets' loads over 300 ps on the extracted wires got a BUFx10 each, routed clean on the second attempt after DRT-1231 (44 min on 8 threads); whole sign-off SIGNOFF PASS (27 passed), worst data slew 0.2961 ns at SS",21.3,0.0,8.1,0,0,5583
 top_grt_13,3c5dfed,rov_top,"global route with the tree stage's slew repair kept off the clock nets and CTS_BUF_DISTANCE = 60 (which buffered none of the register tree's branches): one long branch kept its slew, the leaf balance aimed at 808.7 ps in place of 655.3 ps, hold repair added 6,323 buffers in place of 4,026, and global route stopped with 11 overflows at the shader ports (GRT-0116)",,,,11,,
 top_grt_14,dcb4a3b,rov_top,"global route with the tree stage's slew repair on the clock nets again and leaves counted as buffers that drive registers only (36 of 67 delayed toward 667.9 ps at SS, in a few minutes in place of 55); 3,546 hold buffers at the tree stage; no overflow after 12 extra iterations; after repair setup +0.9 ps (u_slice3/l2_ready), hold -16.9 ps (a crossbar entry register's scan input), hold TNS -31.4 ps",0.9,0.0,-16.9,0,,
-ticket_eco1g_1,dcb4a3b,rov_ticket,"the ticket unit's 1.0 GHz round on ticket_route_6 (3 added, 3 resized, 18 Vt swaps, 10 moved; the round read setup +9.7 ps at SS and hold +2.7 ps at FF on its extraction); ECO sign-off stopped after its failing checks: equiv, frozen and slack pass, electrical fails (13 pins of a select net at up to 0.3419 ns at SS) and clocks fail (the leaf drawn in at 59.2 ps read 109.0 ps at TT once routed again)",9.7,0.0,2.7,0,0,
+ticket_eco1g_1,e80b5d0,rov_ticket,"the ticket unit's 1.0 GHz round on ticket_route_6 (3 added, 3 resized, 18 Vt swaps, 10 moved; the round read setup +9.7 ps at SS and hold +2.7 ps at FF on its extraction); ECO sign-off stopped after its failing checks: equiv, frozen and slack pass, electrical fails (13 pins of a select net at up to 0.3419 ns at SS) and clocks fail (the leaf drawn in at 59.2 ps read 109.0 ps at TT once routed again)",9.7,0.0,2.7,0,0,
