@@ -23,9 +23,10 @@ test: model-test function
 
 # What CI runs on every landing: the slice through global placement with its
 # checks, then legalized for the floorplan check, and the other levels'
-# constraints on their synthesized netlists, the four-state reset run with its bad case,
-# and the timing ECO's reading of the router's DRT-1231 lines
-ci: test ci-place ci-early ci-floorplan check-floorplan-bad check-fourstate check-fourstate-bad check-eco-retry
+# constraints on their synthesized netlists, the four-state reset run and the gating runs
+# with their bad cases, and the timing ECO's reading of the router's DRT-1231 lines
+ci: test ci-place ci-early ci-floorplan check-floorplan-bad check-fourstate check-fourstate-bad check-gating \
+  check-gating-bad check-eco-retry
 
 .PHONY: ci-early ci-floorplan
 

@@ -10,10 +10,11 @@ SCAN_TARGETS := $(addprefix check-scan-,$(LEVELS))
 STRUCTURE_TARGETS := $(addprefix check-structure-,$(LEVELS))
 
 .PHONY: structure-checks structure-checks-bad check-scan check-scan-bad check-fourstate check-fourstate-bad
+.PHONY: check-gating check-gating-bad
 .PHONY: check-structure check-structure-bad $(SCAN_TARGETS) $(STRUCTURE_TARGETS)
 
-structure-checks: check-scan check-fourstate check-structure
-structure-checks-bad: check-scan-bad check-fourstate-bad check-structure-bad
+structure-checks: check-scan check-fourstate check-gating check-structure
+structure-checks-bad: check-scan-bad check-fourstate-bad check-gating-bad check-structure-bad
 
 # Runs a check into its log, shows its verdicts and figures, and keeps its status
 define logged
@@ -69,6 +70,51 @@ check-fourstate-bad:
 	  grep -q "^FAIL  defined_$$port:" $(CHECK_LOGS)/fourstate_bad.log || { \
 	    echo "check-fourstate-bad: $$port did not fail"; exit 1; }; done
 	@echo "check-fourstate-bad: the run found the shader port readies unknown after reset"
+
+# The top's clock gates through the bench's idle and latency runs, watched by hierarchical
+# reference, which the sign-off bench may not use
+GATING_RTL ?= rtl
+GATING_WORK ?= $(CHECK_LOGS)/gating
+GATING_RUNS := test=idle,seed=12 test=latency,seed=3
+GATING_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+  print(" ".join(design["files"] + design["bench"]["files"]))')
+
+check-gating:
+	@rm -rf $(GATING_WORK)
+	@mkdir -p $(GATING_WORK)
+	@python3 scripts/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $(GATING_WORK)/cells.v \
+	  > $(GATING_WORK)/cells.log
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -j 3 \
+	  --output-groups 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module rov_top_gating_tb --Mdir $(GATING_WORK)/obj -o bench $(GATING_WORK)/cells.v \
+	  sim/fakeregfile_64x64.v $(patsubst rtl/%,$(GATING_RTL)/%,$(GATING_SOURCES)) tb/rov_top_gating_tb.sv \
+	  > $(GATING_WORK)/build.log 2>&1 || { echo "FAIL  build: see $(GATING_WORK)/build.log"; exit 1; }
+	@status=0; for run in $(GATING_RUNS); do \
+	  log=$(GATING_WORK)/$$run.log; \
+	  $(GATING_WORK)/obj/bench $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1; \
+	  grep '^FIGURE gated_' $$log; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR\|^BENCH FAIL\|^%Error' $$log; then \
+	    echo "PASS  $$run: see $$log"; \
+	  else \
+	    echo "FAIL  $$run: $$(grep -m1 '^ERROR\|^%Error\|^BENCH FAIL' $$log)"; status=1; fi; \
+	done; \
+	grep -q '^FIGURE gated_idle_edges [1-9]' $(GATING_WORK)/test=idle,seed=12.log || { \
+	  echo "FAIL  idle: the idle run judged no edge"; status=1; }; \
+	exit $$status
+
+# It must fail on a copy of the RTL whose retire stages' main gates, retire readies and
+# slice 2's root gate are held open
+check-gating-bad:
+	@mkdir -p $(CHECK_LOGS)
+	python3 tests/cases/gating_gates_open.py rtl $(CHECK_LOGS)/gating_bad_rtl
+	@if $(MAKE) --no-print-directory check-gating GATING_RTL=$(CHECK_LOGS)/gating_bad_rtl \
+	  GATING_WORK=$(CHECK_LOGS)/gating_bad > $(CHECK_LOGS)/gating_bad.log 2>&1; then \
+	  echo "check-gating-bad: the check passed gates held open"; exit 1; fi
+	@for text in "main gate passed an edge" "sees the ticket unit ready" "sees its retire stage ready" \
+	  "slice 2's clock ran" "retire stage 0's clock ran"; do \
+	  grep -q "$$text" $(CHECK_LOGS)/gating_bad/test=idle,seed=12.log || { \
+	    echo "check-gating-bad: no fault '$$text' in the idle run"; exit 1; }; done
+	@echo "check-gating-bad: the idle run failed every gate and ready held open"
 
 # Utilization or outline, SLVT share and gated flops; the design's figures come with the top
 check-structure: $(STRUCTURE_TARGETS)

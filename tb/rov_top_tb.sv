@@ -1,7 +1,8 @@
 // Self-checking bench of rov_top: shader clusters, rasterizer, dispatch, L2 banks and an AXI master
 //
 // Design review findings and the runs that cover them:
-//   R1  retires while the ticket unit idles         guard: long gaps between retires, then past 255 tickets
+//   R1  retires while the ticket unit idles         guard: long gaps between retires, then past 255 tickets,
+//                                                   and each bank alone holding full stamps at the guard
 //   R2  first stamp after idle                      latency: lone stamps after idle gaps, td_ready low in the wake
 //   R3  write stranded in a slice gone to sleep     latency: lone writes to cold slices
 //   R4  ordering deadlock at a full tag table       reorder: PENDING_ENTRIES places at full rate, SLICE_SLOTS overflows
@@ -24,8 +25,10 @@
 //   M2  chains of waiting writes                    reorder: runs sent newest first; bound counted from all older tickets
 //   P1  held crossbar entry overwritten             random, backpressure: a port takes a write while its other entry waits
 //   P2  entries clocked while every port idles      no bench case; idle gives the activity, payloads held
-//   P3  retire stage main register reloaded         no bench case; no stimulus holds a retire against a low ready
-//   P4  root-gate enable copies disagree            no bench case; the copies share the original's D net
+//   P3  retire stage main register reloaded         no bench case; no stimulus holds a retire against a low ready,
+//                                                   and make check-gating judges every edge of the main gate
+//   P4  root-gate enable copies disagree            no bench case; the copies share the original's D net, and
+//                                                   make check-gating fails a retire ready that a stopped gate lets through
 //   P5  read selects stale at the handshake         registers: every register, a write and a read in one cycle
 //   P6  read address changed before handshake       no bench case; the AXI master holds the address
 //   P7  ticket unit's clock never stops             latency: the first stamp after idle waits exactly one cycle
@@ -2283,8 +2286,68 @@ module rov_top_tb;
     end
     end_position(7'd127, TICKET_LIMIT);
     wait_drained("every quad at the guard");
+
+    each_bank_alone({1'b1, 3'd4, 3'd2});
+    wait_drained("each bank alone at the guard");
     check_counters("guard");
     check_quiet_status("guard");
+  endtask
+
+  // Full stamps that only one bank may hold. Every quad of the position is
+  // filled to the guard, then the other three end two tickets each, so a
+  // bank that issues early on its own is not hidden behind the others.
+  // The second stamp is checked while the first is taken, which makes the
+  // held bank count the first stamp's ticket.
+  task automatic each_bank_alone(logic [6:0] position);
+    int unsigned start;
+    longint unsigned returns_before;
+
+    end_position(position, TICKET_LIMIT);
+    wait_shaders_idle();
+    start = received[quad_at(position, 2'd0)];
+    push_stamps(position, TICKET_LIMIT);
+    wait_issued(position, start + TICKET_LIMIT);
+
+    for (int j = 0; j < 4; j++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p != j) begin
+          repeat (2) begin
+            u_shaders.push(p, make_token(quad_at(position, 2'(p)), next_ticket(quad_at(position, 2'(p)))));
+          end
+        end
+      end
+      wait_shaders_idle();
+
+      returns_before = u_rasterizer.tickets_returned;
+      push_stamps(position, 2);
+      wait_cycles(50);
+      for (int retires = 0; retires <= 2; retires++) begin
+        if (retires > 0) begin
+          u_shaders.push(j, make_token(quad_at(position, 2'(j)), next_ticket(quad_at(position, 2'(j)))));
+          wait_shaders_idle();
+        end
+        if (u_rasterizer.tickets_returned != returns_before + retires) begin
+          fail($sformatf("bank %0d alone at the guard: %0d retires let %0d of two full stamps through", j, retires,
+                         u_rasterizer.tickets_returned - returns_before));
+        end
+      end
+      begin
+        ticket_return_t tickets;
+        while (u_rasterizer.next_return(tickets)) begin
+          note_return(tickets);
+        end
+      end
+    end
+
+    end_position(position, TICKET_LIMIT);
+  endtask
+
+  // Until the shaders' queues are empty and their retires have reached the ticket unit
+  task automatic wait_shaders_idle();
+    while (u_shaders.pending_all() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(40);
   endtask
 
   function automatic void push_stamps(logic [6:0] position, int stamps);
@@ -2721,7 +2784,10 @@ module rov_top_tb;
     check_quiet_status("registers");
   endtask
 
-  // Clocks running with no ordered traffic
+  // Clocks running with no ordered traffic. The gating bench reads
+  // idle_window to judge the gates in the quiet part of the run.
+  bit idle_window;
+
   task automatic test_idle();
     read_params();
     engine_writes_max = 2;
@@ -2731,7 +2797,9 @@ module rov_top_tb;
     check_quiet_status("before idle");
     wait_cycles(100);
     $display("FIGURE idle_start_ns %.1f", $realtime);
+    idle_window = 1'b1;
     wait_cycles(3000);
+    idle_window = 1'b0;
     $display("FIGURE idle_end_ns %.1f", $realtime);
     if (u_scoreboard.total_issued != u_scoreboard.count_out[0] + u_scoreboard.count_out[1]
         + u_scoreboard.count_out[2] + u_scoreboard.count_out[3]) begin

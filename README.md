@@ -145,8 +145,8 @@ estimated, and not routed to a sign-off. The top has no round yet.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 56.4% for the slice and 62.2% for the ticket unit, against 52% and 58% within 4 points, which they met at placement (57.5% and 65.6% before the partitions' rebuild).
 - The project's own checks across the hierarchy (flat timing, skew, the top's scan shift and idle power on final netlists) last ran on `slice_route_2`, `ticket_route_2` and `top_route_2`, where flat timing and skew fail with the figures in the table; they have not run on the rebuilt partitions, because the top has no final database on their views. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
-- With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run has a known blind spot: a stamp waits for all four banks, so a fault that lets one bank issue early is hidden by the other three.
-- The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines: a mutant that holds the retire stage's new main-gate enable or an enable copy's AND at 1 passes every bench run, for the same reason that the retire FIFO's empty flag survives.
+- With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run also fills one position to the guard and then leaves each bank in turn as the only one at 255 tickets under two full stamps, so a bank that issues early on its own is no longer hidden by the other three. On a copy of the RTL whose verdict ignores bank 3's full flag, `signoff run --only bench` passed every run with the earlier bench and fails the guard run with this one. The three levels' figures above were read again with this bench and are unchanged.
+- The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines of the retire stages. A mutant that holds the main-gate enable or an enable copy's AND at 1 still passes every run of the sign-off bench, since nothing at the ports shows it and that bench may not look inside the design. `make check-gating` runs the bench's idle and latency runs inside a wrapper that watches the top's gates by hierarchical reference. It fails a main gate that passes an edge with no retire to take or pass on, a retire ready that reaches a partition on an edge that its gate holds back, and any root or retire stage clock that runs in the idle run's quiet window. On copies of the RTL with the main-gate enable held at 1, with the ticket unit's or the slice's enable copy held at 1 in the AND with its ready, and with the copies loaded a cycle late, all twelve runs of the sign-off bench passed and both gating runs failed. `make check-gating-bad` repeats this on one copy with the first three and slice 2's root gate held open. The AND with the slice's enable copy in the stage's own take still passes both, because it differs only while a slice offers a retire with its gate closed, which no run reaches.
 - The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
 - `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values. It also pairs two new bench sequences, which share a wait for the shaders' queues to empty, and the top ECO's repair round with the shared `eco_repair`, which the top's ECO no longer calls because that proc estimates every wire again. Changing the shared proc would rerun the signed-off slice's ECO and everything above it. The partitions' ECO now carries its own copy of the top ECO's estimate of the nets that an edit changed (`flow/eco.tcl` and `flow/top_eco.tcl`), since moving it into the shared `flow/eco_common.tcl` would rerun both partitions' signed-off ECOs. It also pairs the timing ECO's draw-in of a leaf's registers to its buffer (`flow/eco.tcl`) with the tree stage's (`flow/gate_buffers_drawn.tcl`); one shared procedure would serve both, and moving it would change the ticket unit's tree stage inputs and rerun it from there, which was not done in the session that wrote it. Two more pairs come from this revision's changes. The routed-slew step's far-load split (`flow/routed_slew.tcl`) repeats the ECO round's (`eco/electrical.tcl`). The top's walk up the clock network (`tree_nets` in `flow/top_clock_procs.tcl`) repeats a partition hook's driver lookup (`flow/cts_post_gates.tcl`). One shared procedure would serve each pair. Moving either would change the inputs of a stage that has already run: the ticket unit's finishing stage and 1.0 GHz round, or a partition's tree stage. That move was not made in the session that wrote them.
