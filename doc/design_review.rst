@@ -184,12 +184,12 @@ through at the ports. The runs named were made on this revision of the RTL.
      - serious
      - Slice 1's retire stage holds R1 while the ticket unit's ``rt1_ready`` is low, and slice 1 offers R2. A main gate that opened on ``in_valid`` whatever the stage holds would load R2's quad over R1 while the skid entry took R2 too, so R1's quad would lose a retire and R2's would get two.
      - The main gate opens on the ticket unit's ready while the stage holds a retire, and on the slice's offer only while it is empty. Each is a superset of the load that leaves a held retire alone, and the skid entry keeps its load as its enable.
-     - open: the ticket unit's ready is low only in the edges after a core reset, and its enable only while no ticket is outstanding, so no retire waits against either. No run reaches the case, a main gate open on every edge passes all twelve runs, and coverage finds the skid entry's lines alone unreached (lines 99.2%, branches 99.0%). The case rests on the argument in the fix.
+     - open: the ticket unit's ready is low only in the edges after a core reset, and its enable only while no ticket is outstanding, so no retire waits against either. No run reaches the case, and coverage finds the skid entry's lines alone unreached (lines 99.2%, branches 99.0%). The case rests on the argument in the fix. A main gate open on every edge passes all twelve runs of the sign-off bench, and ``make check-gating`` fails it, since its idle and latency runs watch the gate and require it to pass no edge without a retire to take or pass on.
    * - P4
      - serious
      - ``g_retire[3]``'s copy of the ticket unit's enable reads 0 on an edge that the ticket unit's gate passes, with ``rt3_ready`` high. The ticket unit takes the retire while the stage keeps it and offers it again, so the ticket unit counts it on every following edge, its drain copy runs ahead of the slice, and stamps stop. With that copy held at 0, the workload runs at 0 writes a cycle.
      - Each copy is loaded from the D net of the register beside the root gate, takes the same synchronous reset and runs on the ungated clock. The copies can therefore differ from it only through a timing miss, which sign-off checks at every register, or after scan shift until the functional reset. Synthesis is told to keep them apart.
-     - synthesis of this revision: the four slice enables with four copies and the ticket unit's enable with four, each group on one D net; their timing, and their place beside the retire stages, are open until the top is placed
+     - synthesis of this revision: the four slice enables with four copies and the ticket unit's enable with four, each group on one D net; ``make check-gating``, which fails on copies of the RTL with either copy held at 1 in the AND with its ready, or with the copies loaded a cycle late; their timing, and their place beside the retire stages, are open until the top is routed and signed off
    * - P5
      - moderate
      - The last read was of ``STAMPS``, and the master raises ``axi_arvalid`` for ``ID``. If the selects loaded on the handshake edge, the read data registered on that edge would still come from ``STAMPS``'s select.
