@@ -60,3 +60,6 @@ ticket_route_6,3c5dfed,rov_ticket,"finishing stage reran on ticket_route_5's ECO
 top_grt_13,3c5dfed,rov_top,"global route with the tree stage's slew repair kept off the clock nets and CTS_BUF_DISTANCE = 60 (which buffered none of the register tree's branches): one long branch kept its slew, the leaf balance aimed at 808.7 ps in place of 655.3 ps, hold repair added 6,323 buffers in place of 4,026, and global route stopped with 11 overflows at the shader ports (GRT-0116)",,,,11,,
 top_grt_14,dcb4a3b,rov_top,"global route with the tree stage's slew repair on the clock nets again and leaves counted as buffers that drive registers only (36 of 67 delayed toward 667.9 ps at SS, in a few minutes in place of 55); 3,546 hold buffers at the tree stage; no overflow after 12 extra iterations; after repair setup +0.9 ps (u_slice3/l2_ready), hold -16.9 ps (a crossbar entry register's scan input), hold TNS -31.4 ps",0.9,0.0,-16.9,0,,
 ticket_eco1g_1,e80b5d0,rov_ticket,"the ticket unit's 1.0 GHz round on ticket_route_6 (3 added, 3 resized, 18 Vt swaps, 10 moved; the round read setup +9.7 ps at SS and hold +2.7 ps at FF on its extraction); ECO sign-off stopped after its failing checks: equiv, frozen and slack pass, electrical fails (13 pins of a select net at up to 0.3419 ns at SS) and clocks fail (the leaf drawn in at 59.2 ps read 109.0 ps at TT once routed again)",9.7,0.0,2.7,0,0,
+slice_route_6,f3d9fe8,rov_slice,"rebuilt unchanged from an empty build folder beside the ticket unit's route (detailed route 31 min on 4 threads); whole sign-off equal to slice_route_5 in every recorded figure (SIGNOFF PASS, 28 passed; runs/signoff.csv unchanged by --record)",13.2,0.0,5.9,0,0,3603
+ticket_route_7,f3d9fe8,rov_ticket,"rebuilt unchanged from an empty build folder beside the slice (detailed route 66 min on 8 threads, then the timing ECO with one DRT-1231 retry and the routed-slew step, 2 h from global route to the final database); whole sign-off equal to ticket_route_6 in every recorded figure (SIGNOFF PASS, 27 passed; runs/signoff.csv unchanged by --record)",21.3,0.0,8.1,0,0,5583
+slice_eco1g_5,f3d9fe8,rov_slice,"the 1.0 GHz round on slice_route_6 (DRT-1231 met once, routed clean on the second attempt); whole ECO sign-off SIGNOFF PASS (29 passed), the same slack and changes as slice_eco1g_4 (5 added, 6 resized, 86 Vt swaps)",12.6,0.0,8.1,0,0,3604

@@ -26,13 +26,15 @@ The top's last whole `signoff run` is that of `top_route_2`, on the frozen
 RTL and the partitions' earlier views (`SIGNOFF OPEN`). The open items are
 listed below.
 
-The build folder has been lost twice with the machine that held it, and
-every level was built again from the committed files. The slice gave the
-same figures each time (`slice_route_4`, `slice_route_5`). The ticket unit's
+The build folder has been lost three times with the machine that held it,
+and every level was built again from the committed files. The slice gave the
+same figures each time (`slice_route_4`, `slice_route_5`, `slice_route_6`),
+and the ticket unit's last rebuild gave those of `ticket_route_6` in every
+figure that sign-off records (`ticket_route_7`, `SIGNOFF PASS`). The ticket unit's
 clock-pin slew miss was cleared in its timing ECO (`ticket_route_5`), and
 the data slew miss that came with it was cleared in `ticket_route_6`. The
 slice's 1.0 GHz round gives `SIGNOFF PASS` on the rebuilt base
-(`slice_eco1g_4`). The top reached global route on the rebuilt views
+(`slice_eco1g_4`, repeated in `slice_eco1g_5`). The top reached global route on the rebuilt views
 (`top_grt_12`, setup -55.5 ps at SS): the tree stage's slew repair had put
 four SLVT buffers into the register tree, so a crossbar register launched
 172 ps after the register that captured its data. The hooks now keep repair
@@ -111,7 +113,7 @@ input). The specification's section on timing at 1.0 GHz has the classes.
 
 | round | level | resized | swapped Vt | buffers added | moved | instances changed | equivalence | sign-off | record |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS`, 30 passed | `slice_eco1g_2`, repeated in `slice_eco1g_3` and `slice_eco1g_4` |
+| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS` (29 passed in `slice_eco1g_5`) | `slice_eco1g_2`, repeated in `slice_eco1g_3`, `slice_eco1g_4` and `slice_eco1g_5` |
 
 Slack after the round, from its sign-off run (ps; TNS is 0 wherever WNS is
 positive):
