@@ -45,8 +45,9 @@ eco_input_parasitics = $(if $(filter 1,$(2)),$(call eco_base_parasitics,$(1)),$(
 define eco_round_rules
 
 # Round $(2): edits, legalization and the route of what changed, then fill, extraction
-# and the timing of both modes at every corner
-$(ECO_WORK)/$(1)/stamps/round$(2): FORCE
+# and the timing of both modes at every corner. The stamp hashes the round's input, so
+# that input is built first: a later round's comes from the round before.
+$(ECO_WORK)/$(1)/stamps/round$(2): $(call eco_input,$(1),$(2)) $(call eco_input_parasitics,$(1),$(2))/SS.spef FORCE
 	$$(call stamp,$(call eco_input,$(1),$(2)) $(call eco_input_parasitics,$(1),$(2))/SS.spef $(call eco_files,$(1)))
 
 $(ECO_WORK)/$(1)/round$(2)/final.odb: $(ECO_WORK)/$(1)/stamps/round$(2) $(call eco_input,$(1),$(2)) \
