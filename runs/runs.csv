@@ -63,3 +63,4 @@ ticket_eco1g_1,e80b5d0,rov_ticket,"the ticket unit's 1.0 GHz round on ticket_rou
 slice_route_6,f3d9fe8,rov_slice,"rebuilt unchanged from an empty build folder beside the ticket unit's route (detailed route 31 min on 4 threads); whole sign-off equal to slice_route_5 in every recorded figure (SIGNOFF PASS, 28 passed; runs/signoff.csv unchanged by --record)",13.2,0.0,5.9,0,0,3603
 ticket_route_7,f3d9fe8,rov_ticket,"rebuilt unchanged from an empty build folder beside the slice (detailed route 66 min on 8 threads, then the timing ECO with one DRT-1231 retry and the routed-slew step, 2 h from global route to the final database); whole sign-off equal to ticket_route_6 in every recorded figure (SIGNOFF PASS, 27 passed; runs/signoff.csv unchanged by --record)",21.3,0.0,8.1,0,0,5583
 slice_eco1g_5,f3d9fe8,rov_slice,"the 1.0 GHz round on slice_route_6 (DRT-1231 met once, routed clean on the second attempt); whole ECO sign-off SIGNOFF PASS (29 passed), the same slack and changes as slice_eco1g_4 (5 added, 6 resized, 86 Vt swaps)",12.6,0.0,8.1,0,0,3604
+ticket_clock_1,67f2f8a,rov_ticket,"clock arrivals on ticket_route_7 by word: mean 339.6 ps, spread 72.2 ps at SS and 40.8 ps at FF; the late registers are drain-copy words whose gate stands up to 15 um from its buffer (ICGx1 38.0 ps and buffer 58.1 ps against 22.5 and 42.4 for issue words)",,,,,,
