@@ -483,6 +483,14 @@ module rov_top_tb;
     end
   endfunction
 
+  // Every stamp that the rasterizer has taken back so far
+  function automatic void note_returns();
+    ticket_return_t tickets;
+    while (u_rasterizer.next_return(tickets)) begin
+      note_return(tickets);
+    end
+  endfunction
+
   function automatic int unsigned next_ticket(logic [8:0] quad);
     if (unused[quad].size() == 0) begin
       fail($sformatf("bench has no ticket for quad 0x%03x", quad));
@@ -1265,13 +1273,10 @@ module rov_top_tb;
       end
     end
     for (int m = 0; m < PAIRS; m++) begin
-      ticket_return_t tickets;
       while (u_rasterizer.tickets_returned < longint'((2 * m + 2) * pending_entries)) begin
         @(negedge clk);
       end
-      while (u_rasterizer.next_return(tickets)) begin
-        note_return(tickets);
-      end
+      note_returns();
       if (m == 1) begin
         accepted_start = u_scoreboard.total_accepted;
         issued_start = u_scoreboard.total_issued;
@@ -2116,23 +2121,15 @@ module rov_top_tb;
     end
     u_rasterizer.push(make_stamp(position, 4'b1000));
     while (u_rasterizer.pending() > 0) begin
-      ticket_return_t tickets;
       @(negedge clk);
-      while (u_rasterizer.next_return(tickets)) begin
-        note_return(tickets);
-      end
+      note_returns();
       if (cycle > 2000) begin
         fail("stamps up to the guard were not taken");
         break;
       end
     end
     wait_cycles(20);
-    begin
-      ticket_return_t tickets;
-      while (u_rasterizer.next_return(tickets)) begin
-        note_return(tickets);
-      end
-    end
+    note_returns();
     expected = 3 * TICKET_LIMIT + 1;
     expect_register(REG_OUTSTANDING, expected, "OUTSTANDING at the guard");
     expect_register(REG_STATUS, 32'h0000_000F, "STATUS at the guard");
@@ -2175,12 +2172,7 @@ module rov_top_tb;
     // stage while the first waits to be taken, and must count both the retire
     // that frees the first and the ticket that the first then takes, so each
     // retire lets exactly one stamp through.
-    begin
-      ticket_return_t tickets;
-      while (u_rasterizer.next_return(tickets)) begin
-        note_return(tickets);
-      end
-    end
+    note_returns();
     get_tickets(position, 4'b0100);
     for (int p = 0; p < 3; p++) begin
       returns_before = u_rasterizer.tickets_returned;
@@ -2199,21 +2191,11 @@ module rov_top_tb;
                          quads[p], u_rasterizer.tickets_returned - returns_before));
         end
       end
-      begin
-        ticket_return_t tickets;
-        while (u_rasterizer.next_return(tickets)) begin
-          note_return(tickets);
-        end
-      end
+      note_returns();
     end
 
     // Resume on the same quads far past 255 tickets
-    begin
-      ticket_return_t tickets;
-      while (u_rasterizer.next_return(tickets)) begin
-        note_return(tickets);
-      end
-    end
+    note_returns();
     for (int p = 0; p < 4; p++) begin
       while (unused[quads[p]].size() > 0) begin
         push_invocation(quads[p], next_ticket(quads[p]), $urandom_range(0, 3));
@@ -2331,12 +2313,7 @@ module rov_top_tb;
                          u_rasterizer.tickets_returned - returns_before));
         end
       end
-      begin
-        ticket_return_t tickets;
-        while (u_rasterizer.next_return(tickets)) begin
-          note_return(tickets);
-        end
-      end
+      note_returns();
     end
 
     end_position(position, TICKET_LIMIT);
@@ -2363,13 +2340,10 @@ module rov_top_tb;
     int waited = 0;
     int quiet = 0;
     while (quiet < 8 && waited < 2000) begin
-      ticket_return_t tickets;
       @(negedge clk);
       waited++;
       quiet = (received[quad] >= expected) ? quiet + 1 : 0;
-      while (u_rasterizer.next_return(tickets)) begin
-        note_return(tickets);
-      end
+      note_returns();
     end
     if (received[quad] != expected) begin
       fail($sformatf("position %0d took %0d tickets where %0d fit under the guard", position, received[quad],
