@@ -75,6 +75,32 @@ rov_ticket,setup_slack_ns,0.02125
 rov_ticket,synth_cells,25091
 rov_ticket,timed_endpoints,37420
 rov_ticket,wire_length_um,355844
+rov_ticket_eco,bench_accepted_per_cycle,4
+rov_ticket_eco,bench_cycles,3060
+rov_ticket_eco,bench_eligible_latency_cycles,10
+rov_ticket_eco,bench_idle_end_ns,3604
+rov_ticket_eco,bench_idle_start_ns,604
+rov_ticket_eco,bench_issued_per_cycle,4
+rov_ticket_eco,bench_overlap_drain_per_cycle,1
+rov_ticket_eco,bench_random_accepted_per_cycle,2.783
+rov_ticket_eco,bench_random_issued_per_cycle,2.788
+rov_ticket_eco,bench_reorder_accepted_per_cycle,4
+rov_ticket_eco,bench_reorder_issued_per_cycle,4
+rov_ticket_eco,bench_workload_end_ns,2850
+rov_ticket_eco,bench_workload_start_ns,450
+rov_ticket_eco,cell_area_um2,5583.45
+rov_ticket_eco,core_area_um2,9076.46
+rov_ticket_eco,die_area_um2,9473.03
+rov_ticket_eco,eco_changed_cells,26
+rov_ticket_eco,excepted_endpoints,0
+rov_ticket_eco,exceptions,1
+rov_ticket_eco,hold_slack_ns,0.008114
+rov_ticket_eco,period_ns,1
+rov_ticket_eco,power_mw,7.16297
+rov_ticket_eco,setup_slack_ns,0.010702
+rov_ticket_eco,synth_cells,25923
+rov_ticket_eco,timed_endpoints,37420
+rov_ticket_eco,wire_length_um,355940
 rov_top,bench_accepted_per_cycle,4
 rov_top,bench_cycles,3060
 rov_top,bench_eligible_latency_cycles,10

@@ -114,6 +114,8 @@ input). The specification's section on timing at 1.0 GHz has the classes.
 | round | level | resized | swapped Vt | buffers added | moved | instances changed | equivalence | sign-off | record |
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS` (29 passed in `slice_eco1g_5`) | `slice_eco1g_2`, repeated in `slice_eco1g_3`, `slice_eco1g_4` and `slice_eco1g_5` |
+| 1 | `rov_ticket` | 3 | 18 | 3 (far loads of three data nets) | 2 | see the level's total | | | `ticket_eco1g_2` |
+| 2 | `rov_ticket` | 1 | 0 | 0 | 0 | 24 of 25,923 (0.09%) over both rounds, 26 in sign-off's count | pass | `SIGNOFF PASS`, 28 passed | `ticket_eco1g_2` |
 
 Slack after the round, from its sign-off run (ps; TNS is 0 wherever WNS is
 positive):
@@ -122,18 +124,21 @@ positive):
 |---|---|---|---|---|---|---|
 | 1 | `rov_slice` | func | +12.6, +95.7, +136.0 | 0 | +33.2, +18.5, +8.1 | 0 |
 | 1 | `rov_slice` | shift | +4,533.5, +4,668.0, +4,735.9 | 0 | +33.2, +18.5, +8.1 | 0 |
+| 2 | `rov_ticket` | func | +10.7, +97.4, +137.3 | 0 | +31.2, +18.6, +8.1 | 0 |
+| 2 | `rov_ticket` | shift | +4,556.9, +4,689.5, +4,761.9 | 0 | +31.2, +18.6, +8.1 | 0 |
 
 The slice's other sign-off figures at 1.0 GHz are clock skew 53.8 ps, port
 skew 24.7 ps against 50 ps, clock-pin slew 47.8 ps at TT, drop 0.90%, SLVT
 13.6%, routed utilization 56.4% and 35.30 mW. Its scan chains shift end to
-end on the ECO database. The ticket unit's round, constraints and sign-off
-configuration (`signoff/rov_ticket_eco.toml`) exist: besides the slice's
-repair, its round draws the registers of a leaf net whose clock pins read
-over 55 ps at TT in to within 8 um of its buffer, and gives the far loads of
-a data net over 288 ps of slew a buffer of their own (`eco/electrical.tcl`).
-It has been run only on the earlier base `ticket_route_3`, where it read
-setup +13.4 ps at SS and hold +8.0 ps at FF with the nets that it changed
-estimated, and not routed to a sign-off. The top has no round yet.
+end on the ECO database. The ticket unit's revision takes two rounds on `ticket_route_7`
+([record](runs/ticket_eco1g_2.rst)). Besides the slice's repair, a round
+draws in the registers of a leaf whose clock pins read over 60 ps at TT and
+gives the far loads of a data net over 288 ps of slew a buffer of their own
+(`eco/electrical.tcl`). Round 1 split three nets and swapped 18 cells' Vt,
+and round 2, on round 1's extracted wires, found no slew violation and
+resized one cell. Sign-off at 1.0 GHz gives `SIGNOFF PASS` with
+port skew 25.9 ps against 50 ps, clock-pin slew 59.2 ps at TT, worst data
+slew 0.2867 ns at SS, drop 0.20%, SLVT 6.9% and 7.163 mW. The top has no round yet.
 
 ## Open items
 
@@ -143,7 +148,7 @@ estimated, and not routed to a sign-off. The top has no round yet.
 - The top's last sign-off run is that of `top_route_2`, on the frozen RTL (`SIGNOFF OPEN`): setup -79.8 ps at SS, hold -46.7 ps at FF, 250 pins over the slew limit, clock-pin slew 270.8 ps on one counter flop's leaf, port skew 62.2 ps on two registers, and a drop of 6.72% against 2%. The [run record](runs/top_route_2.rst) has the detail.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
 - The hand-off rules now name the ECO revision's views of the slice and the ticket unit (the last round's database, GDS, a netlist written from it, its extracted parasitics and the ECO's constraints). `make handoff-eco` builds those and then stops, since the top has no ECO round; `make handoff` has not been run since, because the top has no final database on the current views.
-- The top was built again on the current partition views ([record](runs/top_grt_14.rst)). In `top_grt_12`, a crossbar path missed setup by 55.5 ps at global route. The tree stage's slew repair had put four SLVT buffers into the register tree's long branches, and the leaf balance took one of them, which drove registers and nine leaves, for a leaf, so its delay stages delayed those leaves too. Keeping that repair off the clock nets (`top_grt_13`) left one branch slow. It raised the balance target from 655 to 809 ps, added 2,300 hold buffers, and overflowed global route. In `top_grt_14` the leaf balance counts only buffers that drive registers alone. Global route ends without overflow at setup +0.9 ps and hold -16.9 ps, and its detailed route was still running when this revision landed.
+- The top was built again on the current partition views ([record](runs/top_grt_14.rst)). In `top_grt_12`, a crossbar path missed setup by 55.5 ps at global route. The tree stage's slew repair had put four SLVT buffers into the register tree's long branches, and the leaf balance took one of them, which drove registers and nine leaves, for a leaf, so its delay stages delayed those leaves too. Keeping that repair off the clock nets (`top_grt_13`) left one branch slow. It raised the balance target from 655 to 809 ps, added 2,300 hold buffers, and overflowed global route. In `top_grt_14` the leaf balance counts only buffers that drive registers alone. Global route ends without overflow at setup +0.9 ps and hold -16.9 ps. Built again on the rebuilt partitions (`top_route_5`), global route gave the same figures and detailed route ended clean. The timing ECO on the extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and +4.2 ps and +0.1 ps after its repair, with 17 pins over the slew limit and 5 clock pins over 60 ps at SS still left. Its route stood at 752 violations after two passes when this revision landed, so the top still has no sign-off on the current views.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 56.4% for the slice and 62.2% for the ticket unit, against 52% and 58% within 4 points, which they met at placement (57.5% and 65.6% before the partitions' rebuild).
 - The project's own checks across the hierarchy (flat timing, skew, the top's scan shift and idle power on final netlists) last ran on `slice_route_2`, `ticket_route_2` and `top_route_2`, where flat timing and skew fail with the figures in the table; they have not run on the rebuilt partitions, because the top has no final database on their views. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
