@@ -2,7 +2,7 @@
 
 ECO_DIR := $(CURDIR)/eco
 ECO_WORK := build/eco
-ECO_LEVELS := rov_slice rov_ticket
+ECO_LEVELS := rov_slice rov_ticket rov_top
 
 # A level's ECO runs in a flow variant of its own, so that the base's results stay as they are
 eco_make = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -35,10 +35,18 @@ ECO_ROUNDS_rov_slice := 1
 # 13 pins of a select net, which the round's repair had changed and judged on its estimate,
 # at up to 0.3419 ns at SS.
 ECO_ROUNDS_rov_ticket := 2
+ECO_ROUNDS_rov_top := 1
+
+# The top's round is eco/round.tcl with the detailed route of flow/eco_route_resume.tcl, and
+# it times the partitions by their 1.0 GHz views
+eco_round_script = $(or $(wildcard $(ECO_DIR)/$(1)/round.tcl),$(ECO_DIR)/round.tcl)
+eco_partition_views := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,$(ECO_WORK)/$(level)/$(level)_$(corner).lib) $(ECO_WORK)/$(level)/$(level).lef)
+eco_files_rov_top := $(ECO_DIR)/rov_top/round.tcl $(FLOW_DIR)/eco_route_resume.tcl $(eco_partition_views)
+eco_gds_needs_rov_top := $(foreach level,$(PARTITIONS),$(ECO_WORK)/$(level)/final.gds)
 
 eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/electrical.tcl $(ECO_DIR)/finish.tcl \
   $(FLOW_DIR)/eco_route.tcl $(ECO_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/config.mk \
-  $(wildcard $(ECO_DIR)/$(1)/*.sdc) $(SDC_DIR)/rov_modes.tcl
+  $(wildcard $(ECO_DIR)/$(1)/*.sdc) $(SDC_DIR)/rov_modes.tcl $(eco_files_$(1))
 eco_input = $(if $(filter 1,$(2)),build/$(1)/final.odb,$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/final.odb)
 eco_input_parasitics = $(if $(filter 1,$(2)),$(call eco_base_parasitics,$(1)),$(ECO_WORK)/$(1)/round$(shell expr $(2) - 1)/parasitics)
 
@@ -51,9 +59,9 @@ $(ECO_WORK)/$(1)/stamps/round$(2): $(call eco_input,$(1),$(2)) $(call eco_input_
 	$$(call stamp,$(call eco_input,$(1),$(2)) $(call eco_input_parasitics,$(1),$(2))/SS.spef $(call eco_files,$(1)))
 
 $(ECO_WORK)/$(1)/round$(2)/final.odb: $(ECO_WORK)/$(1)/stamps/round$(2) $(call eco_input,$(1),$(2)) \
-  $(call eco_input_parasitics,$(1),$(2))/SS.spef
+  $(call eco_input_parasitics,$(1),$(2))/SS.spef $(eco_files_$(1))
 	@mkdir -p $$(@D)
-	$(call eco_make,$(1)) run RUN_SCRIPT=$(ECO_DIR)/round.tcl RUN_LOG_NAME_STEM=eco_round$(2) \
+	$(call eco_make,$(1)) run RUN_SCRIPT=$(call eco_round_script,$(1)) RUN_LOG_NAME_STEM=eco_round$(2) \
 	  ECO_INPUT=$(CURDIR)/$(call eco_input,$(1),$(2)) ECO_PARASITICS=$(CURDIR)/$(call eco_input_parasitics,$(1),$(2)) \
 	  ECO_OUTPUT=$(CURDIR)/$$(@D)/routed.odb ECO_FILLERS=$(CURDIR)/$$(@D)/fillers.txt
 	$(call eco_make,$(1)) run RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=eco_finish$(2) \
@@ -74,7 +82,7 @@ $(foreach round,$(shell seq $(ECO_ROUNDS_$(1))),$(call eco_round_rules,$(1),$(ro
 $(ECO_WORK)/$(1)/final.odb: $(ECO_WORK)/$(1)/round$(ECO_ROUNDS_$(1))/final.odb
 	cp $$< $$@
 
-$(ECO_WORK)/$(1)/final.gds: $(ECO_WORK)/$(1)/final.odb
+$(ECO_WORK)/$(1)/final.gds: $(ECO_WORK)/$(1)/final.odb $(eco_gds_needs_$(1))
 	$(call eco_make,$(1)) run RUN_SCRIPT=$(ECO_DIR)/views.tcl RUN_LOG_NAME_STEM=eco_views \
 	  ECO_VIEW_ODB=$(CURDIR)/$$< ECO_VIEW_DEF=$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco/6_final.def
 	$(call eco_make,$(1)) do-gds
@@ -97,6 +105,27 @@ $(ECO_WORK)/$(1)/base.v: build/$(1)/final.odb
 endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
+
+# A partition's views at 1.0 GHz for the top's ECO, from its last round's database and
+# parasitics, written by flow/abstract.tcl under the ECO's constraints as the base's are: the
+# abstract, and Liberty in a session a corner, since with several loaded the fast view gets
+# the slow clock-to-output
+define eco_view_rules
+
+$(ECO_WORK)/$(1)/$(1).lef: $(ECO_WORK)/$(1)/final.odb $(ECO_WORK)/$(1)/final.spef $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco
+	cp $(ECO_WORK)/$(1)/final.odb $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco/6_final.odb
+	cp $(ECO_WORK)/$(1)/final.spef $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco/6_final.spef
+	$(foreach corner,slow typical fast,$(call eco_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl \
+	  RUN_LOG_NAME_STEM=eco_abstract_$(corner) CORNERS=$(corner) ROV_TIMING_VIEW=1;)
+	cp $(foreach corner,slow typical fast,$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco/$(1)_$(corner).lib) $(ECO_WORK)/$(1)/
+	cp $(FLOW_WORK)/$(1)/results/asap7/$(1)/eco/$(1).lef $$@
+
+$(foreach corner,slow typical fast,$(ECO_WORK)/$(1)/$(1)_$(corner).lib): $(ECO_WORK)/$(1)/$(1).lef
+
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call eco_view_rules,$(level))))
 
 .PHONY: eco-revision
 eco-revision: $(foreach level,$(ECO_LEVELS),$(ECO_WORK)/$(level)/final.gds $(ECO_WORK)/$(level)/base.v)

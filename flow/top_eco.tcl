@@ -8,8 +8,14 @@
 # ECO_ROOT_GATE  clock gate cell for the root gates
 # ECO_CLOCK_SLEW, ECO_CLOCK_BUFFER  clock-pin slew at the slow corner (ps) above which
 #                a pin gets a buffer of this cell beside it
+# ECO_SLEW_TARGET data slew on the extracted wires (ps) above which a net is mended
+# ECO_SLEW_SEGMENT, ECO_SLEW_REPEATER  the longest wire (um) to one load left without a
+#                repeater, and the repeater's cell
+# ECO_SLEW_MAX_DRIVE  the strongest drive to which a net's driver is swapped
 
 source [file join [file dirname [info script]] eco_common.tcl]
+# The top's detailed route resumes from an attempt that ended with violations
+source [file join [file dirname [info script]] eco_route_resume.tcl]
 
 # Extracted wires
 # Placement estimates missed what sign-off reads on the extracted wires (leaf clock nets
@@ -244,6 +250,128 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
 electrical_report "slew repaired"
+
+# Drivers too weak for their extracted wires
+# repair_design judges a net by its own estimate, and in top_route_5 it left 17 pins over
+# the 320 ps limit at the slow corner with the test pins held, on extracted wires that it
+# did not change: INVx1 cells of the crossbar and the retire stages, each driving one
+# partition pin 48 to 86 um away at up to 358.5 ps, and buffers with 75 to 185 um nets.
+# With the test pins free, the scan inputs' wires to the partitions, one buffer each over
+# 190 to 290 um, read 340 to 718 ps. A net that reads over ECO_SLEW_TARGET ps at any pin
+# is mended on the same extracted wire: one load further than ECO_SLEW_SEGMENT um from its
+# driver gets repeaters of ECO_SLEW_REPEATER evenly along the line between them; any other
+# net's driver is swapped for the next stronger cell of its kind and Vt (same pins, up to
+# drive ECO_SLEW_MAX_DRIVE, no register), measured again, until the net reads under the
+# target. What is left is listed, and sign-off's slew check judges it.
+proc drive_family {master} {
+  if {[regexp {^([A-Z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive f vt]} {
+    return [list $kind $drive $vt]
+  }
+  return ""
+}
+proc mterm_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+proc stronger_masters {master} {
+  set family [drive_family [$master getName]]
+  if {$family eq "" || [$master isSequential]} {
+    return {}
+  }
+  lassign $family kind drive vt
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      set other [drive_family [$cell getName]]
+      if {$other ne "" && [lindex $other 0] eq $kind && [lindex $other 2] eq $vt
+          && [lindex $other 1] > $drive && [lindex $other 1] <= $::env(ECO_SLEW_MAX_DRIVE)
+          && [mterm_names $cell] eq [mterm_names $master]} {
+        lappend found [list [lindex $other 1] [$cell getName] $cell]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -index 1 $found]] {lindex $item 2}]
+}
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+proc strengthen_drivers {block} {
+  set target $::env(ECO_SLEW_TARGET)
+  set over [dict create]
+  foreach pin [get_pins *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $target} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set over [get_full_name $net] $net
+      }
+    }
+  }
+  set resized 0
+  set repeaters 0
+  set left {}
+  dict for {name net} $over {
+    set before [net_worst_slew $net]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {$driver eq ""} {
+      lappend left [format "%s (from a port, %.1f ps)" $name $before]
+      continue
+    }
+    lassign [pin_center $driver] x0 y0
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      lassign [pin_center $load] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set count [expr {int(ceil($length / $::env(ECO_SLEW_SEGMENT))) - 1}]
+      if {$count > 0} {
+        # From the load back to the driver, each repeater driving the one after it
+        for {set k $count} {$k >= 1} {incr k -1} {
+          set f [expr {double($k) / ($count + 1)}]
+          set buffer [insert_buffer -load_pins [list $load] -buffer_cell $::env(ECO_SLEW_REPEATER) \
+            -location [list [expr {$x0 + ($x1 - $x0) * $f}] [expr {$y0 + ($y1 - $y0) * $f}]] \
+            -buffer_name eco_repeater -net_name eco_repeater_net]
+          set load [get_pins [get_full_name $buffer]/A]
+        }
+        incr repeaters $count
+        utl::info FLW 968 [format "%s: %.1f ps over %.0f um; %d repeaters of %s" \
+          $name $before $length $count $::env(ECO_SLEW_REPEATER)]
+        continue
+      }
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    set masters [stronger_masters $master]
+    if {![llength $masters]} {
+      lappend left [format "%s (%s, %.1f ps)" $name [$master getName] $before]
+      continue
+    }
+    foreach candidate $masters {
+      $inst swapMaster $candidate
+      set after [net_worst_slew $net]
+      if {$after <= $target} {
+        break
+      }
+    }
+    incr resized
+    utl::info FLW 967 [format "%s: %.1f ps with %s, %.1f ps with %s" \
+      $name $before [$master getName] $after [$candidate getName]]
+  }
+  utl::info FLW 966 "[dict size $over] nets over $target ps: $resized drivers resized, $repeaters repeaters added, [llength $left] left: [join $left {, }]"
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+strengthen_drivers $block
+set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
 
 # Setup, then hold with the hold buffers free, as eco_repair does. Timing read again after
 # a round, with every changed net estimated, was worse than the resizer's own (setup -18.8

@@ -1,20 +1,6 @@
-# rov_top: files, modes and test structures from the implementation
-
-[files]
-synth = "build/rov_top/synth.v"
-odb = "build/rov_top/final.odb"
-gds = "build/rov_top/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/rov_top.sdc"]
-vars = { ROV_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rov_top.sdc"]
-vars = { ROV_MODE = "shift" }
+# rov_top: test structures, crossings, supply feed points and allowed ports from the
+# implementation, which both revisions share; each revision's configuration names its files
+# and modes
 
 # Scan
 [[inserted]]

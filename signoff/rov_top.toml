@@ -1,6 +1,22 @@
 include = ["signoff/rov_top.limits.toml", "signoff/rov_top.flow.toml"]
 design = "design.json"
 
+[files]
+synth = "build/rov_top/synth.v"
+odb = "build/rov_top/final.odb"
+gds = "build/rov_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rov_top.sdc"]
+vars = { ROV_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rov_top.sdc"]
+vars = { ROV_MODE = "shift" }
+
 # The kit's model of this macro has other pin names; ours follows the LEF
 [[macro]]
 name = "fakeregfile_64x64"

@@ -87,12 +87,25 @@ export ROV_GRT_SCRIPTS = $(FLOW_DIR)/top_clock_procs.tcl
 # 75 ps at the slow corner get a BUFx8 beside them, and delay buffers ahead of each root
 # gate balance its partition against the top's registers through the partition's view.
 export ECO_ROOT_GATE = ICGx4_ASAP7_75t_R
-export ECO_CLOCK_SLEW = 75
+# top_route_5's ECO left 5 clock pins between 60 and 72.6 ps at the slow corner with 75,
+# against sign-off's 60 ps at the typical corner
+export ECO_CLOCK_SLEW = 65
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+# Nets whose extracted wires read over 290 ps of slew at the slow corner, against the
+# limit of 320 ps, which repair_design left in top_route_5 (17 pins with the test pins
+# held, 64 nets with them free): one load over 100 um away gets BUFx6f repeaters, other
+# drivers a stronger cell up to drive 6
+export ECO_SLEW_TARGET = 290
+export ECO_SLEW_SEGMENT = 100
+export ECO_SLEW_REPEATER = BUFx6f_ASAP7_75t_R
+export ECO_SLEW_MAX_DRIVE = 6
 # The ECO on extracted wires adds about 240 cells, and its route still fell from 25 to 16
 # violations in its last two passes at iteration 16 (top_eco_2), so it gets 32. Its new
 # cells now keep a site free on each side.
 export ECO_ROUTE_ITERATIONS = 32
+# top_route_5's ECO route stopped twice on DRT-1231 and then ended with 2 shorts after 32
+# iterations; an attempt that ends with violations now hands its database to the next
+export ECO_ROUTE_RETRIES = 6
 
 # Finishing
 # The partitions' own GDS goes into the top's

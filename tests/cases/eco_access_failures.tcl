@@ -1,10 +1,12 @@
 # The timing ECO's reading of the router's DRT-1231 lines (flow/eco_route.tcl), on any
 # database: a line that names a pin of the block, with its brackets escaped or not, gives
 # its instance; a line that names nothing in the block, a log without such a line and a
-# missing log each stop with an error.
+# missing log each stop with an error. The top's reading of a violation report
+# (flow/eco_route_resume.tcl), from which an attempt that ended with violations hands their
+# nets to the next, is tested alike.
 #   ECO_TEST_ODB=DATABASE ECO_TEST_WORK=FOLDER openroad -no_init -exit tests/cases/eco_access_failures.tcl
 
-source [file join [file dirname [info script]] .. .. flow eco_route.tcl]
+source [file join [file dirname [info script]] .. .. flow eco_route_resume.tcl]
 read_db $::env(ECO_TEST_ODB)
 set block [ord::get_db_block]
 set work $::env(ECO_TEST_WORK)
@@ -61,6 +63,49 @@ foreach {case lines} [list \
     puts "PASS  $case: stopped with $message"
   } else {
     puts "FAIL  $case: read [llength $message] instances where it should stop"
+    incr failures
+  }
+}
+# The violation report of an attempt that ended with violations: the nets that it names
+# are read, and a report that names no net of the block, or none at all, stops the ECO
+set net ""
+foreach candidate [$block getNets] {
+  if {![$candidate isSpecial] && [string match {*\[*} [$candidate getName]]} {
+    set net $candidate
+    break
+  }
+}
+if {$net eq ""} {
+  puts "FAIL  no net with a bus bit in its name to test with"
+  exit 1
+}
+set net_name [$net getName]
+set report $work/violations.rpt
+write_log $report [list "violation type: Short" "\tsrcs: net:$net_name net:$net_name" \
+  "\tbbox = ( 1.0, 2.0 ) - ( 1.1, 2.1 ) on Layer M5"]
+if {[catch {violation_nets $block $report} found]} {
+  puts "FAIL  violations: the report naming $net_name stopped: $found"
+  incr failures
+} elseif {$found ne [list $net_name]} {
+  puts "FAIL  violations: read $found for $net_name"
+  incr failures
+} else {
+  puts "PASS  violations: the report's net read as $net_name"
+}
+foreach {case lines} [list \
+    unknown_net [list "violation type: Short" "\tsrcs: net:u_nowhere.net\\\[3\\\] net:$net_name"] \
+    no_net [list "violation type: Short" "\tsrcs: obs:M5 inst:u_nowhere"] \
+    empty [list "" "\tbbox = ( 1.0, 2.0 ) - ( 1.1, 2.1 ) on Layer M5"] \
+    missing {}] {
+  set report $work/violations_$case.rpt
+  file delete $report
+  if {$case ne "missing"} {
+    write_log $report $lines
+  }
+  if {[catch {violation_nets $block $report} message]} {
+    puts "PASS  violations $case: stopped with $message"
+  } else {
+    puts "FAIL  violations $case: read $message where it should stop"
     incr failures
   }
 }
