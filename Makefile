@@ -44,7 +44,8 @@ ci-floorplan: build/rov_slice/placed.odb
 # first because the top's check of levels reads their runs; then the ECO revision, whose
 # first round reads the base's sign-off parasitics, and the command on each level that has
 # an ECO configuration; then the project's own checks. A failing level or check does not
-# stop the others. The top has no ECO round yet (ECO_LEVELS in eco/eco.mk).
+# stop the others. The top's ECO configuration reads the partitions' ECO runs, so it comes
+# after them (ECO_LEVELS in eco/eco.mk).
 OWN_CHECKS ?= structure-checks timing-checks
 
 signoff: gds abstracts

@@ -18,10 +18,11 @@ handoff_base_rov_slice := build/rov_slice/final.odb build/rov_slice/final.gds $(
 handoff_base_rov_ticket := build/rov_ticket/final.odb build/rov_ticket/final.gds $(call flow_results,rov_ticket)/6_final.v $(call flow_results,rov_ticket)/6_final.spef constraints/rov_ticket.sdc build/rov_ticket/rov_ticket.lef
 handoff_base_rov_top := build/rov_top/final.odb build/rov_top/final.gds $(call flow_results,rov_top)/6_final.v $(call flow_results,rov_top)/6_final.spef constraints/rov_top.sdc -
 # The ECO revision's partitions: the last round's database, GDS, netlist and parasitics
-# (eco/eco.mk) with the ECO's constraints. The top has no ECO round yet, so its row is empty.
+# (eco/eco.mk) with the ECO's constraints; the top's likewise, timed through the partitions'
+# 1.0 GHz views
 handoff_eco_rov_slice := build/eco/rov_slice/final.odb build/eco/rov_slice/final.gds build/eco/rov_slice/final.v build/eco/rov_slice/final.spef eco/rov_slice/rov_slice_eco.sdc -
 handoff_eco_rov_ticket := build/eco/rov_ticket/final.odb build/eco/rov_ticket/final.gds build/eco/rov_ticket/final.v build/eco/rov_ticket/final.spef eco/rov_ticket/rov_ticket_eco.sdc -
-handoff_eco_rov_top :=
+handoff_eco_rov_top := build/eco/rov_top/final.odb build/eco/rov_top/final.gds build/eco/rov_top/final.v build/eco/rov_top/final.spef eco/rov_top/rov_top_eco.sdc -
 
 handoff_field = $(word $(3),$(handoff_$(1)_$(2)))
 handoff_ready = $(filter 6,$(words $(handoff_$(1)_$(2))))
