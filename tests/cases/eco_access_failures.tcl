@@ -12,17 +12,18 @@ set block [ord::get_db_block]
 set work $::env(ECO_TEST_WORK)
 file mkdir $work
 
-set inst ""
-foreach candidate [$block getInsts] {
-  if {[string match {*\[*} [$candidate getName]]} {
-    set inst $candidate
-    break
+# The first signal net or instance whose name matches, or the test stops
+proc first_named {objects pattern what {signal 0}} {
+  foreach object $objects {
+    if {[string match $pattern [$object getName]] && !($signal && [$object isSpecial])} {
+      return $object
+    }
   }
-}
-if {$inst eq ""} {
-  puts "FAIL  no instance with a bus bit in its name to test with"
+  puts "FAIL  no $what to test with"
   exit 1
 }
+
+set inst [first_named [$block getInsts] {*\[*} "instance with a bus bit in its name"]
 set name [$inst getName]
 set plain [string map {"\\\[" "\[" "\\\]" "\]"} $name]
 
@@ -68,17 +69,8 @@ foreach {case lines} [list \
 }
 # The violation report of an attempt that ended with violations: the nets that it names
 # are read, and a report that names no net of the block, or none at all, stops the ECO
-set net ""
-foreach candidate [$block getNets] {
-  if {![$candidate isSpecial] && [string match {*\[*} [$candidate getName]]} {
-    set net $candidate
-    break
-  }
-}
-if {$net eq ""} {
-  puts "FAIL  no net with a bus bit in its name to test with"
-  exit 1
-}
+# A net whose bus bit is escaped, as the router prints it
+set net [first_named [$block getNets] {*\\\[*} "signal net with an escaped bus bit in its name" 1]
 set net_name [$net getName]
 set report $work/violations.rpt
 write_log $report [list "violation type: Short" "\tsrcs: net:$net_name net:$net_name" \
