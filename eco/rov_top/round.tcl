@@ -4,11 +4,22 @@
 # after it, in place of its eco_detailed_route. The partitions' rounds keep eco/round.tcl
 # as it stands.
 
+# The round asks for 64 iterations; each attempt here ends at ECO_ROUTE_ITERATIONS (the
+# base's top ECO setting), and the next attempt starts from its database where violations
+# are left.
 proc load_resume_after {command code result op} {
   if {[file tail [lindex $command end]] eq "eco_route.tcl"} {
     trace remove execution source leave load_resume_after
     uplevel #0 [list source $::env(FLOW_DIR)/eco_route_resume.tcl]
-    utl::info FLW 965 "the detailed route resumes from an attempt that ends with violations"
+    rename ::eco_detailed_route ::eco_detailed_route_resume
+    proc ::eco_detailed_route {block route_args} {
+      set at [lsearch -exact $route_args -droute_end_iter]
+      if {$at >= 0} {
+        set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $::env(ECO_ROUTE_ITERATIONS)]
+      }
+      return [eco_detailed_route_resume $block $route_args]
+    }
+    utl::info FLW 965 "the detailed route resumes from an attempt that ends with violations, each attempt at most $::env(ECO_ROUTE_ITERATIONS) iterations"
   }
 }
 trace add execution source leave load_resume_after
