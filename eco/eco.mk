@@ -41,7 +41,8 @@ ECO_ROUNDS_rov_top := 1
 # it times the partitions by their 1.0 GHz views
 eco_round_script = $(or $(wildcard $(ECO_DIR)/$(1)/round.tcl),$(ECO_DIR)/round.tcl)
 eco_partition_views := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,$(ECO_WORK)/$(level)/$(level)_$(corner).lib) $(ECO_WORK)/$(level)/$(level).lef)
-eco_files_rov_top := $(ECO_DIR)/rov_top/round.tcl $(FLOW_DIR)/eco_route_resume.tcl $(eco_partition_views)
+eco_files_rov_top := $(ECO_DIR)/rov_top/round.tcl $(FLOW_DIR)/eco_route_resume.tcl $(FLOW_DIR)/top_grt_pre.tcl \
+  $(eco_partition_views)
 eco_gds_needs_rov_top := $(foreach level,$(PARTITIONS),$(ECO_WORK)/$(level)/final.gds)
 
 eco_files = $(ECO_DIR)/round.tcl $(ECO_DIR)/read_extracted.tcl $(ECO_DIR)/electrical.tcl $(ECO_DIR)/finish.tcl \

@@ -81,7 +81,7 @@ eco_script_rov_ticket := $(FLOW_DIR)/eco.tcl
 eco_script_rov_top := $(FLOW_DIR)/top_eco.tcl
 eco_sources_rov_slice := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/gate_buffers.tcl $(FLOW_DIR)/top_extract.tcl
 eco_sources_rov_ticket := $(eco_sources_rov_slice)
-eco_sources_rov_top := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_route_resume.tcl $(FLOW_DIR)/top_clock_procs.tcl $(FLOW_DIR)/rename_nets.tcl $(FLOW_DIR)/top_extract.tcl
+eco_sources_rov_top := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_route_resume.tcl $(FLOW_DIR)/top_grt_pre.tcl $(FLOW_DIR)/top_clock_procs.tcl $(FLOW_DIR)/rename_nets.tcl $(FLOW_DIR)/top_extract.tcl
 
 define level_rules
 

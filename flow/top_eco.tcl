@@ -17,6 +17,25 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # The top's detailed route resumes from an attempt that ended with violations
 source [file join [file dirname [info script]] eco_route_resume.tcl]
 
+# Guides of every net planned again before the detailed route
+# The incremental global route, in a session without the flow's layer settings, sent the
+# ECO's changed nets around the partitions: in top_route_6, 64 nets were routed at over 2.5
+# times their pins' span, up to 10.5 times (none over 3.3 before the ECO), with up to 2.4 ns
+# of slew and -1,576 ps of setup at SS in the final report. The guides of five of them,
+# repeater and leaf nets whose pins lie on one row of the channel, spanned 155 to 161 um of
+# the die's 164 um height. A full global route with the flow's routing layers and
+# adjustments (flow/top_grt_pre.tcl, the global route's hook) gave those five guides within
+# 13 um of their pins' span. The detailed route still routes only
+# the nets whose wires the ECO destroyed; the others keep their wires.
+rename eco_detailed_route eco_detailed_route_resumed
+proc eco_detailed_route {block route_args} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source $::env(FLOW_DIR)/top_grt_pre.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+  return [eco_detailed_route_resumed $block $route_args]
+}
+
 # Extracted wires
 # Placement estimates missed what sign-off reads on the extracted wires (leaf clock nets
 # with 6.7 kohm on lower metals among them), so the routed wires are extracted and read at

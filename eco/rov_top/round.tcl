@@ -6,7 +6,7 @@
 
 # The round asks for 64 iterations; each attempt here ends at ECO_ROUTE_ITERATIONS (the
 # base's top ECO setting), and the next attempt starts from its database where violations
-# are left.
+# are left. Before the first, a full global route plans every net's guides again.
 proc load_resume_after {command code result op} {
   if {[file tail [lindex $command end]] eq "eco_route.tcl"} {
     trace remove execution source leave load_resume_after
@@ -17,6 +17,12 @@ proc load_resume_after {command code result op} {
       if {$at >= 0} {
         set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $::env(ECO_ROUTE_ITERATIONS)]
       }
+      # Every net's guides planned again, as in the base's top ECO (flow/top_eco.tcl), since
+      # the incremental global route sent changed nets around the partitions
+      set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+      source $::env(FLOW_DIR)/top_grt_pre.tcl
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
       return [eco_detailed_route_resume $block $route_args]
     }
     utl::info FLW 965 "the detailed route resumes from an attempt that ends with violations, each attempt at most $::env(ECO_ROUTE_ITERATIONS) iterations"
