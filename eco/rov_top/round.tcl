@@ -7,6 +7,9 @@
 # The round asks for 64 iterations; each attempt here ends at ECO_ROUTE_ITERATIONS (the
 # base's top ECO setting), and the next attempt starts from its database where violations
 # are left. Before the first, a full global route plans every net's guides again.
+set eco_access_known [list \
+  {u_crossbar.g_port\[3\].u_port.g_entry\[0\].entry_write\[154\]$_DFF_P_} \
+  {u_status.g_slice\[3\].u_writes_out.count\[8\]$_SDFF_PP0_}]
 proc load_resume_after {command code result op} {
   if {[file tail [lindex $command end]] eq "eco_route.tcl"} {
     trace remove execution source leave load_resume_after
@@ -17,6 +20,23 @@ proc load_resume_after {command code result op} {
       if {$at >= 0} {
         set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $::env(ECO_ROUTE_ITERATIONS)]
       }
+      # The router found no access point at these two pins in every route of the top's ECO
+      # so far (top_route_5, top_route_6, top_route_7), each time on an attempt that then
+      # had to start again; their instances' nets are routed again from the first attempt
+      set destroyed 0
+      foreach name $::eco_access_known {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          utl::error FLW 964 "no instance $name to unroute"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            incr destroyed [destroy_wire $net]
+          }
+        }
+      }
+      utl::info FLW 963 "$destroyed nets unrouted on [llength $::eco_access_known] instances known to lack an access point"
       # Every net's guides planned again, as in the base's top ECO (flow/top_eco.tcl), since
       # the incremental global route sent changed nets around the partitions
       set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
