@@ -108,6 +108,14 @@ export ECO_ROUTE_ITERATIONS = 32
 export ECO_ROUTE_RETRIES = 6
 
 # Finishing
+# Nets that the ECO's route ran over 2.5 times their pins' span (92 in top_route_7, up to
+# 14.3 times; none over 3.3 before the ECO) are routed again on guides that a full global
+# route plans in a session of its own (flow/top_reroute.tcl, with flow/top_detours.py,
+# flow/eco_route_resume.tcl and flow/top_grt_pre.tcl)
+export ROV_REROUTE_SCRIPTS = $(FLOW_DIR)/top_reroute.tcl \
+  $(FLOW_DIR)/eco_route_resume.tcl \
+  $(FLOW_DIR)/top_grt_pre.tcl
+export ROV_DETOUR_RATIO = 2.5
 # The partitions' own GDS goes into the top's
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_post.tcl
 export ROV_FINAL_SCRIPTS = $(FLOW_DIR)/final_post.tcl \
