@@ -67,3 +67,4 @@ ticket_clock_1,67f2f8a,rov_ticket,"clock arrivals on ticket_route_7 by word: mea
 ticket_eco1g_2,f296653,rov_ticket,"both 1.0 GHz rounds on ticket_route_7: round 1 split three data nets' far loads (3 added, 3 resized, 18 Vt swaps, 2 moved), round 2 resized one cell; whole ECO sign-off SIGNOFF PASS (28 passed), equiv and frozen pass, 24 cells or 0.09% changed, SLVT 6.9%",10.7,0.0,8.1,0,0,
 top_route_5,f3d9fe8,rov_top,"the top on the views of slice_route_6 and ticket_route_7: global route equal to top_grt_14 (setup +0.9 ps, hold -16.9 ps); detailed route ended clean (about 1 h 45 min on 8 threads); the timing ECO on extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and after repair +4.2 ps and +0.1 ps with 17 slew violations and 5 clock pins over 60 ps at SS (208 cells added); its route met DRT-1231 once and stood at 752 violations after two passes when the session ended, so no sign-off ran",4.2,0.0,0.1,0,752,
 top_route_6,86766db,rov_top,"the top's timing ECO on top_route_5's routed database with drivers mended on extracted wires (41 resized, 32 repeaters) and clock pins buffered over 65 ps: repaired to setup +4.2 ps and hold +0.1 ps on its own reading, routed clean on the third attempt after DRT-1231 twice; the final report read setup -1576.3 ps at SS and 72 slew violations, since the incremental global route sent 64 changed nets around the partitions (routed up to 10.5 times their span); sign-off stopped",-1576.3,-292538.6,-1496.9,0,0,
+top_route_7,c23d79e,rov_top,"the top's timing ECO again, with a full global route after the incremental one in the same session: the same repair, DRT-1231 twice at the same two pins, routed clean on the third attempt; the guides stayed as they were (92 nets routed over 2.5 times their span, up to 14.3 times) and the final report read setup -1423.9 ps at SS with 153 slew violations; no sign-off",-1423.9,-579214.0,-1239.9,0,0,

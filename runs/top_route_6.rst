@@ -60,4 +60,17 @@ The top's ECO now plans every net's guides with a full global route, with
 the flow's layer settings, after its incremental one and before the detailed
 route, which still routes only the nets whose wires the ECO destroyed
 (``flow/top_eco.tcl``). The top's 1.0 GHz round does the same
-(``eco/rov_top/round.tcl``). The run with that fix is ``top_route_7``.
+(``eco/rov_top/round.tcl``).
+
+``top_route_7`` ran the ECO again with that change (commit c23d79e). Repair and
+the DRT-1231 retries were the same, and the third attempt routed clean, but the
+guides stayed as they were: the global route that follows the incremental one
+in the same session did not plan the destroyed nets again. 92 nets ran over 2.5
+times their pins' span, up to 14.3 times, and the final report read setup
+-1423.9 ps at SS with 153 slew violations. The finishing stage of the top now
+reads the ECO's routed database in a session of its own, destroys the wires of
+every net routed over 2.5 times its pins' span, plans every net's guides with a
+full global route there, as the session that read the five nets above did, and
+routes those nets again (``flow/top_reroute.tcl``, commit 867a37d). The
+in-session global route of ``flow/top_eco.tcl`` stays, since removing it would
+run the ECO again.

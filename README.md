@@ -138,7 +138,23 @@ gives the far loads of a data net over 288 ps of slew a buffer of their own
 and round 2, on round 1's extracted wires, found no slew violation and
 resized one cell. Sign-off at 1.0 GHz gives `SIGNOFF PASS` with
 port skew 25.9 ps against 50 ps, clock-pin slew 59.2 ps at TT, worst data
-slew 0.2867 ns at SS, drop 0.20%, SLVT 6.9% and 7.163 mW. The top has no round yet.
+slew 0.2867 ns at SS, drop 0.20%, SLVT 6.9% and 7.163 mW.
+
+The top's round is written but has not run, since the top has no signed-off
+base yet: `eco/rov_top` holds its constraints at 1.0 GHz and 500 MHz with the
+base's budgets in picoseconds, its configuration, and a round that is
+`eco/round.tcl` with the top's detailed route (attempts that resume from one
+that ended with violations, a full global route first, and the two instances
+whose pins lacked an access point in every top ECO route unrouted from the
+start). `eco/eco.mk` writes the partitions' 1.0 GHz views from their last
+rounds, one corner a session, and `signoff/rov_top_eco.toml` times the top
+through them, reads their ECO runs for its levels check, and allows 592 changed
+cells (3% of the base's 19,744). On the routed top before its base ECO, with
+the pre-ECO extraction, the round's own reading was setup -84.2 ps at SS
+before repair and -15.7 ps after (two scan inputs' 290 um wires into the
+ticket unit, which the base's ECO now gives repeaters), and hold -5.1 ps at
+FF on an L2 bank's ready into a status register, which its hold repair did not
+remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 
 ## Open items
 
@@ -156,7 +172,13 @@ slew 0.2867 ns at SS, drop 0.20%, SLVT 6.9% and 7.163 mW. The top has no round y
 - The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines of the retire stages. A mutant that holds the main-gate enable or an enable copy's AND at 1 still passes every run of the sign-off bench, since nothing at the ports shows it and that bench may not look inside the design. `make check-gating` runs the bench's idle and latency runs inside a wrapper that watches the top's gates by hierarchical reference. It fails a main gate that passes an edge with no retire to take or pass on, a retire ready that reaches a partition on an edge that its gate holds back, and any root or retire stage clock that runs in the idle run's quiet window. On copies of the RTL with the main-gate enable held at 1, with the ticket unit's or the slice's enable copy held at 1 in the AND with its ready, and with the copies loaded a cycle late, all twelve runs of the sign-off bench passed and both gating runs failed. `make check-gating-bad` repeats this on one copy with the first three and slice 2's root gate held open. The AND with the slice's enable copy in the stage's own take still passes both, because it differs only while a slice offers a retire with its gate closed, which no run reaches.
 - The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
 - The SRAM has only a typical timing view, so every figure on its paths is an estimate.
-- `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values. It also pairs two new bench sequences, which share a wait for the shaders' queues to empty, and the top ECO's repair round with the shared `eco_repair`, which the top's ECO no longer calls because that proc estimates every wire again. Changing the shared proc would rerun the signed-off slice's ECO and everything above it. The partitions' ECO now carries its own copy of the top ECO's estimate of the nets that an edit changed (`flow/eco.tcl` and `flow/top_eco.tcl`), since moving it into the shared `flow/eco_common.tcl` would rerun both partitions' signed-off ECOs. It also pairs the timing ECO's draw-in of a leaf's registers to its buffer (`flow/eco.tcl`) with the tree stage's (`flow/gate_buffers_drawn.tcl`); one shared procedure would serve both, and moving it would change the ticket unit's tree stage inputs and rerun it from there, which was not done in the session that wrote it. Two more pairs come from this revision's changes. The routed-slew step's far-load split (`flow/routed_slew.tcl`) repeats the ECO round's (`eco/electrical.tcl`). The top's walk up the clock network (`tree_nets` in `flow/top_clock_procs.tcl`) repeats a partition hook's driver lookup (`flow/cts_post_gates.tcl`). One shared procedure would serve each pair. Moving either would change the inputs of a stage that has already run: the ticket unit's finishing stage and 1.0 GHz round, or a partition's tree stage. That move was not made in the session that wrote them.
+- `duplicates` pairs the clock-tree sections of the slice's and the ticket unit's `config.mk`, which set the same hooks with each level's own values. It also pairs two new bench sequences, which share a wait for the shaders' queues to empty, and the top ECO's repair round with the shared `eco_repair`, which the top's ECO no longer calls because that proc estimates every wire again. Changing the shared proc would rerun the signed-off slice's ECO and everything above it. The partitions' ECO now carries its own copy of the top ECO's estimate of the nets that an edit changed (`flow/eco.tcl` and `flow/top_eco.tcl`), since moving it into the shared `flow/eco_common.tcl` would rerun both partitions' signed-off ECOs. It also pairs the timing ECO's draw-in of a leaf's registers to its buffer (`flow/eco.tcl`) with the tree stage's (`flow/gate_buffers_drawn.tcl`); one shared procedure would serve both, and moving it would change the ticket unit's tree stage inputs and rerun it from there, which was not done in the session that wrote it. Two more pairs come from this revision's changes. The routed-slew step's far-load split (`flow/routed_slew.tcl`) repeats the ECO round's (`eco/electrical.tcl`). The top's walk up the clock network (`tree_nets` in `flow/top_clock_procs.tcl`) repeats a partition hook's driver lookup (`flow/cts_post_gates.tcl`). One shared procedure would serve each pair. Moving either would change the inputs of a stage that has already run: the ticket unit's finishing stage and 1.0 GHz round, or a partition's tree stage. That move was not made in the session that wrote them. This revision adds three more. The top's resuming detailed route
+(`flow/eco_route_resume.tcl`) repeats the reading of a DRT-1231 log and the
+attempt's session of `flow/eco_route.tcl`, which the partitions' signed-off
+ECO stages and rounds hash; the top's 1.0 GHz constraints
+(`eco/rov_top/rov_top_eco.sdc`) are the base's with the periods changed, as
+the partitions' are; and the gating bench (`tb/rov_top_gating_tb.sv`) pairs
+by shape with the register block's local parameters.
 
 ## RTL freeze
 
@@ -204,11 +226,11 @@ a ready port idles, and the timing of the enable copies.
 | `make abstracts` | the partitions' LEF and Liberty views for the top, one corner a session |
 | `make handoff-base`, `make handoff` | the hand-off views of the base revision, or of both revisions, under `build/handoff`, each checked at the end (`make check-handoff-bad` must fail that check) |
 | `make ir-estimate` | an estimate of the top grid's static drop over its global route, at the sign-off feed points and the partitions' recorded power |
-| `make signoff` | every level to GDS, then `signoff run` on each level, the ECO revision of the levels that have one (the slice and the ticket unit) with `signoff run` on their ECO configurations, and the project's own checks |
+| `make signoff` | every level to GDS, then `signoff run` on each level, the ECO revision of every level with `signoff run` on its ECO configuration (the top's after the partitions'), and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
 | `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power), each with a `-bad` target that must fail |
 | `make clock-report-rov_slice`, `clock-report-rov_ticket` | every register's clock arrival on a partition's final database, one corner a session |
-| `make check-eco-retry` | the timing ECO's reading of the router's DRT-1231 lines, on the placed slice, with the bad lines that must stop it |
+| `make check-eco-retry` | the timing ECO's reading of the router's DRT-1231 lines and of its violation reports, on the placed slice, with the bad lines and reports that must stop it |
 
 Each level's runs use a fixed number of threads (four for the slice and
 eight for the ticket unit and the top), since detailed routing repeats exactly only
