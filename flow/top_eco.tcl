@@ -17,16 +17,15 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # The top's detailed route resumes from an attempt that ended with violations
 source [file join [file dirname [info script]] eco_route_resume.tcl]
 
-# Guides of every net planned again before the detailed route
-# The incremental global route, in a session without the flow's layer settings, sent the
-# ECO's changed nets around the partitions: in top_route_6, 64 nets were routed at over 2.5
-# times their pins' span, up to 10.5 times (none over 3.3 before the ECO), with up to 2.4 ns
-# of slew and -1,576 ps of setup at SS in the final report. The guides of five of them,
-# repeater and leaf nets whose pins lie on one row of the channel, spanned 155 to 161 um of
-# the die's 164 um height. A full global route with the flow's routing layers and
-# adjustments (flow/top_grt_pre.tcl, the global route's hook) gave those five guides within
-# 13 um of their pins' span. The detailed route still routes only
-# the nets whose wires the ECO destroyed; the others keep their wires.
+# A full global route before the detailed route
+# In top_route_6 the incremental global route sent the ECO's changed nets around the
+# partitions: 64 nets ran over 2.5 times their pins' span, up to 10.5 times (none over 3.3
+# before the ECO), with up to 2.4 ns of slew and -1,576 ps of setup at SS in the final
+# report, and the guides of five of them spanned 155 to 161 um of the die's 164 um height.
+# This full global route with the flow's layer settings (flow/top_grt_pre.tcl) was added
+# for that, and in top_route_7 it left the guides as they were (92 nets over 2.5 times, up
+# to 14.3). The finishing stage's reroute (flow/top_reroute.tcl) did not remove them either
+# (top_route_8); the cause is open.
 rename eco_detailed_route eco_detailed_route_resumed
 proc eco_detailed_route {block route_args} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

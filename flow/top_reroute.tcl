@@ -1,15 +1,17 @@
 # Nets of the top's timing ECO that its route sent around the partitions, routed again
 #
-# The ECO's incremental global route gave changed nets guides across the die: in
-# top_route_6, 64 nets ran over 2.5 times their pins' span (up to 10.5 times, 2.4 ns of slew
-# and -1,576 ps of setup at SS in the final report), and in top_route_7 the full global route
-# that flow/top_eco.tcl then runs in the same session left the guides as they were (92 such
-# nets, up to 14.3 times). A full global route in a session of its own, with the flow's
-# routing layers and adjustments (flow/top_grt_pre.tcl), gave five such nets guides within
-# 6 um of their pins' span. This step reads the ECO's routed database, destroys the wires of
-# every net that runs over ROV_DETOUR_RATIO times its pins' span (flow/top_detours.py),
-# plans every net's guides so, and routes those nets in the ECO's attempts
-# (flow/eco_route_resume.tcl). Every other net keeps its wire.
+# The ECO's route ran changed nets far from their pins: in top_route_6, 64 nets ran over 2.5
+# times their pins' span (up to 10.5 times, 2.4 ns of slew and -1,576 ps of setup at SS in
+# the final report), and in top_route_7, with a full global route after the incremental one
+# in the same session, 92 nets (up to 14.3 times). A session that read the ECO's database
+# with the technology LEF alone, and no load.tcl, Liberty or constraints, gave five such
+# nets guides within 6 um of their pins' span from a full global route with the flow's
+# routing layers and adjustments (flow/top_grt_pre.tcl). This step reads the ECO's routed
+# database, destroys the wires of every net that runs over ROV_DETOUR_RATIO times its pins'
+# span (flow/top_detours.py), plans every net's guides with such a global route, and routes
+# those nets in the ECO's attempts (flow/eco_route_resume.tcl). Every other net keeps its
+# wire. In top_route_8 its guides detoured as the ECO's had (70 nets still over 2.5 times,
+# up to 13.7), so the step does not yet do what it is for; the cause is open.
 #
 # ECO_INPUT          the ECO's routed database (build/rov_top/eco.odb)
 # ECO_OUTPUT         database written after the route

@@ -68,3 +68,4 @@ ticket_eco1g_2,f296653,rov_ticket,"both 1.0 GHz rounds on ticket_route_7: round 
 top_route_5,f3d9fe8,rov_top,"the top on the views of slice_route_6 and ticket_route_7: global route equal to top_grt_14 (setup +0.9 ps, hold -16.9 ps); detailed route ended clean (about 1 h 45 min on 8 threads); the timing ECO on extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and after repair +4.2 ps and +0.1 ps with 17 slew violations and 5 clock pins over 60 ps at SS (208 cells added); its route met DRT-1231 once and stood at 752 violations after two passes when the session ended, so no sign-off ran",4.2,0.0,0.1,0,752,
 top_route_6,86766db,rov_top,"the top's timing ECO on top_route_5's routed database with drivers mended on extracted wires (41 resized, 32 repeaters) and clock pins buffered over 65 ps: repaired to setup +4.2 ps and hold +0.1 ps on its own reading, routed clean on the third attempt after DRT-1231 twice; the final report read setup -1576.3 ps at SS and 72 slew violations, since the incremental global route sent 64 changed nets around the partitions (routed up to 10.5 times their span); sign-off stopped",-1576.3,-292538.6,-1496.9,0,0,
 top_route_7,c23d79e,rov_top,"the top's timing ECO again, with a full global route after the incremental one in the same session: the same repair, DRT-1231 twice at the same two pins, routed clean on the third attempt; the guides stayed as they were (92 nets routed over 2.5 times their span, up to 14.3 times) and the final report read setup -1423.9 ps at SS with 153 slew violations; no sign-off",-1423.9,-579214.0,-1239.9,0,0,
+top_route_8,867a37d,rov_top,"top_route_7's ECO database with the 92 nets routed over 2.5 times their span routed again on guides from a full global route in a session of its own: routed clean on the first attempt, but the new guides detoured as well (70 nets still over 2.5 times, up to 13.7) and the final report read setup -1338.6 ps at SS with 112 slew violations",-1338.6,-91235.7,-1007.5,0,0,

@@ -37,8 +37,8 @@ proc load_resume_after {command code result op} {
         }
       }
       utl::info FLW 963 "$destroyed nets unrouted on [llength $::eco_access_known] instances known to lack an access point"
-      # Every net's guides planned again, as in the base's top ECO (flow/top_eco.tcl), since
-      # the incremental global route sent changed nets around the partitions
+      # Every net's guides planned again, as in the base's top ECO (flow/top_eco.tcl); there
+      # it left the detours of the incremental global route as they were (top_route_7)
       set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
       source $::env(FLOW_DIR)/top_grt_pre.tcl

@@ -111,7 +111,8 @@ export ECO_ROUTE_RETRIES = 6
 # Nets that the ECO's route ran over 2.5 times their pins' span (92 in top_route_7, up to
 # 14.3 times; none over 3.3 before the ECO) are routed again on guides that a full global
 # route plans in a session of its own (flow/top_reroute.tcl, with flow/top_detours.py,
-# flow/eco_route_resume.tcl and flow/top_grt_pre.tcl)
+# flow/eco_route_resume.tcl and flow/top_grt_pre.tcl). In top_route_8 those guides detoured
+# too, and 70 nets were left over 2.5 times their span.
 export ROV_REROUTE_SCRIPTS = $(FLOW_DIR)/top_reroute.tcl \
   $(FLOW_DIR)/eco_route_resume.tcl \
   $(FLOW_DIR)/top_grt_pre.tcl

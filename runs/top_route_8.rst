@@ -1,0 +1,39 @@
+Top on the current views: the ECO's detoured nets routed again
+===============================================================
+
+``make build/rov_top/final.gds`` at commit 867a37d ran the top's new finishing
+step (``flow/top_reroute.tcl``) on the ECO database of ``top_route_7``, on eight
+threads, then fill, extraction, the final report and the GDS. The step read::
+
+    top_detours: 92 nets routed over 2.5 times their pins' span, the worst 14.3 times
+    [INFO FLW-0959] 92 nets over 2.5 times their pins' span lose their wires
+
+and its detailed route ended clean on its first attempt, after seven passes,
+without DRT-1231. The final report still read::
+
+    slow setup wns -1338.6 ps
+    slow setup tns -91235.7 ps
+    fast hold wns -1007.5 ps
+
+with 112 pins over the slew limit, the worst at two clock gates' enables (2.97
+and 2.67 ns) and at the scan inputs' repeaters (up to 2.26 ns).
+
+What was read
+-------------
+
+Over the final database, 70 nets with a span of 20 um or more still run over
+2.5 times their pins' span, up to 13.7 times. The guides that the step's full
+global route wrote for the nets it routed again span 136 by 150 to 161 um, as
+the incremental route's did: a net whose pins lie 34 by 13 um apart had 268
+guides, from M1 to M7. So the global route in a session of its own, with the
+flow's layer settings, detours these nets too. The session of ``top_route_6``'s
+record that gave five of them straight guides read the database with the
+technology LEF and nothing else (no ``load.tcl``, no Liberty or constraints),
+so what set it apart is not known. The cause of the detours is therefore still
+open: the channel between the partition rows, which every changed net of the
+crossbar's outputs and of the scan inputs runs along, is the common place, and
+the global router's view of its capacity next to the partitions' obstructions
+is the next thing to read (its congestion map, with verbose output, around
+y = 134 um).
+
+``signoff run signoff/rov_top.toml -j 12 --record`` ran on this database; its verdict is in the README.
