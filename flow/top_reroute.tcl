@@ -4,9 +4,9 @@
 # times their pins' span (up to 10.5 times, 2.4 ns of slew and -1,576 ps of setup at SS in
 # the final report), and in top_route_7, with a full global route after the incremental one
 # in the same session, 92 nets (up to 14.3 times). A session that read the ECO's database
-# with the technology LEF alone, and no load.tcl, Liberty or constraints, gave five such
-# nets guides within 6 um of their pins' span from a full global route with the flow's
-# routing layers and adjustments (flow/top_grt_pre.tcl). This step reads the ECO's routed
+# with read_db alone, and no load.tcl, Liberty or constraints, gave five such nets guides
+# within 6 um of their pins' span from a full global route with the flow's routing layers
+# and adjustments (flow/top_grt_pre.tcl). This step reads the ECO's routed
 # database, destroys the wires of every net that runs over ROV_DETOUR_RATIO times its pins'
 # span (flow/top_detours.py), plans every net's guides with such a global route, and routes
 # those nets in the ECO's attempts (flow/eco_route_resume.tcl). Every other net keeps its

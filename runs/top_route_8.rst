@@ -25,11 +25,16 @@ Over the final database, 70 nets with a span of 20 um or more still run over
 2.5 times their pins' span, up to 13.7 times. The guides that the step's full
 global route wrote for the nets it routed again span 136 by 150 to 161 um, as
 the incremental route's did: a net whose pins lie 34 by 13 um apart had 268
-guides, from M1 to M7. So the global route in a session of its own, with the
-flow's layer settings, detours these nets too. The session of ``top_route_6``'s
-record that gave five of them straight guides read the database with the
-technology LEF and nothing else (no ``load.tcl``, no Liberty or constraints),
-so what set it apart is not known. The cause of the detours is therefore still
+guides, from M1 to M7. So the global route in the step's session, with the
+flow's layer settings, detours these nets too. The sessions that gave five of
+them straight guides (``top_route_6``'s record) read the ECO's database with
+``read_db`` alone, destroyed those five nets' wires and ran the same full
+global route; one of them was repeated after this run, without the technology
+LEF that the first had also read, and gave 92 x 1, 105 x 1, 35 x 13, 87 x 1
+and 53 x 1 um. The step's session differs in that it sources the flow's
+``load.tcl`` and the ECO's route procedures, destroys 92 nets' wires, and saves
+the guides in the database that its route attempt reads; which of these sets
+it apart is not known. The cause of the detours is therefore still
 open: the channel between the partition rows, which every changed net of the
 crossbar's outputs and of the scan inputs runs along, is the common place, and
 the global router's view of its capacity next to the partitions' obstructions
