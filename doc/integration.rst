@@ -182,14 +182,13 @@ grid           limit        result
 ============== ============ ============================================================
 ``rov_slice``  1%           0.88% (``slice_route_3``)
 ``rov_ticket`` 1%           0.19% (``ticket_route_3``)
-``rov_top``    2%           from the sign-off run of the rebuilt top, not run yet
+``rov_top``    2%           1.70%, 11.9 mV (``top_route_8``, a run that fails timing)
 ============== ============ ============================================================
 
-The top's grid was estimated at 1.59% of ``VDD`` and 1.76% of ``VSS`` over
-the global route of ``top_grt_3``, which is not a sign-off figure. The last
-signed figure, 6.72% and 5.91% in ``top_route_2``, belongs to the sparser
-mesh that came before. The ECO revision's drop will come from its own
-sign-off runs.
+The top's figure is sign-off's drop on the dense M8 and M9 mesh in
+``top_route_8``, whose run fails on timing, so it is not signed off. The
+sparser mesh that came before read 6.72% and 5.91% in ``top_route_2``. The
+ECO revision's drop will come from its own sign-off runs.
 
 Resets
 ------
