@@ -65,6 +65,24 @@ proc violation_nets {block report} {
   return [dict keys $nets]
 }
 
+# Destroys the wires of every signal net on the named instances; returns how many
+proc unroute_instances {block names} {
+  set destroyed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 983 "no instance $name to unroute"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        incr destroyed [destroy_wire $net]
+      }
+    }
+  }
+  return $destroyed
+}
+
 proc write_names {path names} {
   set file [open $path w]
   puts $file [join $names "\n"]
@@ -133,19 +151,7 @@ if {[info exists ::env(ECO_RESUME_CHILD)]} {
   source $::env(SCRIPTS_DIR)/load.tcl
   read_db $::env(ECO_ROUTE_INPUT)
   set block [ord::get_db_block]
-  set destroyed 0
-  foreach name [read_names $::env(ECO_ROUTE_UNROUTE)] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 983 "no instance $name to unroute"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        incr destroyed [destroy_wire $net]
-      }
-    }
-  }
+  set destroyed [unroute_instances $block [read_names $::env(ECO_ROUTE_UNROUTE)]]
   foreach name [read_names $::env(ECO_ROUTE_UNROUTE_NETS)] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {

@@ -23,19 +23,7 @@ proc load_resume_after {command code result op} {
       # The router found no access point at these two pins in every route of the top's ECO
       # so far (top_route_5, top_route_6, top_route_7), each time on an attempt that then
       # had to start again; their instances' nets are routed again from the first attempt
-      set destroyed 0
-      foreach name $::eco_access_known {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          utl::error FLW 964 "no instance $name to unroute"
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            incr destroyed [destroy_wire $net]
-          }
-        }
-      }
+      set destroyed [unroute_instances $block $::eco_access_known]
       utl::info FLW 963 "$destroyed nets unrouted on [llength $::eco_access_known] instances known to lack an access point"
       # Every net's guides planned again, as in the base's top ECO (flow/top_eco.tcl); there
       # it left the detours of the incremental global route as they were (top_route_7)
