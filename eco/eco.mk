@@ -42,6 +42,7 @@ ECO_ROUNDS_rov_top := 1
 eco_round_script = $(or $(wildcard $(ECO_DIR)/$(1)/round.tcl),$(ECO_DIR)/round.tcl)
 eco_partition_views := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,$(ECO_WORK)/$(level)/$(level)_$(corner).lib) $(ECO_WORK)/$(level)/$(level).lef)
 eco_files_rov_top := $(ECO_DIR)/rov_top/round.tcl $(FLOW_DIR)/eco_route_resume.tcl $(FLOW_DIR)/top_grt_pre.tcl \
+  $(FLOW_DIR)/top_full_route.tcl $(FLOW_DIR)/top_detours.py \
   $(eco_partition_views)
 eco_gds_needs_rov_top := $(foreach level,$(PARTITIONS),$(ECO_WORK)/$(level)/final.gds)
 

@@ -76,15 +76,13 @@ place_hooks_rov_top := $(FLOW_DIR)/reset_place.tcl $(FLOW_DIR)/top_place_release
 gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 routed_slew_rov_slice := $(shell grep -l '^export ROUTED_SLEW_SPLIT' $(FLOW_DIR)/rov_slice/config.mk)
 routed_slew_rov_ticket := $(shell grep -l '^export ROUTED_SLEW_SPLIT' $(FLOW_DIR)/rov_ticket/config.mk)
-# The top routes again the nets that its ECO's route sent around the partitions
-# (flow/top_reroute.tcl, named in its Finishing section)
-reroute_rov_top := $(shell grep -l '^export ROV_DETOUR_RATIO' $(FLOW_DIR)/rov_top/config.mk)
 eco_script_rov_slice := $(FLOW_DIR)/eco.tcl
 eco_script_rov_ticket := $(FLOW_DIR)/eco.tcl
 eco_script_rov_top := $(FLOW_DIR)/top_eco.tcl
 eco_sources_rov_slice := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/gate_buffers.tcl $(FLOW_DIR)/top_extract.tcl
 eco_sources_rov_ticket := $(eco_sources_rov_slice)
-eco_sources_rov_top := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_route_resume.tcl $(FLOW_DIR)/top_grt_pre.tcl $(FLOW_DIR)/top_clock_procs.tcl $(FLOW_DIR)/rename_nets.tcl $(FLOW_DIR)/top_extract.tcl
+eco_sources_rov_top := $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_route_resume.tcl $(FLOW_DIR)/top_grt_pre.tcl $(FLOW_DIR)/top_clock_procs.tcl $(FLOW_DIR)/rename_nets.tcl $(FLOW_DIR)/top_extract.tcl \
+  $(FLOW_DIR)/top_full_route.tcl $(FLOW_DIR)/top_detours.py
 
 define level_rules
 
@@ -167,9 +165,7 @@ $(FLOW_WORK)/$(1)/stamps/final: $(FLOW_WORK)/$(1)/stamps/eco FORCE
 build/$(1)/final.odb: $(FLOW_WORK)/$(1)/stamps/final build/$(1)/eco.odb
 	$(if $(routed_slew_$(1)),$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/routed_slew.tcl \
 	  RUN_LOG_NAME_STEM=5_2_routed_slew ECO_INPUT=$(CURDIR)/build/$(1)/eco.odb \
-	  ECO_OUTPUT=$(call flow_results,$(1))/5_2_route.odb,$(if $(reroute_$(1)),$$(call flow_make,$(1)) run \
-	  RUN_SCRIPT=$(FLOW_DIR)/top_reroute.tcl RUN_LOG_NAME_STEM=5_2_reroute ECO_INPUT=$(CURDIR)/build/$(1)/eco.odb \
-	  ECO_OUTPUT=$(call flow_results,$(1))/5_2_route.odb,cp build/$(1)/eco.odb $(call flow_results,$(1))/5_2_route.odb))
+	  ECO_OUTPUT=$(call flow_results,$(1))/5_2_route.odb,cp build/$(1)/eco.odb $(call flow_results,$(1))/5_2_route.odb)
 	$$(call flow_make,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	cp $(call flow_results,$(1))/6_final.odb $$@

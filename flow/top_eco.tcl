@@ -17,22 +17,19 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # The top's detailed route resumes from an attempt that ended with violations
 source [file join [file dirname [info script]] eco_route_resume.tcl]
 
-# A full global route before the detailed route
-# In top_route_6 the incremental global route sent the ECO's changed nets around the
-# partitions: 64 nets ran over 2.5 times their pins' span, up to 10.5 times (none over 3.3
-# before the ECO), with up to 2.4 ns of slew and -1,576 ps of setup at SS in the final
-# report, and the guides of five of them spanned 155 to 161 um of the die's 164 um height.
-# This full global route with the flow's layer settings (flow/top_grt_pre.tcl) was added
-# for that, and in top_route_7 it left the guides as they were (92 nets over 2.5 times, up
-# to 14.3). The finishing stage's reroute (flow/top_reroute.tcl) did not remove them either
-# (top_route_8); the cause is open.
+# Every net routed again
+# The incremental global route, and full ones with every other net's detailed wires in place
+# (top_route_6 to top_route_8), ran the changed nets across the die; every net is now
+# unrouted and its guides planned again before the detailed route (flow/top_full_route.tcl),
+# and the routed database's detours over 2.5 times a net's pins' span are listed in
+# 5_2_eco_detours.txt and counted in the log.
+source [file join [file dirname [info script]] top_full_route.tcl]
 rename eco_detailed_route eco_detailed_route_resumed
 proc eco_detailed_route {block route_args} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  source $::env(FLOW_DIR)/top_grt_pre.tcl
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
-  return [eco_detailed_route_resumed $block $route_args]
+  top_full_global_route $block $::env(REPORTS_DIR)/congestion_eco_full.rpt
+  set retries [eco_detailed_route_resumed $block $route_args]
+  top_detour_report $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_2_eco_detours.txt 2.5
+  return $retries
 }
 
 # Extracted wires
@@ -394,6 +391,12 @@ set_case_analysis [expr {$::rov_mode eq "shift"}] [get_ports {scan_en test_mode}
 # Setup, then hold with the hold buffers free, as eco_repair does. Timing read again after
 # a round, with every changed net estimated, was worse than the resizer's own (setup -18.8
 # against +1.1 ps at the slow corner in a measurement), so a second round starts from there.
+# ECO_SETUP_MARGIN (ps), where set, is the setup margin of this repair alone: the route
+# that follows plans every net's wire again, so the wires that the repair reads are not the
+# ones that sign-off will read.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
 proc repair_round {block before_insts before_nets} {
   repair_timing_helper -setup
   set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]

@@ -6,32 +6,24 @@
 
 # The round asks for 64 iterations; each attempt here ends at ECO_ROUTE_ITERATIONS (the
 # base's top ECO setting), and the next attempt starts from its database where violations
-# are left. Before the first, a full global route plans every net's guides again.
-set eco_access_known [list \
-  {u_crossbar.g_port\[3\].u_port.g_entry\[0\].entry_write\[154\]$_DFF_P_} \
-  {u_status.g_slice\[3\].u_writes_out.count\[8\]$_SDFF_PP0_}]
+# are left. Before the first, every net loses its wire and its guides are planned again
+# (flow/top_full_route.tcl), as in the base's top ECO, whose incremental global route ran
+# changed nets across the die.
 proc load_resume_after {command code result op} {
   if {[file tail [lindex $command end]] eq "eco_route.tcl"} {
     trace remove execution source leave load_resume_after
     uplevel #0 [list source $::env(FLOW_DIR)/eco_route_resume.tcl]
+    uplevel #0 [list source $::env(FLOW_DIR)/top_full_route.tcl]
     rename ::eco_detailed_route ::eco_detailed_route_resume
     proc ::eco_detailed_route {block route_args} {
       set at [lsearch -exact $route_args -droute_end_iter]
       if {$at >= 0} {
         set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $::env(ECO_ROUTE_ITERATIONS)]
       }
-      # The router found no access point at these two pins in every route of the top's ECO
-      # so far (top_route_5, top_route_6, top_route_7), each time on an attempt that then
-      # had to start again; their instances' nets are routed again from the first attempt
-      set destroyed [unroute_instances $block $::eco_access_known]
-      utl::info FLW 963 "$destroyed nets unrouted on [llength $::eco_access_known] instances known to lack an access point"
-      # Every net's guides planned again, as in the base's top ECO (flow/top_eco.tcl); there
-      # it left the detours of the incremental global route as they were (top_route_7)
-      set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-      source $::env(FLOW_DIR)/top_grt_pre.tcl
-      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
-      return [eco_detailed_route_resume $block $route_args]
+      top_full_global_route $block $::env(REPORTS_DIR)/congestion_eco_full.rpt
+      set retries [eco_detailed_route_resume $block $route_args]
+      top_detour_report $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/eco_detours.txt 2.5
+      return $retries
     }
     utl::info FLW 965 "the detailed route resumes from an attempt that ends with violations, each attempt at most $::env(ECO_ROUTE_ITERATIONS) iterations"
   }

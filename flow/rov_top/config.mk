@@ -106,17 +106,15 @@ export ECO_ROUTE_ITERATIONS = 32
 # top_route_5's ECO route stopped twice on DRT-1231 and then ended with 2 shorts after 32
 # iterations; an attempt that ends with violations now hands its database to the next
 export ECO_ROUTE_RETRIES = 6
+# Every net is routed again after the edits (flow/top_full_route.tcl): the ECO's global
+# route with the other nets' wires in place ran the changed nets across the die
+# (top_route_6 to top_route_8)
+# and the repair therefore aims 20 ps above the setup that it reads, since its wires are
+# planned again after it (the main flow's route moved the top's worst setup from +0.9 ps at
+# global route to -42.6 ps on the extracted wires in top_route_5)
+export ECO_SETUP_MARGIN = 20
 
 # Finishing
-# Nets that the ECO's route ran over 2.5 times their pins' span (92 in top_route_7, up to
-# 14.3 times; none over 3.3 before the ECO) are routed again on guides that a full global
-# route plans in a session of its own (flow/top_reroute.tcl, with flow/top_detours.py,
-# flow/eco_route_resume.tcl and flow/top_grt_pre.tcl). In top_route_8 those guides detoured
-# too, and 70 nets were left over 2.5 times their span.
-export ROV_REROUTE_SCRIPTS = $(FLOW_DIR)/top_reroute.tcl \
-  $(FLOW_DIR)/eco_route_resume.tcl \
-  $(FLOW_DIR)/top_grt_pre.tcl
-export ROV_DETOUR_RATIO = 2.5
 # The partitions' own GDS goes into the top's
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_post.tcl
 export ROV_FINAL_SCRIPTS = $(FLOW_DIR)/final_post.tcl \
