@@ -4,10 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(CURDIR)/flow
 FLOW_WORK := $(CURDIR)/build/flow
 # Threads of each level's runs, pinned, since the router repeats exactly only at a
-# fixed count. FLOW_CORES on the command line overrides all three.
+# fixed count. FLOW_CORES on the command line overrides all three. The top routes every
+# net twice (its own route, then again after its timing ECO), so it gets 12 of the
+# machine's 15 cores.
 FLOW_CORES_rov_slice ?= 4
 FLOW_CORES_rov_ticket ?= 8
-FLOW_CORES_rov_top ?= 8
+FLOW_CORES_rov_top ?= 12
 flow_cores = $(if $(FLOW_CORES),$(FLOW_CORES),$(FLOW_CORES_$(1)))
 PYTHON ?= python3
 
