@@ -4,12 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(CURDIR)/flow
 FLOW_WORK := $(CURDIR)/build/flow
 # Threads of each level's runs, pinned, since the router repeats exactly only at a
-# fixed count. FLOW_CORES on the command line overrides all three. The top routes every
-# net twice (its own route, then again after its timing ECO), so it gets 12 of the
-# machine's 15 cores.
+# fixed count. FLOW_CORES on the command line overrides all three. The top keeps 8:
+# on 12, its detailed route stood at 67 violations beside u_slice1's pins after seven
+# passes, each spending 14 minutes in one tile, where 8 routed it clean (top_route_5).
 FLOW_CORES_rov_slice ?= 4
 FLOW_CORES_rov_ticket ?= 8
-FLOW_CORES_rov_top ?= 12
+FLOW_CORES_rov_top ?= 8
 flow_cores = $(if $(FLOW_CORES),$(FLOW_CORES),$(FLOW_CORES_$(1)))
 PYTHON ?= python3
 
