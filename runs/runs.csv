@@ -69,3 +69,7 @@ top_route_5,f3d9fe8,rov_top,"the top on the views of slice_route_6 and ticket_ro
 top_route_6,86766db,rov_top,"the top's timing ECO on top_route_5's routed database with drivers mended on extracted wires (41 resized, 32 repeaters) and clock pins buffered over 65 ps: repaired to setup +4.2 ps and hold +0.1 ps on its own reading, routed clean on the third attempt after DRT-1231 twice; the final report read setup -1576.3 ps at SS and 72 slew violations, since the incremental global route sent 64 changed nets around the partitions (routed up to 10.5 times their span); sign-off stopped",-1576.3,-292538.6,-1496.9,0,0,
 top_route_7,c23d79e,rov_top,"the top's timing ECO again, with a full global route after the incremental one in the same session: the same repair, DRT-1231 twice at the same two pins, routed clean on the third attempt; the guides stayed as they were (92 nets routed over 2.5 times their span, up to 14.3 times) and the final report read setup -1423.9 ps at SS with 153 slew violations; no sign-off",-1423.9,-579214.0,-1239.9,0,0,
 top_route_8,867a37d,rov_top,"top_route_7's ECO database with the 92 nets routed over 2.5 times their span routed again on guides from a full global route in a session of its own: routed clean on the first attempt, but the new guides detoured as well (70 nets still over 2.5 times, up to 13.7) and the final report read setup -1338.6 ps at SS with 112 slew violations",-1338.6,-91235.7,-1007.5,0,0,
+slice_route_7,5d98af8,rov_slice,"rebuilt unchanged from an empty build folder (detailed route 31 min on 4 threads); whole sign-off SIGNOFF PASS (29 passed), setup +13.2 ps at SS and hold +5.9 ps at FF as in slice_route_3 (runs/top_route_9.rst)",13.2,0.0,5.9,,0,
+ticket_route_8,5d98af8,rov_ticket,"rebuilt unchanged from an empty build folder (detailed route 68 min on 8 threads, the timing ECO with one DRT-1231 retry); whole sign-off SIGNOFF PASS (28 passed), setup +21.3 ps and hold +8.1 ps as in ticket_route_6 (runs/top_route_9.rst)",21.3,0.0,8.1,,0,
+slice_eco1g_6,5d98af8,rov_slice,"the 1.0 GHz round on slice_route_7; whole ECO sign-off SIGNOFF PASS (30 passed), setup +12.6 ps and hold +8.1 ps as in slice_eco1g_5",12.6,0.0,8.1,,0,
+top_route_9,0673a64,rov_top,"the top on 12 threads with the ECO's full route: global route equal to top_grt_14 (setup +0.9 ps, hold -16.9 ps); detailed route stood at 67 violations after six passes at u_slice1's north-east corner, passes 5 and 6 taking 18.6 and 16.4 min, and was stopped (runs/top_route_9.rst)",0.9,0.0,-16.9,0,67,
