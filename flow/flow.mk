@@ -4,9 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(CURDIR)/flow
 FLOW_WORK := $(CURDIR)/build/flow
 # Threads of each level's runs, pinned, since the router repeats exactly only at a
-# fixed count. FLOW_CORES on the command line overrides all three. The top keeps 8:
-# on 12, its detailed route stood at 67 violations beside u_slice1's pins after seven
-# passes, each spending 14 minutes in one tile, where 8 routed it clean (top_route_5).
+# fixed count. FLOW_CORES on the command line overrides all three. The top's route gave
+# the same violations pass by pass on 12 threads as on 8 (top_route_9 and top_route_10),
+# and its late passes spend most of their time in one tile on one thread, so it keeps the
+# 8 of its earlier records.
 FLOW_CORES_rov_slice ?= 4
 FLOW_CORES_rov_ticket ?= 8
 FLOW_CORES_rov_top ?= 8

@@ -77,8 +77,13 @@ spacings) all lie at x = 200 to 220 um, y = 130 to 145 um: the north-east
 corner of ``u_slice1`` (148.2 to 210.4 um by 4.3 to 133.9 um), where 40 of its
 pins (``xw_addr``, ``xw_be``, ``scan_en``, ``test_mode``) stand on its top edge
 within 5 um of the 10.4 um channel to ``u_slice2``. The run was stopped after
-pass 7 began. On 8 threads the same database routed clean (``top_route_5``),
-so the top keeps 8 threads (commit 31eda26), and its route was started again.
+pass 7 began, taken for a route that does not converge, and started again on 8
+threads (commit 31eda26), on which ``top_route_5`` had routed clean in about
+1 h 45 min. That judgement was wrong: the route on 8 threads
+(``top_route_10``) gave the same violations pass by pass (14,035, 4,320, ...),
+so the router's result does not depend on the thread count here, and
+``top_route_5``'s clean end came after such passes too. The stop cost the
+route's first 80 minutes.
 The changed nets that detoured in ``top_route_8`` ran along the same edge, at
 y = 134 um, and pin access at this corner is the risk for the ECO's full route
 too.
