@@ -73,3 +73,4 @@ slice_route_7,5d98af8,rov_slice,"rebuilt unchanged from an empty build folder (d
 ticket_route_8,5d98af8,rov_ticket,"rebuilt unchanged from an empty build folder (detailed route 68 min on 8 threads, the timing ECO with one DRT-1231 retry); whole sign-off SIGNOFF PASS (28 passed), setup +21.3 ps and hold +8.1 ps as in ticket_route_6 (runs/top_route_9.rst)",21.3,0.0,8.1,,0,
 slice_eco1g_6,5d98af8,rov_slice,"the 1.0 GHz round on slice_route_7; whole ECO sign-off SIGNOFF PASS (30 passed), setup +12.6 ps and hold +8.1 ps as in slice_eco1g_5",12.6,0.0,8.1,,0,
 top_route_9,0673a64,rov_top,"the top on 12 threads with the ECO's full route: global route equal to top_grt_14 (setup +0.9 ps, hold -16.9 ps); detailed route stood at 67 violations after six passes at u_slice1's north-east corner, passes 5 and 6 taking 18.6 and 16.4 min, and was stopped, wrongly taken for a route that does not converge (runs/top_route_9.rst)",0.9,0.0,-16.9,0,67,
+top_route_10,31eda26,rov_top,"top_route_9's global route routed again on 8 threads: the same violations in each of the first six passes (14035 to 68); not finished when the revision landed, and the ECO's full route, final stage and sign-off not run (runs/top_route_9.rst)",0.9,0.0,-16.9,0,68,

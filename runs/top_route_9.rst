@@ -80,10 +80,20 @@ within 5 um of the 10.4 um channel to ``u_slice2``. The run was stopped after
 pass 7 began, taken for a route that does not converge, and started again on 8
 threads (commit 31eda26), on which ``top_route_5`` had routed clean in about
 1 h 45 min. That judgement was wrong: the route on 8 threads
-(``top_route_10``) gave the same violations pass by pass (14,035, 4,320, ...),
+(``top_route_10``) gave the same violations in each of its first six passes
+(14,035, 4,320, 3,299, 304, 95 and 68),
 so the router's result does not depend on the thread count here, and
 ``top_route_5``'s clean end came after such passes too. The stop cost the
 route's first 80 minutes.
 The changed nets that detoured in ``top_route_8`` ran along the same edge, at
 y = 134 um, and pin access at this corner is the risk for the ECO's full route
 too.
+
+The top on eight threads (top_route_10)
+---------------------------------------
+
+``make build/rov_top/eco.odb`` at commit 31eda26 started the route again from
+the same global route at 23:06. At 00:05 it stood at pass 6 with 68
+violations, as ``top_route_9`` had. When this revision landed it had not
+finished, and the timing ECO with its full route, the final stage and the
+top's sign-off had not run; no figure of them exists yet.
