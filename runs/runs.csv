@@ -75,4 +75,4 @@ slice_eco1g_6,5d98af8,rov_slice,"the 1.0 GHz round on slice_route_7; whole ECO s
 top_route_9,0673a64,rov_top,"the top on 12 threads with the ECO's full route: global route equal to top_grt_14 (setup +0.9 ps, hold -16.9 ps); detailed route stood at 67 violations after six passes at u_slice1's north-east corner, passes 5 and 6 taking 18.6 and 16.4 min, and was stopped, wrongly taken for a route that does not converge (runs/top_route_9.rst)",0.9,0.0,-16.9,0,67,
 top_route_10,31eda26,rov_top,"top_route_9's global route routed again on 8 threads: the same violations in each of the first six passes (14035 to 68); not finished when the revision landed, and the ECO's full route, final stage and sign-off not run (runs/top_route_9.rst)",0.9,0.0,-16.9,0,68,
 ticket_eco1g_3,899e173,rov_ticket,"both 1.0 GHz rounds rebuilt on ticket_route_8; whole ECO sign-off SIGNOFF PASS (28 passed), setup +10.7 ps at SS and hold +8.1 ps at FF, 26 changed cells, every recorded figure as in ticket_eco1g_2",10.7,0.0,8.1,,0,
-top_route_11,899e173,rov_top,"top_route_10 routed to the end: main route clean after 16 passes (1 h 59 min on 8 threads); the timing ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires and +21.3 ps and +0.1 ps after repair on its own reading, its full global route planned 21,414 nets without overflow, and its detailed route stood at 39 violations after pass 12 at u_slice1's north-east corner when the revision landed (runs/top_route_11.rst)",21.3,0.0,0.1,0,39,
+top_route_11,899e173,rov_top,"top_route_10 routed to the end: main route clean after 16 passes (1 h 59 min on 8 threads); the timing ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires and +21.3 ps and +0.1 ps after repair on its own reading, its full global route planned 21,414 nets without overflow, and its detailed route's first attempt ended after 20 passes (3 h 26 min) with 7 violations at u_slice1's north-east corner, a second attempt routing when the revision landed (runs/top_route_11.rst)",21.3,0.0,0.1,0,7,
