@@ -24,11 +24,12 @@ test: model-test function
 # What CI runs on every landing: the slice through global placement with its
 # checks, then legalized for the floorplan check, and the other levels'
 # constraints on their synthesized netlists, the four-state reset run and the gating runs
-# with their bad cases, and the timing ECO's reading of the router's DRT-1231 lines
+# with their bad cases, the timing ECO's reading of the router's DRT-1231 lines, and the
+# slice's shift-mode clocking with its bad case
 ci: test ci-place ci-early ci-floorplan check-floorplan-bad check-fourstate check-fourstate-bad check-gating \
-  check-gating-bad check-eco-retry
+  check-gating-bad check-eco-retry ci-shift
 
-.PHONY: ci-early ci-floorplan
+.PHONY: ci-early ci-floorplan ci-shift
 
 ci-early: build/rov_slice/placed.odb build/rov_ticket/synth.v build/rov_top/synth.v
 	signoff run signoff/rov_slice.toml --early build/rov_slice/placed.odb
@@ -39,6 +40,10 @@ ci-early: build/rov_slice/placed.odb build/rov_ticket/synth.v build/rov_top/synt
 # the placed database
 ci-floorplan: build/rov_slice/placed.odb
 	openroad -python -exit scripts/check_floorplan.py rov_slice --odb build/rov_slice/placed.odb
+
+# Shift-mode clocking of the slice's placed database, and its failure without the mend
+ci-shift: build/rov_slice/placed.odb
+	$(MAKE) --no-print-directory check-shift-clocks check-shift-clocks-bad CHECK_STAGE=placed SHIFT_LEVELS=rov_slice
 
 # Sign-off: every level built to GDS, then the command on each level, the partitions
 # first because the top's check of levels reads their runs; then the ECO revision, whose

@@ -22,6 +22,31 @@ if {$rov_mode ni {func shift}} {
 # because write_timing_model adds a driving cell's delay to every arc of the view.
 set rov_timing_view [rov_setting ROV_TIMING_VIEW 0]
 
+# Clock gates in shift mode
+# Every clock gate is an ICG whose SE takes scan_en, which holds it open through a shift. The
+# Liberty's CLK to GCLK arcs carry conditions on ENA and SE, and OpenSTA disables them once SE is
+# a constant 1, so no clock would reach a register behind a gate. Shift mode therefore holds the
+# gates' SE pins at 0 for the timer: the arcs then stand on ENA, which stays free, and the clock
+# reaches every register through the gates' own delays, which do not depend on which of ENA and
+# SE opens the gate. The scan flops' SE pins keep the 1 from scan_en, so their SI paths are timed.
+# Every level's constraints call this after setting the test pins, at the top over the
+# partitions' netlists as well when the hierarchy is timed flat.
+proc rov_open_clock_gates {} {
+    set gate_enables {}
+    foreach pin [get_pins -quiet -hierarchical */SE] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin direction] eq "input" && [string match ICG* [get_property $cell ref_name]]} {
+            lappend gate_enables $pin
+        }
+    }
+    if {![llength $gate_enables]} {
+        error "rov_open_clock_gates: no clock gate's SE pin in the design"
+    }
+    # The clock gates' SE pins at 0 in shift, for the timer only, for the reason above
+    set_case_analysis 0 $gate_enables
+    return [llength $gate_enables]
+}
+
 # Uncertainty
 set setup_uncertainty 30
 set hold_uncertainty 8

@@ -87,21 +87,6 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves every register
-# behind a clock gate untimed in shift mode. The gates' SE pins are set to 0 here instead, so
-# the clock passes with their enables free, as it does in shift.
-if {[rov_setting ROV_MODE func] eq "shift"} {
-    set test_enables [get_pins -hierarchical */SE -filter "direction == input"]
-    set gate_enables {}
-    foreach pin $test_enables {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend gate_enables $pin
-        }
-    }
-    set_case_analysis 0 $gate_enables
-    puts "flat: shift mode, SE of [llength $gate_enables] clock gates set to 0 for the timer"
-}
-
 # The slices' constraints derate the register file by 10%, because it has a typical view only. The
 # top's constraints never see it, so the flat session adds the same derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]

@@ -13,8 +13,8 @@ TIMING_LEVELS := rov_slice rov_ticket rov_top
 .PHONY: timing-checks timing-checks-bad check-flat-timing check-flat-timing-bad
 .PHONY: check-skew check-skew-bad check-idle-power check-idle-power-bad
 
-timing-checks: check-flat-timing check-skew check-idle-power
-timing-checks-bad: check-flat-timing-bad check-skew-bad check-idle-power-bad
+timing-checks: check-flat-timing check-skew check-idle-power check-shift-clocks
+timing-checks-bad: check-flat-timing-bad check-skew-bad check-idle-power-bad check-shift-clocks-bad
 
 # Netlist without physical cells, and parasitics, of each level. The database is no prerequisite,
 # so that make never starts the flow for it; the level is written again when its database is
@@ -87,6 +87,40 @@ check-skew-bad: $(TIMING_EXPORTS)
 	  echo "check-skew-bad: no clk skew failure in $(TIMING_DIR)/skew_late_slice.log"; exit 1; }
 	@grep -E '^FIGURE clock_skew_clk|^  latest|^  u_slice2' $(TIMING_DIR)/skew_late_slice.log
 	@echo "check-skew-bad: the skew check failed clk with slice 2 clocked late"
+
+# Shift-mode clocking at each level, under both revisions' constraints: every register's clock
+# pin gets both edges of a clock, and every scan register behind a clock gate has its SI timed.
+# The top is read with the partitions' netlists.
+SHIFT_LEVELS ?= $(TIMING_LEVELS)
+SHIFT_EXPORTS := $(foreach level,$(if $(filter rov_top,$(SHIFT_LEVELS)),$(TIMING_LEVELS),$(SHIFT_LEVELS)),$(TIMING_DIR)/$(level).export)
+shift_session = FLAT_DIR=$(TIMING_DIR) PLATFORM_DIR=$(TIMING_PLATFORM) sta -no_init -no_splash -threads $(TIMING_THREADS) -exit
+
+.PHONY: check-shift-clocks check-shift-clocks-bad
+
+check-shift-clocks: $(SHIFT_EXPORTS)
+	@status=0; \
+	for level in $(SHIFT_LEVELS); do for sdc in constraints/$$level.sdc eco/$$level/$${level}_eco.sdc; do \
+	  log=$(TIMING_DIR)/shift_clocks_$${level}_$$(basename $$sdc .sdc).log; \
+	  SHIFT_LEVEL=$$level SHIFT_SDC=$$sdc $(shift_session) scripts/shift_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FAIL|shift clocks|Error)' $$log; echo "log: $$log"; \
+	done; done; \
+	exit $$status
+
+# It must fail at every level on the constraints without the mend
+check-shift-clocks-bad: $(SHIFT_EXPORTS)
+	python3 tests/cases/shift_gates_closed.py constraints $(TIMING_DIR)/gates_closed $(SHIFT_LEVELS)
+	@for level in $(SHIFT_LEVELS); do \
+	  log=$(TIMING_DIR)/shift_clocks_$${level}_gates_closed.log; \
+	  if SHIFT_LEVEL=$$level SHIFT_SDC=$(TIMING_DIR)/gates_closed/$$level.sdc $(shift_session) \
+	    scripts/shift_clocks.tcl > $$log 2>&1; then \
+	    echo "check-shift-clocks-bad: $$level passed with the gates closed"; exit 1; fi; \
+	  grep -q '^FAIL  [0-9]* register clock pins without a clock' $$log || { \
+	    echo "check-shift-clocks-bad: no unclocked register in $$log"; exit 1; }; \
+	  grep -q '^FAIL  [0-9]* scan inputs behind a clock gate without a hold check' $$log || { \
+	    echo "check-shift-clocks-bad: no untimed scan input in $$log"; exit 1; }; \
+	  grep -E '^FIGURE shift_(unclocked|untimed)' $$log; \
+	  echo "check-shift-clocks-bad: $$level failed with the gates closed"; \
+	done
 
 # Idle power: the bench on the netlists with cells modelled from Liberty, then OpenSTA on the
 # recorded windows. Yosys names most cells and nets with a leading underscore, which Verilator

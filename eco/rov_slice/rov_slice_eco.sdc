@@ -29,7 +29,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Test pins
 # scan_en and test_mode are 0 in func and 1 in shift, which is what sets the two modes apart.
+# In shift the clock gates' SE pins are then held at 0 for the timer, so that the clock reaches
+# the registers behind them (rov_open_clock_gates gives the reason).
 set_case_analysis [expr {$rov_mode eq "shift"}] [get_ports {scan_en test_mode}]
+if {$rov_mode eq "shift"} {
+    rov_open_clock_gates
+}
 
 # Port electrical
 if {!$rov_timing_view} {

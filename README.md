@@ -241,7 +241,7 @@ a ready port idles, and the timing of the enable copies.
 | `make ir-estimate` | an estimate of the top grid's static drop over its global route, at the sign-off feed points and the partitions' recorded power |
 | `make signoff` | every level to GDS, then `signoff run` on each level, the ECO revision of every level with `signoff run` on its ECO configuration (the top's after the partitions'), and the project's own checks |
 | `make early`, `make check-floorplan` | early sign-off of the constraints, and the floorplan and scan check |
-| `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power), each with a `-bad` target that must fail |
+| `make structure-checks`, `make timing-checks` | the project's own checks (scan shift, four-state reset, utilization, SLVT, gating; flat timing, skew, idle power, shift-mode clocking), each with a `-bad` target that must fail |
 | `make clock-report-rov_slice`, `clock-report-rov_ticket` | every register's clock arrival on a partition's final database, one corner a session |
 | `make check-eco-retry` | the timing ECO's reading of the router's DRT-1231 lines and of its violation reports, on the placed slice, with the bad lines and reports that must stop it |
 
