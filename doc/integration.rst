@@ -199,9 +199,7 @@ passes a synchronizer in ``rov_top``, which asserts the reset at once and
 releases it on the clock, so the release needs no timing against the clock
 at the port. Every functional register resets synchronously, so the clocks
 must run while a reset is asserted, and the root clock gates open for a core
-reset so that it reaches every partition. The testbench holds a core reset
-for at least 5 ``clk`` cycles and a register reset for at least 9, and
-shorter resets are not tested.
+reset so that it reaches every partition.
 
 A core reset alone drops every stamp, ticket and write in the block, holds
 the ``sw`` and ``rs`` readies and the ``l2b`` and ``td`` valids low from the

@@ -156,6 +156,8 @@ Every quad has its own ticket sequence, kept separately for each tile slot.
 After a core reset the first ticket of every quad is 0, and tickets count up by
 one and wrap at 256. A stamp that the ticket unit takes gives each covered
 quad the next ticket of that quad. An uncovered quad keeps its sequence.
+A stamp with ``rs_mask`` zero takes no ticket and leaves on ``td_`` in order,
+with mask and tickets zero.
 
 The ticket unit takes stamps into a two-entry input queue and issues their
 tickets in order. A ticket is outstanding from the moment it is issued until
@@ -166,8 +168,8 @@ the ticket unit, so ``rs_ready`` falls once the queue is full.
 
 A stamp with ``rs_start`` set is not issued until no ticket of its slot is
 outstanding. Neither rule is visible at ``rs_`` directly. Seen from the ports,
-a stamp's tickets leave on ``td_`` only after the ending writes of all but 254
-older tickets of each covered quad have been taken at the ``sw`` ports, and
+a stamp's tickets are offered on ``td_`` only after the ending writes of all
+but 254 older tickets of each covered quad have been taken at the ``sw`` ports, and
 after those of every older ticket of the slot for a stamp with
 ``rs_start``. The rasterizer sets ``rs_start`` on the first stamp of every tile
 that it places in a slot, and it must not send a stamp of that tile before it.
@@ -226,11 +228,13 @@ once.
 A slice can hold ``SLICE_SLOTS`` writes, which is more than
 ``PENDING_ENTRIES`` by the writes on their way in and the slots that retired
 writes hold until their payload has been read. When a slice holds
-``SLICE_SLOTS`` writes and none of them can drain, it sets its
-``STATUS.order_overflow`` bit. Such a slice stops taking writes for good, and
-only a core reset clears the bit and the slice. Writes that wait for another
-slice's space do not hold up writes for other slices in the same ``sw`` port,
-as long as the port's input stage has a free entry.
+``SLICE_SLOTS`` writes and none of them is eligible, because each waits for
+the ending write of an older ticket, it sets its ``STATUS.order_overflow``
+bit. A stalled L2 port never sets it. Such a slice stops taking writes for
+good, and only a core reset clears the bit and the slice. Writes that wait
+for another slice's space do not hold up writes for other slices in the same
+``sw`` port, as long as the port's input stage has a free entry; such a port
+takes one write every second cycle.
 
 Writes with a ticket that is not outstanding are a fault of the sender. The
 interlock then holds the write until its quad's sequence reaches that ticket,
@@ -241,8 +245,9 @@ Throughput and latency
 
 With every ``l2b`` port ready, the interlock takes one write per port and per
 cycle, and issues one write per slice and per cycle, while each port sends its
-writes to the slices in turn. Writes of one quad from overlapping primitives
-drain at one per cycle per slice.
+successive writes to the slices in turn (0, 1, 2, 3, 0, ...), from any
+starting slice. Writes of one quad from overlapping primitives drain at one
+per cycle per slice.
 
 A write that is eligible on arrival, with no other traffic, appears on its
 ``l2b`` port at most 12 cycles after the edge that took it at the ``sw`` port,
@@ -251,10 +256,15 @@ including a cold slice and three writes merged behind it.
 Clock gating at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The ticket unit stops its clock when it holds no stamp and no outstanding
-ticket. The first stamp after that waits one cycle at ``rs_`` while the clock
-starts, so ``rs_ready`` is low for one cycle. Slices start their clock without a
-cycle of delay. Nothing else about clock gating is visible at the ports.
+The ticket unit stops its clock on the 8th ``clk`` edge after the one from which
+it holds no stamp and no outstanding ticket. A stamp offered before then is
+taken at once. The first stamp after that waits one cycle at ``rs_`` while the
+clock starts, so ``rs_ready`` is low for one cycle. An outstanding ticket whose
+ending write is eligible on arrival ends 9 edges after that write was taken
+at a ``sw`` port. After the last one, a stamp offered up to the 16th edge
+after that take does not wait, and one offered from the 17th waits one cycle.
+Slices start their clock without a cycle of delay. Nothing else about clock
+gating is visible at the ports.
 
 Registers
 ---------
@@ -281,7 +291,8 @@ address   name             type  contents
 ``0x040`` ``OUTSTANDING``  RO    bits 15:0 tickets outstanding in slot 0, bits
                                  31:16 in slot 1
 ``0x100`` ``STAMPS``       RO    stamps taken at ``rs_``
-``0x110`` ``WRITES_IN0``   RO    writes and release tokens sent to slice 0;
+``0x110`` ``WRITES_IN0``   RO    writes and release tokens that the crossbar has
+                                 passed to slice 0;
                                  ``0x114`` to ``0x11C`` for slices 1 to 3
 ``0x120`` ``WRITES_OUT0``  RO    writes taken at ``l2b0_``; ``0x124`` to ``0x12C``
                                  for ports 1 to 3
@@ -290,8 +301,18 @@ address   name             type  contents
 ========= ================ ===== ==================================================
 
 Event counters are 32 bits wide and wrap. ``STATUS``, ``PENDING``,
-``OUTSTANDING`` and the counters are core state: they follow the core clock
-domain with a delay of a few ``clk`` cycles, and a core reset clears them.
+``OUTSTANDING`` and the counters are core state, and a core reset clears them.
+They follow the core clock domain with a delay of at most 5 ``clk`` cycles
+before the edge that completes the read handshake, counted from the edge at
+which the state changes in the core. Counted from the ports, a ``STATUS`` read
+whose handshake is 4 ``clk`` edges after a write for an idle slice was taken
+can still show that slice idle, and one 5 edges after cannot. The same 5 edges
+hold for ``PENDING``, ``WRITES_IN``, ``STAMPS`` and a rise of
+``OUTSTANDING``. Some events take longer inside the core. An ending write that
+is eligible on arrival leaves ``OUTSTANDING`` 11 edges after it was taken at
+its ``sw`` port, a merge shows in ``MERGES`` 9 edges after the merging write
+was taken, and ``order_overflow`` 6 edges after the write that filled the
+slice.
 ``CONTROL`` is register state, which only ``aresetn`` resets.
 
 ``force_on`` keeps a partition's clock running. It changes no function and is
@@ -300,9 +321,10 @@ there for debug and for measuring power.
 Resets
 ------
 
-``rst_n`` and ``aresetn`` assert at once. ``rst_n`` releases on the third
-rising edge of ``clk`` after the port rises, and ``aresetn`` on the second
-rising edge of ``aclk``. In ``test_mode`` the release follows the port
+``rst_n`` and ``aresetn`` assert at once. A reset pulse of any length above
+the synchronizer flops' minimum pulse width acts fully. ``rst_n`` releases on
+the third rising edge of ``clk`` after the port rises, and ``aresetn`` on the
+second rising edge of ``aclk``. In ``test_mode`` the release follows the port
 directly.
 
 A core reset alone drops every stamp, ticket and write inside the interlock,
@@ -333,9 +355,13 @@ two ports take writes to one quad in one cycle  they count in port order, port 0
 two ports' writes for one slice wait together   the slice takes the one that its port took first;
                                                 in a tie, the lower port
 a stamp and a retire on one quad in one cycle   the order is free: the retire reaches the
-                                                ticket unit's drain copy a few cycles later, so
-                                                only the 255 guard and ``rs_start`` can hold a
-                                                stamp a few cycles longer
+                                                ticket unit's drain copy a few cycles later. A
+                                                stamp that waits only for one ending write can
+                                                leave on ``td_`` at the 12th ``clk`` edge after
+                                                the one that took that write at the ``sw`` port,
+                                                when the write is eligible on arrival, its slice
+                                                has no other traffic and no older stamp waits on
+                                                ``td_``
 back-to-back stamps on one quad                 the second stamp gets the first stamp's ticket
                                                 plus one
 a write arrives as its predecessor retires      it is eligible at once, and can drain on the next
@@ -343,8 +369,9 @@ a write arrives as its predecessor retires      it is eligible at once, and can 
 two eligible writes of different quads          the older one drains first
 merge candidates                                as in `Merging`_; the newer write's bytes win
 AXI write and read of one register, one cycle   the read returns the value before the write
-AXI write of ``CLEAR`` while a counter counts   the counter reads zero afterwards; the event in
-                                                that cycle may or may not count
+AXI write of ``CLEAR`` while a counter counts   the counter reads zero afterwards; an event
+                                                within two ``clk`` cycles of the handshake may or
+                                                may not count
 core reset during a transfer                    readies and valids fall as soon as ``rst_n``
                                                 falls, so no transfer completes on an edge that
                                                 sees it low; what is already inside is dropped
