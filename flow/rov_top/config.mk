@@ -99,13 +99,13 @@ export ECO_SLEW_TARGET = 290
 export ECO_SLEW_SEGMENT = 100
 export ECO_SLEW_REPEATER = BUFx6f_ASAP7_75t_R
 export ECO_SLEW_MAX_DRIVE = 6
-# Each attempt of the ECO's route ends after 20 passes, and the next one starts from its
-# database with the nets of the violations left unrouted. The route now routes every net,
-# as the flow's route does (14 and 22 passes to clean in top_route_2 and top_route_3), and
-# a route that stalls spends about 17 minutes a pass in one tile (67 violations from pass 6
-# on in top_route_9), so an attempt is cut there rather than at the 32 passes that the
-# incremental route had. The ECO's new cells keep a site free on each side.
-export ECO_ROUTE_ITERATIONS = 20
+# Each attempt of the ECO's route ends after 32 passes, and the next one starts from its
+# database with the nets of the violations left unrouted. The route routes every net, as
+# the flow's route does (14 to 22 passes to clean). In top_route_11 an attempt cut at 20
+# passes kept 7 violations from pass 16 on, and the next attempt began again with a pass
+# over the whole die (545 violations), while the main route had cleared its last 7 at the
+# same corner in passes 12 to 15. The ECO's new cells keep a site free on each side.
+export ECO_ROUTE_ITERATIONS = 32
 # top_route_5's ECO route stopped twice on DRT-1231 and then ended with 2 shorts after 32
 # iterations; an attempt that ends with violations now hands its database to the next
 export ECO_ROUTE_RETRIES = 6
