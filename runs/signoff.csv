@@ -16,7 +16,7 @@ rov_slice,cell_area_um2,3603.2
 rov_slice,core_area_um2,7707.57
 rov_slice,die_area_um2,8062.16
 rov_slice,excepted_endpoints,0
-rov_slice,exceptions,1
+rov_slice,exceptions,2
 rov_slice,hold_slack_ns,0.005866
 rov_slice,period_ns,1.04167
 rov_slice,power_mw,34.3871
@@ -42,7 +42,7 @@ rov_slice_eco,core_area_um2,7707.57
 rov_slice_eco,die_area_um2,8062.16
 rov_slice_eco,eco_changed_cells,97
 rov_slice_eco,excepted_endpoints,0
-rov_slice_eco,exceptions,1
+rov_slice_eco,exceptions,2
 rov_slice_eco,hold_slack_ns,0.008114
 rov_slice_eco,period_ns,1
 rov_slice_eco,power_mw,35.2994
