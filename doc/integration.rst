@@ -64,7 +64,12 @@ revision   ``clk`` in func   ``aclk`` in func  databases
 ========== ================= ================= ==================================================
 
 In shift mode both clocks run at 10 ns in both revisions. ``clk`` is rounded
-down to 1041.665 ps so that ``aclk`` is exactly twice it.
+down to 1041.665 ps so that ``aclk`` is exactly twice it. The shift
+constraints also hold every clock gate's ``SE`` pin at 0 for the timer: the
+kit's ``ICGx1`` arcs from ``CLK`` to ``GCLK`` are conditional, and with ``SE``
+at a constant 1 OpenSTA passes no clock to the registers behind a gate. In
+silicon ``scan_en`` holds every gate open through a shift. Chip-level shift
+timing needs the same case on the gates' ``SE`` pins.
 
 The partitions' abstracts and timing views in the base revision are the ones
 that the top is built and timed on (``make abstracts``). The hand-off

@@ -77,8 +77,8 @@ uncertainty, with scan flops and clock gates in; their records are in
 | line and branch coverage at the top | at least 90% | lines 99.2%, branches 99.0%, no exclusion, on the post-freeze RTL (the same on the frozen RTL in `top_route_2`) | `signoff run --only coverage` at commit e573293 |
 | setup at placement, 960 MHz | met | slice +42.4 ps, ticket unit +49.3 ps, top +86.1 ps; top on the post-freeze RTL -7.2 ps (a slice's `l2_valid` pin to its L2 port) | `slice_place_4`, `ticket_place_4`, `top_place_6`; `top_grt_4` |
 | setup at placement, judged at 1.0 GHz | met | slice +0.7 ps, ticket unit +7.6 ps, top +44.4 ps; top on the post-freeze RTL -48.9 ps | same runs |
-| setup and hold after routing, slice | met | sign-off: setup +13.2 ps at SS, hold +5.9 ps at FF (`slice_route_2`: +8.4 ps, +1.0 ps) | `slice_route_3` |
-| slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed; detailed route 35 min on 4 threads | `slice_route_3` |
+| setup and hold after routing, slice | met | sign-off in func and shift, every scan link behind a clock gate timed: setup +13.2 ps at SS, hold +5.9 ps at FF in both modes ([record](runs/shift_clocks_1.rst)) | `slice_route_8` (commit 45e3bcb) |
+| slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed | `slice_route_8` (commit 45e3bcb) |
 | slice drop | at most 1% | 0.88% | `slice_route_3` |
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
 | setup and hold after routing, ticket unit | met | sign-off: setup +21.3 ps at SS, hold +8.1 ps at FF; 0 routing violations after the ECO and the routed-slew step (second attempt after DRT-1231, 44 min on 8 threads) | `ticket_route_6` |
@@ -127,12 +127,15 @@ input). The specification's section on timing at 1.0 GHz has the classes.
 
 | round | level | resized | swapped Vt | buffers added | moved | instances changed | equivalence | sign-off | record |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS` (29 passed in `slice_eco1g_5`) | `slice_eco1g_2`, repeated in `slice_eco1g_3`, `slice_eco1g_4` and `slice_eco1g_5` |
+| 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS`, 29 passed | `slice_eco1g_2`, repeated in `slice_eco1g_7` (commit 45e3bcb) |
 | 1 | `rov_ticket` | 3 | 18 | 3 (far loads of three data nets) | 2 | see the level's total | | | `ticket_eco1g_2` |
 | 2 | `rov_ticket` | 1 | 0 | 0 | 0 | 24 of 25,923 (0.09%) over both rounds, 26 in sign-off's count | pass | `SIGNOFF PASS`, 28 passed | `ticket_eco1g_2`, repeated in `ticket_eco1g_3` |
 
 Slack after the round, from its sign-off run (ps; TNS is 0 wherever WNS is
-positive):
+positive). The slice's rows are from `slice_eco1g_7` (commit 45e3bcb), on
+constraints that time every scan link behind a clock gate in shift. The ticket
+unit's are from `ticket_eco1g_3` (commit 899e173), before that change: its
+shift figures there leave out the registers behind clock gates.
 
 | round | level | mode | setup WNS at SS, TT, FF | setup TNS | hold WNS at SS, TT, FF | hold TNS |
 |---|---|---|---|---|---|---|
