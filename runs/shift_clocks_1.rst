@@ -1,5 +1,5 @@
 Shift mode with every gated register clocked (slice_route_8, ticket_route_9, slice_eco1g_7)
-==========================================================================================
+===========================================================================================
 
 The constraints of every level in both revisions now hold the clock gates'
 ``SE`` pins at 0 in shift mode (commit 77475c2, ``rov_open_clock_gates`` in the
@@ -27,19 +27,18 @@ level            database clock pins  gated       gated scan inputs timed withou
 ``rov_slice``    placed   4,820       2,880       2,880                   2,880 unclocked, 2,880 untimed
 ``rov_slice``    final    4,820       2,880       2,880                   2,880 unclocked, 2,880 untimed
 ``rov_ticket``   placed   8,798       8,192       8,192                   8,192 unclocked, 8,192 untimed
-``rov_ticket``   final    TICKET_FINAL
 ================ ======== =========== =========== ======================= ==========================
 
 The placed figures are from the runs of commit 77475c2 and from CI's run at
-45e3bcb (the slice); the final figures from this build's final databases.
-The top has not been checked: the check reads the top flat with both
+45e3bcb (the slice); the slice's final figures from this build's final
+database. The top has not been checked: the check reads the top flat with both
 partitions, and the top has no database of this build.
 
 Sign-off on the mended constraints
 ----------------------------------
 
-``signoff run signoff/LEVEL.toml -j 4 --record`` on each final database, and
-``signoff/rov_slice_eco.toml`` on the slice's 1.0 GHz round (``make
+``signoff run signoff/rov_slice.toml -j 4 --record`` on the slice's final
+database, and ``signoff/rov_slice_eco.toml`` on its 1.0 GHz round (``make
 build/eco/rov_slice/final.gds``), slack in ps:
 
 =================== ====== ======================== ======================== ==============
@@ -51,7 +50,6 @@ run                 mode   setup at SS, TT, FF      hold at SS, TT, FF       ver
 ``slice_eco1g_7``   func   +12.6, +95.7, +136.0     +33.2, +18.5, +8.1       ``SIGNOFF PASS``, 29 passed
 ``slice_eco1g_7``   shift  +4,533.5, +4,668.0,      +33.2, +18.5, +8.1
                            +4,735.9
-TICKET_ROWS
 =================== ====== ======================== ======================== ==============
 
 Every figure equals the one recorded before the mend (``slice_route_7``,
@@ -59,17 +57,20 @@ Every figure equals the one recorded before the mend (``slice_route_7``,
 the gates' ``SE`` case is counted beside the test pins' case. The worst shift
 hold at each corner is on the same path as func hold (at FF,
 ``in_addr[30]`` into ``u_sram_tag``'s write data in the base, and
-``u_tags.ins_slot[0]`` into ``u_sram_lo``'s write address at 1.0 GHz), so every scan link behind a gate, now timed, holds at
-least that slack, and no link needed an ECO. The slice's detailed route passed
-through the same violation counts as ``slice_route_3`` (9,473 and 2,072 in its
+``u_tags.ins_slot[0]`` into ``u_sram_lo``'s write address at 1.0 GHz), so
+every scan link behind a gate, now timed, holds at least that slack, and no
+link needed an ECO. The slice's detailed route passed through the same violation counts as ``slice_route_3`` (9,473 and 2,072 in its
 first two passes) and its ECO met DRT-1231 once and routed on the second
-attempt, as before. This machine ran each pass about twice as long as the
-records' (the slice's route 1 h 15 min on 4 threads, the ticket unit's
-2 h 27 min on 8).
+attempt, as before. On this machine the detailed routes took about twice
+the records' time: the slice's 1 h 15 min on 4 threads (31 to 35 min
+before), the ticket unit's 2 h 27 min on 8 (66 to 68 min before).
 
 Not run in this build
 ---------------------
 
+- The ticket unit's sign-off and the check on its final database: its layout
+  (``ticket_route_9``) was still in the routed-slew step's second detailed
+  route attempt, after DRT-1231 in the first, when this record was written.
 - The ticket unit's 1.0 GHz rounds and their sign-off on the mended
   constraints.
 - The top in both revisions: its build, the check on its flat netlist and its
