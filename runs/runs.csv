@@ -78,3 +78,4 @@ ticket_eco1g_3,899e173,rov_ticket,"both 1.0 GHz rounds rebuilt on ticket_route_8
 top_route_11,899e173,rov_top,"top_route_10 routed to the end: main route clean after 16 passes (1 h 59 min on 8 threads); the timing ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires and +21.3 ps and +0.1 ps after repair on its own reading, its full global route planned 21,414 nets without overflow, and its detailed route's first attempt ended after 20 passes (3 h 26 min) with 7 violations at u_slice1's north-east corner, a second attempt routing when the revision landed (runs/top_route_11.rst)",21.3,0.0,0.1,0,7,
 slice_route_8,45e3bcb,rov_slice,"rebuilt from an empty build folder on the constraints that time every gated register in shift (detailed route 1 h 15 min on 4 threads, the same violation counts as slice_route_3); whole sign-off SIGNOFF PASS (28 passed), setup +13.2 ps at SS and hold +5.9 ps at FF in func and shift, exceptions 2 (runs/shift_clocks_1.rst)",13.2,0.0,5.9,,0,
 slice_eco1g_7,45e3bcb,rov_slice,"the 1.0 GHz round on slice_route_8 (DRT-1231 once, routed on the second attempt); whole ECO sign-off SIGNOFF PASS (29 passed), setup +12.6 ps at SS and hold +8.1 ps at FF in func and shift, as in slice_eco1g_6 (runs/shift_clocks_1.rst)",12.6,0.0,8.1,,0,
+ticket_route_9,45e3bcb,rov_ticket,"rebuilt from an empty build folder on the constraints that time every gated register in shift (detailed route 2 h 27 min on 8 threads; the timing ECO routed on its first attempt, the routed-slew step after one DRT-1231); whole sign-off SIGNOFF PASS (27 passed), setup +21.3 ps at SS and hold +8.1 ps at FF in func and shift, the FF hold on a scan link between gated issue-word registers, exceptions 2 (runs/shift_clocks_1.rst)",21.3,0.0,8.1,,0,

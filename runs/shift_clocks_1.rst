@@ -27,18 +27,20 @@ level            database clock pins  gated       gated scan inputs timed withou
 ``rov_slice``    placed   4,820       2,880       2,880                   2,880 unclocked, 2,880 untimed
 ``rov_slice``    final    4,820       2,880       2,880                   2,880 unclocked, 2,880 untimed
 ``rov_ticket``   placed   8,798       8,192       8,192                   8,192 unclocked, 8,192 untimed
+``rov_ticket``   final    8,798       8,192       8,192                   8,192 unclocked, 8,192 untimed
 ================ ======== =========== =========== ======================= ==========================
 
 The placed figures are from the runs of commit 77475c2 and from CI's run at
-45e3bcb (the slice); the slice's final figures from this build's final
-database. The top has not been checked: the check reads the top flat with both
+45e3bcb (the slice); the final figures from this build's final databases.
+The top has not been checked: the check reads the top flat with both
 partitions, and the top has no database of this build.
 
 Sign-off on the mended constraints
 ----------------------------------
 
-``signoff run signoff/rov_slice.toml -j 4 --record`` on the slice's final
-database, and ``signoff/rov_slice_eco.toml`` on its 1.0 GHz round (``make
+``signoff run signoff/LEVEL.toml --record`` on each partition's final
+database (``-j 4`` for the slice, ``-j 8`` for the ticket unit), and
+``signoff/rov_slice_eco.toml`` on the slice's 1.0 GHz round (``make
 build/eco/rov_slice/final.gds``), slack in ps:
 
 =================== ====== ======================== ======================== ==============
@@ -50,27 +52,34 @@ run                 mode   setup at SS, TT, FF      hold at SS, TT, FF       ver
 ``slice_eco1g_7``   func   +12.6, +95.7, +136.0     +33.2, +18.5, +8.1       ``SIGNOFF PASS``, 29 passed
 ``slice_eco1g_7``   shift  +4,533.5, +4,668.0,      +33.2, +18.5, +8.1
                            +4,735.9
+``ticket_route_9``  func   +21.3, +118.0, +166.9    +30.1, +18.6, +8.1       ``SIGNOFF PASS``, 27 passed
+``ticket_route_9``  shift  +4,556.6, +4,689.7,      +30.1, +18.6, +8.1
+                           +4,761.8
 =================== ====== ======================== ======================== ==============
 
-Every figure equals the one recorded before the mend (``slice_route_7``,
-``slice_eco1g_6``) except the exception count, which is now 2 at the slice:
-the gates' ``SE`` case is counted beside the test pins' case. The worst shift
-hold at each corner is on the same path as func hold (at FF,
+Every figure that ``runs/signoff.csv`` holds equals the one recorded before
+the mend (``slice_route_7``, ``slice_eco1g_6``, ``ticket_route_8``) except the
+exception count, which is now 2 at both partitions: the gates' ``SE`` case is
+counted beside the test pins' case. At every corner the worst shift hold is
+on the same path as the worst func hold. In the slice that is at FF
 ``in_addr[30]`` into ``u_sram_tag``'s write data in the base, and
-``u_tags.ins_slot[0]`` into ``u_sram_lo``'s write address at 1.0 GHz), so
-every scan link behind a gate, now timed, holds at least that slack, and no
-link needed an ECO. The slice's detailed route passed through the same violation counts as ``slice_route_3`` (9,473 and 2,072 in its
-first two passes) and its ECO met DRT-1231 once and routed on the second
-attempt, as before. On this machine the detailed routes took about twice
-the records' time: the slice's 1 h 15 min on 4 threads (31 to 35 min
-before), the ticket unit's 2 h 27 min on 8 (66 to 68 min before).
+``u_tags.ins_slot[0]`` into ``u_sram_lo``'s write address at 1.0 GHz. In the
+ticket unit, at TT and FF, it is a scan link between two gated issue-word
+registers (at FF ``g_bank[2].u_bank.u_issue.g_word[70].word_q[7]`` into
+``g_word[40].word_q[0]``'s scan input), +8.1 ps, which shift mode now times.
+No scan link needed an ECO.
+
+The slice's detailed route passed through the same violation counts as
+``slice_route_3`` (9,473 and 2,072 in its first two passes), and its ECO met
+DRT-1231 once and routed on the second attempt, as before. The ticket unit's
+timing ECO routed on its first attempt, and its routed-slew step met DRT-1231
+once and routed clean on the second. On this machine the detailed routes took
+about twice the records' time: the slice's 1 h 15 min on 4 threads (31 to
+35 min before), the ticket unit's 2 h 27 min on 8 (66 to 68 min before).
 
 Not run in this build
 ---------------------
 
-- The ticket unit's sign-off and the check on its final database: its layout
-  (``ticket_route_9``) was still in the routed-slew step's second detailed
-  route attempt, after DRT-1231 in the first, when this record was written.
 - The ticket unit's 1.0 GHz rounds and their sign-off on the mended
   constraints.
 - The top in both revisions: its build, the check on its flat netlist and its

@@ -67,7 +67,7 @@ rov_ticket,cell_area_um2,5582.73
 rov_ticket,core_area_um2,9076.46
 rov_ticket,die_area_um2,9473.03
 rov_ticket,excepted_endpoints,0
-rov_ticket,exceptions,1
+rov_ticket,exceptions,2
 rov_ticket,hold_slack_ns,0.008113
 rov_ticket,period_ns,1.04167
 rov_ticket,power_mw,6.88102

@@ -86,7 +86,7 @@ uncertainty, with scan flops and clock gates in; their records are in
 | slice routing, DRC, LVS | clean | 0 router violations after the ECO's route, DRC and LVS pass; whole run `SIGNOFF PASS`, 28 passed | `slice_route_8` (commit 45e3bcb) |
 | slice drop | at most 1% | 0.88% | `slice_route_3` |
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
-| setup and hold after routing, ticket unit | met | sign-off, on the constraints before shift mode timed the registers behind clock gates: setup +21.3 ps at SS, hold +8.1 ps at FF; 0 routing violations after the ECO and the routed-slew step (second attempt after DRT-1231, 44 min on 8 threads) | `ticket_route_6` |
+| setup and hold after routing, ticket unit | met | sign-off in func and shift, every scan link behind a clock gate timed: setup +21.3 ps at SS, hold +8.1 ps at FF in both modes ([record](runs/shift_clocks_1.rst)); 0 routing violations after the ECO and the routed-slew step (second attempt after DRT-1231) | `ticket_route_9` (commit 45e3bcb) |
 | ticket unit clock-pin slew, port skew, data slew | 60 ps, 5% of the period, the slew limit | clock-pin slew 59.2 ps at TT, port skew 26.2 ps against 52.1 ps; data slew 0.2961 ns at SS, 0 pins over (30 at 0.3344 ns in `ticket_route_5`, before the routed-slew step); whole run `SIGNOFF PASS`, 27 passed | `ticket_route_6` |
 | setup and hold after routing, top | met | `top_route_8` on the current views: setup -1.320 ns at SS, hold -1.152 ns at SS and -1.007 ns at FF, on nets that the timing ECO's route ran up to 13.7 times their pins' span; the ECO's own reading before its route was +4.2 ps and +0.1 ps. Earlier, sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
 | top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
@@ -180,7 +180,7 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 ## Open items
 
 - The slice and the ticket unit are signed off; the top is not. Every miss below is a row in `signoff/pending`, with its figure.
-- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). The ticket unit's base was laid out again on them (`ticket_route_9`), but its sign-off, the check on its final database and its 1.0 GHz rounds had not run when this revision landed, so its figures in this README, the shift figures included, are from `ticket_route_6` to `ticket_route_8` and `ticket_eco1g_3`, before the change, and leave out the scan links between gated registers. The top has not been built or timed on them in either revision.
+- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit's base (`ticket_route_9`, `SIGNOFF PASS`, its recorded figures unchanged), and both partitions' final databases pass the check. The ticket unit's 1.0 GHz rounds have not run on them, so its figures at 1.0 GHz, the shift figures included, are from `ticket_eco1g_3`, before the change, and leave out the scan links between gated registers. The top has not been built or timed on them in either revision.
 - The ticket unit is signed off (`ticket_route_6`). It took five attempts. Three went at one word's clock-pin slew (78.4 ps at TT): swapping its buffer to a BUFx16f in the ECO, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth drew in to 8 um, in the timing ECO, only the two leaves over 75 ps at SS (`ticket_route_5`). That cleared the clock-pin slew, but one data net that it changed read 14 ps over the slew limit once routed. The fifth splits such nets' far loads on the routed wires ([record](runs/ticket_route_6.rst)). Its clock arrival reads 340 ps at SS in sign-off (the plan: a mean of 330 ps within 30 ps). On `ticket_route_7` it spreads 72.2 ps at SS and 40.8 ps at FF, against the plan's 60 and 40 ps. The tree reaches every word gate within 2 ps of the same arrival, and the late registers are whole drain-copy words whose gate stands up to 15 um from the buffer that the tree stage put at the middle of their registers ([record](runs/ticket_clock_1.rst)). Placing each gate beside its buffer is the fix, and it was not made, since it would change the signed-off unit's tree.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_8`, on the current RTL and views (`SIGNOFF FAIL`: the pending rows of its drop and levels are removed, since both now pass). Slack, clocks and electrical fail on the nets that the timing ECO's route detoured: setup -1.320 ns at SS, clock-pin slew 1631 ps at TT on 65 pins, port skew 1.046 ns, 87 pins over the slew limit. Every other check passes. Before it, `top_route_2` on the frozen RTL read setup -79.8 ps, hold -46.7 ps and a drop of 6.72% ([record](runs/top_route_2.rst)).
