@@ -74,6 +74,10 @@ $(ECO_WORK)/$(1)/round$(2)/final.odb: $(ECO_WORK)/$(1)/stamps/round$(2) $(call e
 	  ECO_REPORT_ODB=$(CURDIR)/$$@ ECO_REPORT_PARASITICS=$(CURDIR)/$$(@D)/parasitics \
 	  ECO_REPORT_FILE=$(CURDIR)/$$(@D)/timing_$(mode).txt;)
 
+# The round's finish writes its parasitics beside its database, and the next round reads them
+$(ECO_WORK)/$(1)/round$(2)/parasitics/SS.spef: $(ECO_WORK)/$(1)/round$(2)/final.odb
+	@test -f $$@ || { echo "$$@: the round's finish wrote no parasitics"; exit 1; }
+
 endef
 
 define eco_level_rules
