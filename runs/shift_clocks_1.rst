@@ -1,5 +1,5 @@
-Shift mode with every gated register clocked (slice_route_8, ticket_route_9, slice_eco1g_7)
-===========================================================================================
+Shift mode with every gated register clocked (slice_route_8, ticket_route_9, slice_eco1g_7, ticket_eco1g_4)
+===========================================================================================================
 
 The constraints of every level in both revisions now hold the clock gates'
 ``SE`` pins at 0 in shift mode (commit 77475c2, ``rov_open_clock_gates`` in the
@@ -55,19 +55,30 @@ run                 mode   setup at SS, TT, FF      hold at SS, TT, FF       ver
 ``ticket_route_9``  func   +21.3, +118.0, +166.9    +30.1, +18.6, +8.1       ``SIGNOFF PASS``, 27 passed
 ``ticket_route_9``  shift  +4,556.6, +4,689.7,      +30.1, +18.6, +8.1
                            +4,761.8
+``ticket_eco1g_4``  func   +10.7, +97.4, +137.3     +31.2, +18.6, +8.1       ``SIGNOFF PASS``, 28 passed
+``ticket_eco1g_4``  shift  +4,556.9, +4,689.5,      +31.2, +18.6, +8.1
+                           +4,761.9
 =================== ====== ======================== ======================== ==============
 
+``ticket_eco1g_4`` is ``signoff run signoff/rov_ticket_eco.toml -j 4 --record``
+on the ticket unit's two 1.0 GHz rounds (``make build/eco/rov_ticket/final.gds``
+at commit ef3d217, on 8 threads over ``ticket_route_9``). Round 1 made the
+changes of ``ticket_eco1g_3`` (3 cells added, 3 resized, 18 Vt swaps, 2
+moved) and its route ended clean after 22 passes; round 2 resized one cell,
+and its route ended clean after 7.
+
 Every figure that ``runs/signoff.csv`` holds equals the one recorded before
-the mend (``slice_route_7``, ``slice_eco1g_6``, ``ticket_route_8``) except the
-exception count, which is now 2 at both partitions: the gates' ``SE`` case is
+the mend (``slice_route_7``, ``slice_eco1g_6``, ``ticket_route_8``,
+``ticket_eco1g_3``) except the exception count, which is now 2 at both
+partitions in both revisions: the gates' ``SE`` case is
 counted beside the test pins' case. At every corner the worst shift hold is
 on the same path as the worst func hold. In the slice that is at FF
 ``in_addr[30]`` into ``u_sram_tag``'s write data in the base, and
 ``u_tags.ins_slot[0]`` into ``u_sram_lo``'s write address at 1.0 GHz. In the
 ticket unit, at TT and FF, it is a scan link between two gated issue-word
 registers (at FF ``g_bank[2].u_bank.u_issue.g_word[70].word_q[7]`` into
-``g_word[40].word_q[0]``'s scan input), +8.1 ps, which shift mode now times.
-No scan link needed an ECO.
+``g_word[40].word_q[0]``'s scan input), +8.1 ps, which shift mode now times,
+in the base and at 1.0 GHz. No scan link needed an ECO.
 
 The slice's detailed route passed through the same violation counts as
 ``slice_route_3`` (9,473 and 2,072 in its first two passes), and its ECO met
@@ -80,7 +91,5 @@ about twice the records' time: the slice's 1 h 15 min on 4 threads (31 to
 Not run in this build
 ---------------------
 
-- The ticket unit's 1.0 GHz rounds and their sign-off on the mended
-  constraints.
 - The top in both revisions: its build, the check on its flat netlist and its
-  sign-off.
+  sign-off (record ``top_grt_15``).

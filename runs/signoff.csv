@@ -93,7 +93,7 @@ rov_ticket_eco,core_area_um2,9076.46
 rov_ticket_eco,die_area_um2,9473.03
 rov_ticket_eco,eco_changed_cells,26
 rov_ticket_eco,excepted_endpoints,0
-rov_ticket_eco,exceptions,1
+rov_ticket_eco,exceptions,2
 rov_ticket_eco,hold_slack_ns,0.008114
 rov_ticket_eco,period_ns,1
 rov_ticket_eco,power_mw,7.16297

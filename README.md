@@ -37,19 +37,22 @@ a full global route ([record](runs/top_route_9.rst)). In `top_route_11` the
 top's main route ended clean, the ECO repaired to setup +21.3 ps and hold
 +0.1 ps on its own reading, and its full global route planned every net
 without overflow, but its detailed route had not ended when this revision
-landed ([record](runs/top_route_11.rst)). Since then the top's global route
-holds back half of M2 to M5 in a 6 um margin round each slice's north corners,
-where that route's last violations and its slow single-thread passes lay, and
-the ECO's route attempts take up to 32 passes (commit 45e3bcb); no top has
-been built with either. The open items are listed below.
+landed ([record](runs/top_route_11.rst)). Since then the ECO's route
+attempts take up to 32 passes (commit 45e3bcb). A cut of half of M2 to M5 in
+a 6 um margin round each slice's north corners, made in the same commit to
+ease that route's last passes, overflowed the top's global route and is taken
+out again (`top_grt_15`, commit ef3d217). Without it the top over the rebuilt
+partitions gives `top_grt_14`'s global-route figures (`top_grt_16`,
+[record](runs/top_grt_15.rst)); its detailed route had not ended when this
+revision landed. The open items are listed below.
 
 The build folder has been lost five times with the machine that held it,
 and every level was built again from the committed files. The slice gave the
 same figures each time (`slice_route_4` to `slice_route_7`),
 and the ticket unit's last two rebuilds gave those of `ticket_route_6` in every
 figure that sign-off records (`ticket_route_7` and `ticket_route_8`, `SIGNOFF PASS`).
-The slice's 1.0 GHz round passed again on the last rebuild (`slice_eco1g_6`),
-and so did the ticket unit's two rounds, with the figures of `ticket_eco1g_2` (`ticket_eco1g_3`). The ticket unit's
+The slice's 1.0 GHz round passed again on the last rebuild (`slice_eco1g_7`),
+and so did the ticket unit's two rounds, with the figures of `ticket_eco1g_2` (`ticket_eco1g_4`). The ticket unit's
 clock-pin slew miss was cleared in its timing ECO (`ticket_route_5`), and
 the data slew miss that came with it was cleared in `ticket_route_6`. The
 slice's 1.0 GHz round gives `SIGNOFF PASS` on the rebuilt base
@@ -134,13 +137,14 @@ input). The specification's section on timing at 1.0 GHz has the classes.
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | `rov_slice` | 6 | 86 | 5 (hold) | 0 | 97 of 21,430 (0.45%) | pass | `SIGNOFF PASS`, 29 passed | `slice_eco1g_2`, repeated in `slice_eco1g_7` (commit 45e3bcb) |
 | 1 | `rov_ticket` | 3 | 18 | 3 (far loads of three data nets) | 2 | see the level's total | | | `ticket_eco1g_2` |
-| 2 | `rov_ticket` | 1 | 0 | 0 | 0 | 24 of 25,923 (0.09%) over both rounds, 26 in sign-off's count | pass | `SIGNOFF PASS`, 28 passed | `ticket_eco1g_2`, repeated in `ticket_eco1g_3` |
+| 2 | `rov_ticket` | 1 | 0 | 0 | 0 | 24 of 25,923 (0.09%) over both rounds, 26 in sign-off's count | pass | `SIGNOFF PASS`, 28 passed | `ticket_eco1g_2`, repeated in `ticket_eco1g_4` (commit ef3d217) |
 
 Slack after the round, from its sign-off run (ps; TNS is 0 wherever WNS is
-positive). The slice's rows are from `slice_eco1g_7` (commit 45e3bcb), on
-constraints that time every scan link behind a clock gate in shift. The ticket
-unit's are from `ticket_eco1g_3` (commit 899e173), before that change: its
-shift figures there leave out the registers behind clock gates.
+positive). The slice's rows are from `slice_eco1g_7` (commit 45e3bcb) and the
+ticket unit's from `ticket_eco1g_4` (commit ef3d217), both on constraints that
+time every scan link behind a clock gate in shift
+([record](runs/shift_clocks_1.rst)). The ticket unit's worst hold at TT and
+FF, in both modes, is a scan link between two gated issue-word registers.
 
 | round | level | mode | setup WNS at SS, TT, FF | setup TNS | hold WNS at SS, TT, FF | hold TNS |
 |---|---|---|---|---|---|---|
@@ -180,7 +184,7 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 ## Open items
 
 - The slice and the ticket unit are signed off; the top is not. Every miss below is a row in `signoff/pending`, with its figure.
-- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit's base (`ticket_route_9`, `SIGNOFF PASS`, its recorded figures unchanged), and both partitions' final databases pass the check. The ticket unit's 1.0 GHz rounds have not run on them, so its figures at 1.0 GHz, the shift figures included, are from `ticket_eco1g_3`, before the change, and leave out the scan links between gated registers. The top has not been built or timed on them in either revision.
+- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit in both revisions (`ticket_route_9` and `ticket_eco1g_4`, `SIGNOFF PASS`, their recorded figures unchanged), and both partitions' final databases pass the check. The top has not been built to a final database or timed on them in either revision: its global route on them (`top_grt_16`) gives `top_grt_14`'s figures, and its detailed route had not ended when this revision landed.
 - The ticket unit is signed off (`ticket_route_6`). It took five attempts. Three went at one word's clock-pin slew (78.4 ps at TT): swapping its buffer to a BUFx16f in the ECO, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth drew in to 8 um, in the timing ECO, only the two leaves over 75 ps at SS (`ticket_route_5`). That cleared the clock-pin slew, but one data net that it changed read 14 ps over the slew limit once routed. The fifth splits such nets' far loads on the routed wires ([record](runs/ticket_route_6.rst)). Its clock arrival reads 340 ps at SS in sign-off (the plan: a mean of 330 ps within 30 ps). On `ticket_route_7` it spreads 72.2 ps at SS and 40.8 ps at FF, against the plan's 60 and 40 ps. The tree reaches every word gate within 2 ps of the same arrival, and the late registers are whole drain-copy words whose gate stands up to 15 um from the buffer that the tree stage put at the middle of their registers ([record](runs/ticket_clock_1.rst)). Placing each gate beside its buffer is the fix, and it was not made, since it would change the signed-off unit's tree.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_8`, on the current RTL and views (`SIGNOFF FAIL`: the pending rows of its drop and levels are removed, since both now pass). Slack, clocks and electrical fail on the nets that the timing ECO's route detoured: setup -1.320 ns at SS, clock-pin slew 1631 ps at TT on 65 pins, port skew 1.046 ns, 87 pins over the slew limit. Every other check passes. Before it, `top_route_2` on the frozen RTL read setup -79.8 ps, hold -46.7 ps and a drop of 6.72% ([record](runs/top_route_2.rst)).
