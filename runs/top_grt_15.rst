@@ -1,5 +1,5 @@
-Top: the north-corner capacity cut overflows global route (top_grt_15, top_grt_16)
-==================================================================================
+Top: the north-corner capacity cut overflows global route (top_grt_15, top_grt_16, top_route_12)
+================================================================================================
 
 ``make build/rov_top/final.gds`` on 8 threads over the final databases and
 views of ``slice_route_8`` and ``ticket_route_9`` (commit 45e3bcb), the first
@@ -48,3 +48,20 @@ and gave ``top_grt_14``'s figures after its repair (``5_1_grt.log``)::
     worst slack min -16.9
 
 The stage took 14 min 11 s. Its detailed route started from this database.
+
+top_route_12: the main detailed route (running at landing)
+----------------------------------------------------------
+
+The main route on 8 threads (``5_2_route.tmp.log``) repeats ``top_route_11``
+pass by pass, and takes 2.5 to 2.9 times as long a pass on this machine.
+Passes 0 to 4 ran beside the ticket unit's ECO rounds and sign-off, passes 5
+and 6 beside that sign-off's last minutes and one CI run::
+
+    pass:        0      1     2     3     4    5     6
+    violations:  14035  4320  3299  304   95   68    67
+    minutes:     30.2   38.9  26.8  14.8  7.4  51.4  42.6
+    top_route_11 11     14    9     5     3    19    17
+
+Passes 5 and 6 are the router's "guides tiles" iterations on one thread
+(cpu time 55.2 and 43.0 min), at ``u_slice1``'s north-east corner as in
+``top_route_11``. Pass 7 was running when this record was written.

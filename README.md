@@ -44,7 +44,7 @@ ease that route's last passes, overflowed the top's global route and is taken
 out again (`top_grt_15`, commit ef3d217). Without it the top over the rebuilt
 partitions gives `top_grt_14`'s global-route figures (`top_grt_16`,
 [record](runs/top_grt_15.rst)); its detailed route had not ended when this
-revision landed. The open items are listed below.
+revision landed (`top_route_12`). The open items are listed below.
 
 The build folder has been lost five times with the machine that held it,
 and every level was built again from the committed files. The slice gave the
