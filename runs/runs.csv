@@ -82,4 +82,4 @@ ticket_route_9,45e3bcb,rov_ticket,"rebuilt from an empty build folder on the con
 top_grt_15,45e3bcb,rov_top,"the top over slice_route_8 and ticket_route_9 with global route keeping half of M2 to M5 within 6 um above each slice's north corners: 35 capacity underflows (GRT-0114) where the margins overlap the slices' outlines, and overflow rising to 6962 (6504 of it in capacity-0 gcells inside u_slice1) after 83 extra iterations; stopped (runs/top_grt_15.rst)",,,,6962,,
 top_grt_16,ef3d217,rov_top,"the same top with that cut taken out again: no overflow after 12 extra iterations; after repair setup +0.9 ps and hold -16.9 ps with hold TNS -31.4 ps, as top_grt_14 (runs/top_grt_15.rst)",0.9,0.0,-16.9,0,,
 ticket_eco1g_4,ef3d217,rov_ticket,"both 1.0 GHz rounds on ticket_route_9, on the constraints that time every gated register in shift (round 1: 3 added, 3 resized, 18 Vt swaps, 2 moved, routed clean after 22 passes; round 2: one cell resized); whole ECO sign-off SIGNOFF PASS (28 passed), setup +10.7 ps at SS and hold +8.1 ps at FF in func and shift, the FF hold on a scan link between gated issue-word registers, exceptions 2 (runs/shift_clocks_1.rst)",10.7,0.0,8.1,,0,
-top_route_12,ef3d217,rov_top,"the main detailed route from top_grt_16 on 8 threads: passes 0 to 6 gave top_route_11's violations (14035 to 67) in 2.5 to 2.9 times the time (passes 5 and 6 on one thread, 51.4 and 42.6 min); running when the revision landed, so no ECO, final database or sign-off (runs/top_grt_15.rst)",0.9,0.0,-16.9,0,67,
+top_route_12,ef3d217,rov_top,"the main detailed route from top_grt_16 on 8 threads: top_route_11's violations pass by pass (14035 to 67 after seven passes), clean after 16 passes in 5 h 12 min (1 h 59 min in top_route_11); stopped before the timing ECO, so no final database or sign-off (runs/top_grt_15.rst)",0.9,0.0,-16.9,0,0,

@@ -49,19 +49,21 @@ and gave ``top_grt_14``'s figures after its repair (``5_1_grt.log``)::
 
 The stage took 14 min 11 s. Its detailed route started from this database.
 
-top_route_12: the main detailed route (running at landing)
-----------------------------------------------------------
+top_route_12: the main detailed route
+-------------------------------------
 
-The main route on 8 threads (``5_2_route.tmp.log``) repeats ``top_route_11``
-pass by pass, and takes 2.5 to 2.9 times as long a pass on this machine.
-Passes 0 to 4 ran beside the ticket unit's ECO rounds and sign-off, passes 5
-and 6 beside that sign-off's last minutes and one CI run::
+The main route on 8 threads (``5_2_route.log``) repeated ``top_route_11``
+pass by pass and ended clean after 16 passes, in 5 h 12 min against 1 h 59 min
+there. Passes 0 to 4 ran beside the ticket unit's ECO rounds and sign-off,
+passes 5 and 6 beside that sign-off's last minutes and one CI run::
 
-    pass:        0      1     2     3     4    5     6
-    violations:  14035  4320  3299  304   95   68    67
-    minutes:     30.2   38.9  26.8  14.8  7.4  51.4  42.6
+    pass:        0      1     2     3     4    5     6     7..15
+    violations:  14035  4320  3299  304   95   68    67    67 to 0
+    minutes:     30.2   38.9  26.8  14.8  7.4  51.4  42.6  99.6 in all
     top_route_11 11     14    9     5     3    19    17
 
-Passes 5 and 6 are the router's "guides tiles" iterations on one thread
-(cpu time 55.2 and 43.0 min), at ``u_slice1``'s north-east corner as in
-``top_route_11``. Pass 7 was running when this record was written.
+Passes 5 to 7 are the router's "guides tiles" iterations on one thread
+(cpu time 55.2 and 43.0 min for passes 5 and 6), at ``u_slice1``'s north-east
+corner as in ``top_route_11``. The make was stopped once the routed database
+was saved, before the timing ECO, so that the session ended between runs; the
+ECO, the final database and sign-off have not run on it.
