@@ -259,10 +259,11 @@ Clock gating at the ports
 The ticket unit stops its clock on the 8th ``clk`` edge after the one from which
 it holds no stamp and no outstanding ticket. A stamp offered before then is
 taken at once. The first stamp after that waits one cycle at ``rs_`` while the
-clock starts, so ``rs_ready`` is low for one cycle. An outstanding ticket whose
-ending write is eligible on arrival ends 9 edges after that write was taken
-at a ``sw`` port. After the last one, a stamp offered up to the 16th edge
-after that take does not wait, and one offered from the 17th waits one cycle.
+clock starts, so ``rs_ready`` is low for one cycle. With no other traffic in
+its slice and its L2 port ready, an outstanding ticket whose ending write is
+eligible on arrival ends 9 edges after that write was taken at a ``sw`` port;
+when the last ticket ends so, a stamp offered up to the 16th edge after that
+take does not wait, and one offered from the 17th waits one cycle.
 Slices start their clock without a cycle of delay. Nothing else about clock
 gating is visible at the ports.
 
@@ -308,11 +309,11 @@ which the state changes in the core. Counted from the ports, a ``STATUS`` read
 whose handshake is 4 ``clk`` edges after a write for an idle slice was taken
 can still show that slice idle, and one 5 edges after cannot. The same 5 edges
 hold for ``PENDING``, ``WRITES_IN``, ``STAMPS`` and a rise of
-``OUTSTANDING``. Some events take longer inside the core. An ending write that
-is eligible on arrival leaves ``OUTSTANDING`` 11 edges after it was taken at
-its ``sw`` port, a merge shows in ``MERGES`` 9 edges after the merging write
-was taken, and ``order_overflow`` 6 edges after the write that filled the
-slice.
+``OUTSTANDING``. Some events take longer inside the core. With no other
+traffic in its slice and its L2 port ready, an ending write that is eligible
+on arrival leaves ``OUTSTANDING`` 11 edges after it was taken at its ``sw``
+port, and a merge shows in ``MERGES`` 9 edges after the merging write was
+taken. ``order_overflow`` shows 6 edges after the write that filled the slice.
 ``CONTROL`` is register state, which only ``aresetn`` resets.
 
 ``force_on`` keeps a partition's clock running. It changes no function and is
@@ -360,8 +361,8 @@ a stamp and a retire on one quad in one cycle   the order is free: the retire re
                                                 leave on ``td_`` at the 12th ``clk`` edge after
                                                 the one that took that write at the ``sw`` port,
                                                 when the write is eligible on arrival, its slice
-                                                has no other traffic and no older stamp waits on
-                                                ``td_``
+                                                has no other traffic, its L2 port is ready and
+                                                no older stamp waits on ``td_``
 back-to-back stamps on one quad                 the second stamp gets the first stamp's ticket
                                                 plus one
 a write arrives as its predecessor retires      it is eligible at once, and can drain on the next

@@ -476,6 +476,9 @@ the tree.
 Latency
 -------
 
+For a write that is eligible on arrival, with no other traffic in its slice and
+its L2 port ready:
+
 ======================================================= =====================
 step                                                    edges after the ``sw``
                                                         port takes the write
