@@ -17,16 +17,15 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # The top's detailed route resumes from an attempt that ended with violations
 source [file join [file dirname [info script]] eco_route_resume.tcl]
 
-# Every net routed again
-# The incremental global route, and full ones with every other net's detailed wires in place
-# (top_route_6 to top_route_8), ran the changed nets across the die; every net is now
-# unrouted and its guides planned again before the detailed route (flow/top_full_route.tcl),
-# and the routed database's detours over 2.5 times a net's pins' span are listed in
-# 5_2_eco_detours.txt and counted in the log.
+# Route of the changed nets
+# The nets whose wires the edits destroyed are routed on guides from a full global route of
+# the whole top with no wire in place, and every other net keeps its wire
+# (flow/top_full_route.tcl); the routed database's detours over 2.5 times a net's pins'
+# span are listed in 5_2_eco_detours.txt and counted in the log.
 source [file join [file dirname [info script]] top_full_route.tcl]
 rename eco_detailed_route eco_detailed_route_resumed
 proc eco_detailed_route {block route_args} {
-  top_full_global_route $block $::env(REPORTS_DIR)/congestion_eco_full.rpt
+  top_guides_for_unwired $block eco $::env(REPORTS_DIR)/congestion_eco_full.rpt
   set retries [eco_detailed_route_resumed $block $route_args]
   top_detour_report $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_2_eco_detours.txt 2.5
   return $retries

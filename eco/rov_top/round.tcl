@@ -6,9 +6,9 @@
 
 # The round asks for 64 iterations; each attempt here ends at ECO_ROUTE_ITERATIONS (the
 # base's top ECO setting), and the next attempt starts from its database where violations
-# are left. Before the first, every net loses its wire and its guides are planned again
-# (flow/top_full_route.tcl), as in the base's top ECO, whose incremental global route ran
-# changed nets across the die.
+# are left. Before the first, the nets without a wire get the guides of a full global route
+# with no wire in place, and every other net keeps its wire (flow/top_full_route.tcl), as in
+# the base's top ECO.
 proc load_resume_after {command code result op} {
   if {[file tail [lindex $command end]] eq "eco_route.tcl"} {
     trace remove execution source leave load_resume_after
@@ -20,7 +20,7 @@ proc load_resume_after {command code result op} {
       if {$at >= 0} {
         set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $::env(ECO_ROUTE_ITERATIONS)]
       }
-      top_full_global_route $block $::env(REPORTS_DIR)/congestion_eco_full.rpt
+      top_guides_for_unwired $block eco $::env(REPORTS_DIR)/congestion_eco_full.rpt
       set retries [eco_detailed_route_resume $block $route_args]
       top_detour_report $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/eco_detours.txt 2.5
       return $retries

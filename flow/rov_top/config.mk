@@ -100,21 +100,20 @@ export ECO_SLEW_SEGMENT = 100
 export ECO_SLEW_REPEATER = BUFx6f_ASAP7_75t_R
 export ECO_SLEW_MAX_DRIVE = 6
 # Each attempt of the ECO's route ends after 32 passes, and the next one starts from its
-# database with the nets of the violations left unrouted. The route routes every net, as
-# the flow's route does (14 to 22 passes to clean). In top_route_11 an attempt cut at 20
-# passes kept 7 violations from pass 16 on, and the next attempt began again with a pass
-# over the whole die (545 violations), while the main route had cleared its last 7 at the
-# same corner in passes 12 to 15. The ECO's new cells keep a site free on each side.
+# database with the nets of the violations left unrouted. In top_route_11, where the ECO
+# routed every net again, an attempt cut at 20 passes kept 7 violations from pass 16 on, and
+# the next attempt began again with a pass over the whole die (545 violations). The ECO's
+# new cells keep a site free on each side.
 export ECO_ROUTE_ITERATIONS = 32
 # top_route_5's ECO route stopped twice on DRT-1231 and then ended with 2 shorts after 32
 # iterations; an attempt that ends with violations now hands its database to the next
 export ECO_ROUTE_RETRIES = 6
-# Every net is routed again after the edits (flow/top_full_route.tcl): the ECO's global
-# route with the other nets' wires in place ran the changed nets across the die
-# (top_route_6 to top_route_8)
-# and the repair therefore aims 20 ps above the setup that it reads, since its wires are
-# planned again after it (the main flow's route moved the top's worst setup from +0.9 ps at
-# global route to -42.6 ps on the extracted wires in top_route_5)
+# The changed nets are routed on guides from a full global route with no wire in place
+# (flow/top_full_route.tcl), since the ECO's global route with the other nets' wires in
+# place ran them across the die (top_route_6 to top_route_8). The repair aims 20 ps above
+# the setup that it reads, since it reads the changed nets' wires as estimates (the main
+# flow's route moved the top's worst setup from +0.9 ps at global route to -42.6 ps on the
+# extracted wires in top_route_5)
 export ECO_SETUP_MARGIN = 20
 
 # Finishing
