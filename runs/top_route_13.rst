@@ -1,0 +1,99 @@
+Top: the timing ECO routes only the nets that it changed (top_route_13)
+======================================================================
+
+``make build/rov_top/final.gds`` at commit c80378e, on 8 threads, from the
+routed database of ``top_route_12`` (the partitions of ``slice_route_8`` and
+``ticket_route_9``). The stamps of every stage up to the route were unchanged,
+so the make ran the timing ECO (``flow/top_eco.tcl``) and then the finishing
+stage. It started at 09:30.
+
+What changed
+------------
+
+Until commit c80378e the top's ECO destroyed every net's wire after its edits
+and routed the whole top again. In ``top_route_11`` that route took 20 passes
+and 3 h 26 min on 8 threads, and it still left 7 violations at ``u_slice1``'s
+north-east corner. On this machine the main route alone took 5 h 12 min
+(``top_route_12``).
+
+Now every net that the edits did not change keeps its wire and the guides
+that it was routed on. The changed and added nets get the guides of a full
+global route of the whole top with no wire in place. That route runs in a
+session of its own on a copy of the database, with the flow's layer settings
+(``flow/top_full_route.tcl``). This keeps the one property that the earlier
+runs showed matters: the changed nets' guides come from a global route with
+no wire in place. With the other wires in place, the global route sent those
+nets across the die (``top_route_6`` to ``top_route_8``).
+
+In a scratch session on the slice's routed database with 43 nets unrouted:
+
+- the guide step took 256 s;
+- the router's first pass kept the other wires and read 147 violations, where
+  the flow's own first pass from no wire read 9,473.
+
+Edits
+-----
+
+The ECO's readings up to its route are those of ``top_route_11``
+(``5_2_eco.log``)::
+
+    [INFO FLW-0990] extracted slow: setup -42.6 ps, hold 5.5 ps, setup tns -547.1 ps
+    [INFO FLW-0990] extracted fast: setup 187.2 ps, hold -8.9 ps, setup tns 0.0 ps
+    [INFO FLW-0977] extracted: 65 slew and 0 capacitance violations
+    [INFO FLW-0966] 64 nets over 290 ps: 41 drivers resized, 32 repeaters added, 4 left: ...
+    [INFO FLW-0990] repaired slow: setup 21.3 ps, hold 8.1 ps, setup tns 0.0 ps
+    [INFO FLW-0990] repaired fast: setup 200.0 ps, hold 0.1 ps, setup tns 0.0 ps
+    [INFO FLW-0977] repaired: 0 slew and 0 capacitance violations
+    [INFO FLW-0994] 264 cells added, 400 nets changed and 264 added
+
+The edits and repair took about 9 min. The guide session's global route
+routed 21,414 nets with no overflow after 18 extra iterations (3 min 19 s
+of routing; M2 23.6%, M4 25.2%, M6 25.2%). Then::
+
+    [INFO FLW-0954] 664 nets without a wire routed on the guides of a global route with no wire in place; 20750 nets keep their wires and guides
+
+The merged guide file was compared with the guides of ``top_route_12``'s
+routed database. 20,809 nets have the same guides and 341 differ, and all
+341 are among the 664 nets that had lost their wires.
+
+Detailed route
+--------------
+
+Each attempt's log is ``5_2_eco_route_N.log``.
+
+Attempts 0 and 1 stopped on DRT-1231 at the two pins where ``top_route_5``
+and ``top_route_6`` stopped:
+
+- ``u_crossbar.g_port[3].u_port.g_entry[0].entry_write[154]``'s SE, at the
+  start of attempt 0's first pass;
+- ``u_status.g_slice[3].u_writes_out.count[8]``'s SI, in attempt 1's third
+  pass, after 51 min.
+
+Attempt 2 unroutes the nets of both registers (10 nets) and reads::
+
+    pass:        0      1     2     3    4    5 (guides tiles)   6 (stubborn tiles)
+    violations:  6644   1309  1051  208  86   86
+    minutes:     25.5   27.1  15.6  13.4 7.9  50.2
+
+For comparison, the main route of ``top_route_12`` read 14,035, 4,320,
+3,299, 304 and 95 violations in its first five passes.
+
+The pass-5 report puts all 86 violations at x 200 to 225 um and y 125 to
+165 um:
+
+- 41 within 10 um of (210, 140) um;
+- 21 within 10 um of (220, 130) um;
+- 31 end-of-line keep-out, 30 shorts, 9 metal spacing, 8 cut spacing and
+  8 end-of-line spacing.
+
+That is ``u_slice1``'s north-east corner, where the main route's and
+``top_route_11``'s ECO route spent their long single-thread passes. Pass 5,
+a "guides tiles" pass, ran on one thread (cpu 50.5 min in 50.2 min) and
+removed none of them.
+
+Not yet known
+-------------
+
+At the time of writing, pass 6, a "stubborn tiles" pass on all threads, was
+still running. The end of the route, the final database and sign-off had not
+come.
