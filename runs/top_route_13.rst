@@ -71,12 +71,14 @@ and ``top_route_6`` stopped:
 
 Attempt 2 unroutes the nets of both registers (10 nets) and reads::
 
-    pass:        0      1     2     3    4    5 (guides tiles)   6 (stubborn tiles)
-    violations:  6644   1309  1051  208  86   86
-    minutes:     25.5   27.1  15.6  13.4 7.9  50.2
+    pass:        0      1     2     3    4    5    6     7    8    9     10   11   15   16
+    violations:  6644   1309  1051  208  86   86   5     3    3    2     2    2    2
+    minutes:     25.5   27.1  15.6  13.4 7.9  50.2 46.0  1.2  0    20.2  0    3.7  0
 
-For comparison, the main route of ``top_route_12`` read 14,035, 4,320,
-3,299, 304 and 95 violations in its first five passes.
+Passes 5, 7, 8, 10 and 15 are "guides tiles" passes, and 6, 9, 11 and 16
+"stubborn tiles" passes; the router skipped passes 12 to 14. For comparison,
+the main route of ``top_route_12`` read 14,035, 4,320, 3,299, 304 and 95
+violations in its first five passes.
 
 The pass-5 report puts all 86 violations at x 200 to 225 um and y 125 to
 165 um:
@@ -87,13 +89,20 @@ The pass-5 report puts all 86 violations at x 200 to 225 um and y 125 to
   8 end-of-line spacing.
 
 That is ``u_slice1``'s north-east corner, where the main route's and
-``top_route_11``'s ECO route spent their long single-thread passes. Pass 5,
-a "guides tiles" pass, ran on one thread (cpu 50.5 min in 50.2 min) and
-removed none of them.
+``top_route_11``'s ECO route spent their long single-thread passes. Pass 5
+ran on one thread (cpu 50.5 min in 50.2 min) and removed none of them. Pass
+6, on all threads, took them to 5.
+
+From pass 9 on, the two violations left are one place: a metal spacing and
+an end-of-line spacing on M6, 4 nm wide, between the crossbar's output net
+``u_crossbar.g_slice[1].u_output.xw_write[99]`` and ``u_slice1``'s
+obstruction at (210.16, 133.44) um, its north-east corner (the pass-15
+report).
 
 Not yet known
 -------------
 
-At the time of writing, pass 6, a "stubborn tiles" pass on all threads, was
-still running. The end of the route, the final database and sign-off had not
-come.
+At 14:35, pass 16 was running. If the two violations stay to the attempt's
+32nd pass, the next attempt starts from its database with that net unrouted.
+The end of the route, the final database and sign-off had not come when this
+revision landed, and the session's end stops the make.
