@@ -99,10 +99,39 @@ an end-of-line spacing on M6, 4 nm wide, between the crossbar's output net
 obstruction at (210.16, 133.44) um, its north-east corner (the pass-15
 report).
 
-Not yet known
--------------
+End of the route
+----------------
 
-At 14:35, pass 16 was running. If the two violations stay to the attempt's
-32nd pass, the next attempt starts from its database with that net unrouted.
-The end of the route, the final database and sign-off had not come when this
-revision landed, and the session's end stops the make.
+Pass 16 and the passes after it kept the 2 violations. Pass 21, a "stubborn tiles" pass,
+cleared them::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+Attempt 2 took 3 h 51 min in all (``DRT-0267``, cpu 21 h 16 min), and it
+wrote the ECO's routed database, ``5_2_eco.odb``, at 14:46.
+
+The session then stopped on an error of its own: ``invalid command name "ute"``
+at line 180 of ``eco_route_resume.tcl``. During the run, that file had been
+edited in place at 13:11 and restored from git at 13:13 as a new file. The
+attempt's session reads its script as it goes, so after the route it went on
+reading the edited copy at its old offset. The database had already been
+written whole, and only the session's end was left.
+
+The make rule's two remaining steps were then run by hand, as the rule runs
+them:
+
+- ``flow/top_detours.py`` on ``5_2_eco.odb`` with a ratio of 2.5;
+- the copy of ``5_2_eco.odb`` to ``build/rov_top/eco.odb``.
+
+The detour listing reads::
+
+    top_detours: 17 nets routed over 2.5 times their pins' span, the worst 3.3 times
+
+Before the ECO, ``top_route_6``'s record counted 17 such nets, none over 3.3
+times. Its ECO's route had run 64 nets over 2.5 times, up to 10.5 times, and
+``top_route_8``'s 70 nets, up to 13.7 times.
+
+The finishing stage was started from this database at 14:50. It had not
+ended when this revision landed, so the top still has no final database and
+no sign-off on the current views.
