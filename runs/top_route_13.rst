@@ -132,6 +132,26 @@ Before the ECO, ``top_route_6``'s record counted 17 such nets, none over 3.3
 times. Its ECO's route had run 64 nets over 2.5 times, up to 10.5 times, and
 ``top_route_8``'s 70 nets, up to 13.7 times.
 
-The finishing stage was started from this database at 14:50. It had not
-ended when this revision landed, so the top still has no final database and
-no sign-off on the current views.
+Finishing stage
+---------------
+
+``make build/rov_top/final.gds`` was run again at 14:50, and it started at
+the finishing stage. Fill, extraction, the final report and the GDS ended at
+14:56. Its final report (``6_final_timing.rpt``)::
+
+    slow setup wns -20.2 ps
+    slow setup tns -71.6 ps
+    slow hold wns -35.4 ps
+    slow hold tns -140.5 ps
+    fast setup wns 193.9 ps
+    fast hold wns -54.0 ps
+    fast hold tns -2655.9 ps
+
+The worst setup path starts at ``rst_n`` and ends at a core-reset copy
+register (``u_core_reset.g_copies.stage3[6]``). The worst hold path starts
+at ``axi_araddr[8]`` and ends at ``u_registers.read_select[4]``. The
+electrical report lists 6 pins over the 320 ps slew limit, the worst a leaf
+clock buffer's input at 388.6 ps.
+
+Sign-off, the flat ``check-shift-clocks`` and the 1.0 GHz round have not run
+on this database. These figures are the flow's own report, not sign-off's.

@@ -53,9 +53,10 @@ went from 6,644 violations to 2 in ten passes: one crossbar output net's M6
 wire 4 nm too close to `u_slice1`'s obstruction at the slice's north-east
 corner. Pass 21 cleared them, 3 h 51 min after the attempt began. The routed
 database has 17 nets over 2.5 times their pins' span, the worst 3.3 times, as
-before the ECO. The finishing stage had not ended when this revision landed
-([record](runs/top_route_13.rst)). The top
-has no final database or sign-off on the current views. The open items are
+before the ECO. The final database's own report reads setup -20.2 ps at SS
+and hold -54.0 ps at FF, with 6 pins over the slew limit; sign-off has not run
+on it ([record](runs/top_route_13.rst)). The top
+has no sign-off on the current views. The open items are
 listed below.
 
 The build folder has been lost five times with the machine that held it,
@@ -197,7 +198,7 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 ## Open items
 
 - The slice and the ticket unit are signed off; the top is not. Every miss below is a row in `signoff/pending`, with its figure.
-- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit in both revisions (`ticket_route_9` and `ticket_eco1g_4`, `SIGNOFF PASS`, their recorded figures unchanged), and both partitions' final databases pass the check. The top has not been built to a final database or timed on them in either revision: its global route on them (`top_grt_16`) gives `top_grt_14`'s figures, and its main detailed route ended clean (`top_route_12`), and its timing ECO routed clean (`top_route_13`), but its finishing stage had not ended when this revision landed, so it has no final database or sign-off.
+- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit in both revisions (`ticket_route_9` and `ticket_eco1g_4`, `SIGNOFF PASS`, their recorded figures unchanged), and both partitions' final databases pass the check. The top has not been built to a final database or timed on them in either revision: its global route on them (`top_grt_16`) gives `top_grt_14`'s figures, and its main detailed route ended clean (`top_route_12`), and its timing ECO routed clean and its final database was written (`top_route_13`: setup -20.2 ps at SS and hold -54.0 ps at FF in the flow's final report), but sign-off and the flat check have not run on it.
 - The ticket unit is signed off (`ticket_route_6`). It took five attempts. Three went at one word's clock-pin slew (78.4 ps at TT): swapping its buffer to a BUFx16f in the ECO, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth drew in to 8 um, in the timing ECO, only the two leaves over 75 ps at SS (`ticket_route_5`). That cleared the clock-pin slew, but one data net that it changed read 14 ps over the slew limit once routed. The fifth splits such nets' far loads on the routed wires ([record](runs/ticket_route_6.rst)). Its clock arrival reads 340 ps at SS in sign-off (the plan: a mean of 330 ps within 30 ps). On `ticket_route_7` it spreads 72.2 ps at SS and 40.8 ps at FF, against the plan's 60 and 40 ps. The tree reaches every word gate within 2 ps of the same arrival, and the late registers are whole drain-copy words whose gate stands up to 15 um from the buffer that the tree stage put at the middle of their registers ([record](runs/ticket_clock_1.rst)). Placing each gate beside its buffer is the fix, and it was not made, since it would change the signed-off unit's tree.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_8`, on the current RTL and views (`SIGNOFF FAIL`: the pending rows of its drop and levels are removed, since both now pass). Slack, clocks and electrical fail on the nets that the timing ECO's route detoured: setup -1.320 ns at SS, clock-pin slew 1631 ps at TT on 65 pins, port skew 1.046 ns, 87 pins over the slew limit. Every other check passes. Before it, `top_route_2` on the frozen RTL read setup -79.8 ps, hold -46.7 ps and a drop of 6.72% ([record](runs/top_route_2.rst)).
