@@ -203,11 +203,11 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
 - The top's last sign-off run is that of `top_route_8`, on the current RTL and views (`SIGNOFF FAIL`: the pending rows of its drop and levels are removed, since both now pass). Slack, clocks and electrical fail on the nets that the timing ECO's route detoured: setup -1.320 ns at SS, clock-pin slew 1631 ps at TT on 65 pins, port skew 1.046 ns, 87 pins over the slew limit. Every other check passes. Before it, `top_route_2` on the frozen RTL read setup -79.8 ps, hold -46.7 ps and a drop of 6.72% ([record](runs/top_route_2.rst)).
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
-- The hand-off rules now name the ECO revision's views of the slice and the ticket unit (the last round's database, GDS, a netlist written from it, its extracted parasitics and the ECO's constraints). `make handoff-eco` builds those and then stops, since the top has no ECO round; `make handoff` has not been run since, because the top has no final database on the current views.
+- The hand-off rules now name the ECO revision's views of the slice and the ticket unit (the last round's database, GDS, a netlist written from it, its extracted parasitics and the ECO's constraints). `make handoff-eco` builds those and then stops, since the top has no ECO round; `make handoff` has not been run on the top's final database of `top_route_13`, the first on the current views.
 - The top was built again on the current partition views ([record](runs/top_grt_14.rst)). In `top_grt_12`, a crossbar path missed setup by 55.5 ps at global route. The tree stage's slew repair had put four SLVT buffers into the register tree's long branches, and the leaf balance took one of them, which drove registers and nine leaves, for a leaf, so its delay stages delayed those leaves too. Keeping that repair off the clock nets (`top_grt_13`) left one branch slow. It raised the balance target from 655 to 809 ps, added 2,300 hold buffers, and overflowed global route. In `top_grt_14` the leaf balance counts only buffers that drive registers alone. Global route ends without overflow at setup +0.9 ps and hold -16.9 ps. Built again on the rebuilt partitions (`top_route_5`), global route gave the same figures and detailed route ended clean. The timing ECO on the extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and +4.2 ps and +0.1 ps after its repair, with 17 pins over the slew limit and 5 clock pins over 60 ps at SS still left. Its route did not end in that session. In this revision the ECO also mends, on the extracted wires and with the test pins free, every net over 290 ps of slew (41 stronger drivers, and BUFx6f repeaters on the scan inputs' 190 to 290 um wires), buffers clock pins over 65 ps, and resumes its detailed route from an attempt that ends with violations. It repaired to setup +4.2 ps and hold +0.1 ps on its own reading, with no slew violation, and routed clean on its third attempt after DRT-1231 twice at the same two pins as before ([record](runs/top_route_6.rst)). The final report then read setup -1,576.3 ps at SS: the nets that the ECO changed were routed far from their pins, 64 of them over 2.5 times their pins' span and up to 10.5 times (none over 3.3 before the ECO), on guides that spanned nearly the die's height. A full global route after the incremental one (`top_route_7`) and a reroute of those nets in the finishing stage on guides from a full global route in a session of its own (`top_route_8`, [record](runs/top_route_8.rst)) both left them detoured: 70 nets still over 2.5 times, setup -1,338.6 ps and 112 slew violations in the final report. A session on the slice's routed database then showed the cause: with 150 nets unrouted, `global_route` reported `Routed nets: 150`, so on a routed database it plans only the nets without wires, around the capacity that the other nets' wires take; at the top those nets all run in channels that the first route filled. The timing ECO then destroyed every net's wire after its edits and planned every guide with pin access, a full global route and antenna repair, as the flow's global route stage does (`flow/top_full_route.tcl` at commit 899e173); the finishing stage's reroute is gone, and the repair aims 20 ps above the setup that it reads. A rebuild on 12 threads (`top_route_9`) was stopped at 67 detailed-route violations at `u_slice1`'s north-east corner, where its pins meet the channel, after passes of 17 minutes; the rebuild on 8 threads (`top_route_10`) gave the same violations pass by pass, so that stop only cost time. In `top_route_11` the main route ended clean after 16 passes (1 h 59 min on 8 threads). The ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires, as in `top_route_5`, and +21.3 ps and +0.1 ps after its repair on its own reading. Its full global route planned all 21,414 nets without overflow, and its detailed route's first attempt ended at its limit of 20 passes with 7 violations, all within 0.2 um of `u_slice1`'s north-east corner, where the router's "guides tiles" passes ran on one thread for up to 33 minutes each. A second attempt was routing when that revision landed ([record](runs/top_route_11.rst)). Since commit c80378e the ECO keeps every unchanged net's wire and routes only the nets that it changed, on guides from a full global route with no wire in place; in `top_route_13` its route's first five passes read 6,644 to 86 violations against the main route's 14,035 to 95, all 86 at the same corner, and it routed clean at pass 21, with no net over 3.3 times its pins' span ([record](runs/top_route_13.rst)). So the top has no passing sign-off on the current views.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 56.4% for the slice and 62.2% for the ticket unit, against 52% and 58% within 4 points, which they met at placement (57.5% and 65.6% before the partitions' rebuild).
-- The project's own checks across the hierarchy (flat timing, skew, the top's scan shift and idle power on final netlists) last ran on `slice_route_2`, `ticket_route_2` and `top_route_2`, where flat timing and skew fail with the figures in the table; they have not run on the rebuilt partitions, because the top has no final database on their views. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
+- The project's own checks across the hierarchy (flat timing, skew, the top's scan shift and idle power on final netlists) last ran on `slice_route_2`, `ticket_route_2` and `top_route_2`, where flat timing and skew fail with the figures in the table; they have not run on the rebuilt partitions or on the top's final database of `top_route_13`, the first on their views. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
 - With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run also fills one position to the guard and then leaves each bank in turn as the only one at 255 tickets under two full stamps, so a bank that issues early on its own is no longer hidden by the other three. On a copy of the RTL whose verdict ignores bank 3's full flag, `signoff run --only bench` passed every run with the earlier bench and fails the guard run with this one. The three levels' figures above were read again with this bench and are unchanged.
 - The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines of the retire stages. A mutant that holds the main-gate enable or an enable copy's AND at 1 still passes every run of the sign-off bench, since nothing at the ports shows it and that bench may not look inside the design. `make check-gating` runs the bench's idle and latency runs inside a wrapper that watches the top's gates by hierarchical reference. It fails a main gate that passes an edge with no retire to take or pass on, a retire ready that reaches a partition on an edge that its gate holds back, and any root or retire stage clock that runs in the idle run's quiet window. On copies of the RTL with the main-gate enable held at 1, with the ticket unit's or the slice's enable copy held at 1 in the AND with its ready, and with the copies loaded a cycle late, all twelve runs of the sign-off bench passed and both gating runs failed. `make check-gating-bad` repeats this on one copy with the first three and slice 2's root gate held open. The AND with the slice's enable copy in the stage's own take still passes both, because it differs only while a slice offers a retire with its gate closed, which no run reaches.
 - The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
