@@ -79,6 +79,7 @@ place_hooks_rov_top := $(FLOW_DIR)/reset_place.tcl $(FLOW_DIR)/top_place_release
 gds_needs_rov_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 routed_slew_rov_slice := $(shell grep -l '^export ROUTED_SLEW_SPLIT' $(FLOW_DIR)/rov_slice/config.mk)
 routed_slew_rov_ticket := $(shell grep -l '^export ROUTED_SLEW_SPLIT' $(FLOW_DIR)/rov_ticket/config.mk)
+routed_timing_rov_top := $(shell grep -l '^export ROUTED_TIMING_SCRIPT' $(FLOW_DIR)/rov_top/config.mk)
 eco_script_rov_slice := $(FLOW_DIR)/eco.tcl
 eco_script_rov_ticket := $(FLOW_DIR)/eco.tcl
 eco_script_rov_top := $(FLOW_DIR)/top_eco.tcl
@@ -161,14 +162,18 @@ build/$(1)/eco.odb: $(FLOW_WORK)/$(1)/stamps/eco build/$(1)/routed.odb
 
 # Filler cells, extraction and the final report, then the GDS, from the timing ECO. A level
 # whose Finishing section sets ROUTED_SLEW_SPLIT first splits the data loads that read over
-# it on the ECO's routed and extracted wires (flow/routed_slew.tcl, named in that section).
+# it on the ECO's routed and extracted wires (flow/routed_slew.tcl, named in that section);
+# the top, whose Finishing section sets ROUTED_TIMING_SCRIPT, first repairs slew, setup and
+# hold on those wires (flow/top_routed_timing.tcl).
 $(FLOW_WORK)/$(1)/stamps/final: $(FLOW_WORK)/$(1)/stamps/eco FORCE
 	$$(call stamp,$$<,$$(call stage_settings,$(1),Finishing))
 
 build/$(1)/final.odb: $(FLOW_WORK)/$(1)/stamps/final build/$(1)/eco.odb
-	$(if $(routed_slew_$(1)),$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/routed_slew.tcl \
+	$(if $(routed_timing_$(1)),$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/top_routed_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_2_routed_timing ECO_INPUT=$(CURDIR)/build/$(1)/eco.odb \
+	  ECO_OUTPUT=$(call flow_results,$(1))/5_2_route.odb,$(if $(routed_slew_$(1)),$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/routed_slew.tcl \
 	  RUN_LOG_NAME_STEM=5_2_routed_slew ECO_INPUT=$(CURDIR)/build/$(1)/eco.odb \
-	  ECO_OUTPUT=$(call flow_results,$(1))/5_2_route.odb,cp build/$(1)/eco.odb $(call flow_results,$(1))/5_2_route.odb)
+	  ECO_OUTPUT=$(call flow_results,$(1))/5_2_route.odb,cp build/$(1)/eco.odb $(call flow_results,$(1))/5_2_route.odb))
 	$$(call flow_make,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	cp $(call flow_results,$(1))/6_final.odb $$@

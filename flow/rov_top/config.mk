@@ -117,6 +117,34 @@ export ECO_ROUTE_RETRIES = 6
 export ECO_SETUP_MARGIN = 20
 
 # Finishing
+# Slew, setup and hold repaired on the ECO's routed and extracted wires, and the changed
+# nets routed as the ECO routes them (flow/top_routed_timing.tcl): in top_route_13 the ECO,
+# which judged its own new nets on their estimate, read setup +21.3 ps and hold +0.1 ps, and
+# its route read setup -20.2 ps at SS, hold -54.0 ps at FF and 6 pins over the slew limit in
+# the final report and at sign-off alike. Data loads over 300 ps get a buffer halfway from
+# their driver; setup takes Vt swaps and sizing alone, 10 ps above zero; hold takes the flow's
+# hold buffers to HOLD_SLACK_MARGIN.
+export ROUTED_TIMING_SCRIPT = $(FLOW_DIR)/top_routed_timing.tcl
+export ROUTED_TIMING_SLEW = 300
+# A clock net's loads over 200 ps get a buffer too. On top_route_13 the ECO's clock-pin buffer
+# ahead of u_slice3's clock pin read 223.5 ps at its input, at the end of 160 um of wire that
+# the ECO had estimated, and the clock reached the pin 70 ps after the ECO's balance at FF,
+# which left the L2 ready input into the slice 44.5 ps short of hold; a crossbar entry's clock
+# branch read 210 to 215 ps at five loads, whose registers' late clock left a scan link into
+# them 54.0 ps short.
+export ROUTED_TIMING_CLOCK_SLEW = 200
+export ROUTED_TIMING_BUFFER = BUFx10_ASAP7_75t_R
+export ROUTED_TIMING_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export ROUTED_TIMING_SETUP_MARGIN = 10
+# Endpoints that the hold repair leaves get up to 4 delay cells each ahead of their pin, each
+# the longest of these that leaves the endpoint's setup at the margin
+export ROUTED_TIMING_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+export ROUTED_TIMING_HOLD_STAGES = 4
+# The ECO's route stopped on DRT-1231 at these two pins, an entry register's SE and a status
+# counter's SI, in top_route_5, top_route_6 and top_route_13 (the second stop cost 51 min
+# there): this step's route takes both registers' nets again from the start
+export ROUTED_TIMING_UNROUTE_FIRST = u_crossbar.g_port\[3\].u_port.g_entry\[0\].entry_write\[154\]$$_DFF_P_ \
+  u_status.g_slice\[3\].u_writes_out.count\[8\]$$_SDFF_PP0_
 # The partitions' own GDS goes into the top's
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_post.tcl
 export ROV_FINAL_SCRIPTS = $(FLOW_DIR)/final_post.tcl \
