@@ -114,16 +114,16 @@ rov_top,bench_reorder_accepted_per_cycle,4
 rov_top,bench_reorder_issued_per_cycle,4
 rov_top,bench_workload_end_ns,2966.9
 rov_top,bench_workload_start_ns,468.5
-rov_top,cell_area_um2,2953.56
+rov_top,cell_area_um2,2953.86
 rov_top,core_area_um2,58996.5
 rov_top,die_area_um2,60066.8
 rov_top,excepted_endpoints,1367
-rov_top,exceptions,7
-rov_top,hold_slack_ns,-1.15246
+rov_top,exceptions,8
+rov_top,hold_slack_ns,-0.054011
 rov_top,max_delays_ns,1
 rov_top,period_ns,1.04167
-rov_top,power_mw,158.593
-rov_top,setup_slack_ns,-1.32031
+rov_top,power_mw,158.26
+rov_top,setup_slack_ns,-0.020208
 rov_top,synth_cells,11814
 rov_top,timed_endpoints,16600
-rov_top,wire_length_um,315881
+rov_top,wire_length_um,293152

@@ -147,11 +147,67 @@ the finishing stage. Fill, extraction, the final report and the GDS ended at
     fast hold wns -54.0 ps
     fast hold tns -2655.9 ps
 
-The worst setup path starts at ``rst_n`` and ends at a core-reset copy
-register (``u_core_reset.g_copies.stage3[6]``). The worst hold path starts
-at ``axi_araddr[8]`` and ends at ``u_registers.read_select[4]``. The
-electrical report lists 6 pins over the 320 ps slew limit, the worst a leaf
-clock buffer's input at 388.6 ps.
+The worst setup path runs from ``u_crossbar.g_port[0].u_port.request[4]`` to
+``u_crossbar.g_slice[0].u_output.xw_write[161]`` (-20.2 ps), and the worst hold
+path is a crossbar scan link into ``g_port[0].u_port.g_entry[0].entry_write[98]``'s
+SI (-54.0 ps). The reports list their path groups in turn. An earlier reading
+of this record named the first path of each report as the worst: ``rst_n``
+into a core-reset copy, which meets its 1 ns bound by 752 ps, and
+``axi_araddr[8]`` into ``u_registers.read_select[4]``, the worst of the
+``aclk`` group at -0.8 ps. The electrical report lists 6 pins over the 320 ps
+slew limit, the worst a leaf clock buffer's input at 388.6 ps.
 
-Sign-off, the flat ``check-shift-clocks`` and the 1.0 GHz round have not run
-on this database. These figures are the flow's own report, not sign-off's.
+Sign-off
+--------
+
+``signoff run signoff/rov_top.toml -j 8 --record`` on this database, at commit
+c0459b7, took about 55 min (drc 3,256 s of it)::
+
+    SIGNOFF OPEN rov_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+Every other check passed: drc (0 violations in 126 of the die's 629
+windows), lvs, routing (0 router violations), grid, ir (drop 1.70%, 11.9 mV,
+against 2%), equiv, rtl, gatesim, crossings, macros, bench, coverage (lines
+99.2%, branches 99.0%), mutants, power (158.3 mW), sdc, constrained,
+exceptions, corners, structure, design, size, placement and levels
+(104,159 cells in all levels).
+
+Slack, in ns, as sign-off reads it:
+
+===== ====== ========== ========== ========== ==========
+mode  corner setup WNS  hold WNS   setup miss hold miss
+===== ====== ========== ========== ========== ==========
+func  SS     -0.0202    -0.0354    6          5
+func  TT     +0.1361    -0.0480               76
+func  FF     +0.1989    -0.0540               174
+shift SS     +0.0636    -0.0354               5
+shift TT     +0.2746    -0.0480               76
+shift FF     +0.4031    -0.0540               174
+===== ====== ========== ========== ========== ==========
+
+These equal the flow's final report at SS and FF. The worst hold, in both
+modes, is the scan link from ``u_crossbar.g_port[1].u_port.g_entry[1].entry_write[99]``
+into ``g_port[0].u_port.g_entry[0].entry_write[98]``'s SI: the capturing
+register's clock comes through one of the ECO's clock-pin buffers
+(``eco_leaf_buf10211``), whose input sits at the far end of a 150 um branch
+net on M2 to M6 and reads 215 ps of slew at FF, so its clock arrives 117 ps
+after the branch driver's.
+
+- **clocks:** port skew 92.2 ps at SS against 52.1 ps (139 of 1,734 port
+  registers over; the latest is ``g_port[0].u_port.g_entry[0].entry_write[115]``
+  at 727.3 ps against a mean of 635.2 ps), 86.3 ps at TT and 86.0 ps at FF.
+  Clock-pin slew is 85.5 ps at TT against 60 ps, at ``slice_rst_n[2]`` (2 of
+  3,238 pins). Clock skew is 171.5 ps.
+- **electrical:** 6 pins over the 320 ps slew limit at SS. The worst is
+  ``clkbuf_leaf_12_clk_regs/A`` at 388.6 ps, 114 um east of its branch
+  driver; the other five are data pins at 322.8 to 330.3 ps.
+
+The constraints count the port budgets from the register at the mean clock
+arrival (``at_mean_arrival``), which they pick when they are read. The timing
+ECO reads them on the estimated wires, before its extraction. Read that way
+on this database, the reference lies 21.7 ps earlier, and hold at FF reads
+-66.2 ps with 944 endpoints missing, against sign-off's -54.0 ps and 174.
+Read again after the extraction, as sign-off reads them, the same session
+gave sign-off's figures at both corners. So the ECO's readings of the top's
+port paths are not sign-off's. ``top_route_14`` repairs on the routed
+database with the constraints read after the extraction.

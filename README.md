@@ -53,11 +53,14 @@ went from 6,644 violations to 2 in ten passes: one crossbar output net's M6
 wire 4 nm too close to `u_slice1`'s obstruction at the slice's north-east
 corner. Pass 21 cleared them, 3 h 51 min after the attempt began. The routed
 database has 17 nets over 2.5 times their pins' span, the worst 3.3 times, as
-before the ECO. The final database's own report reads setup -20.2 ps at SS
-and hold -54.0 ps at FF, with 6 pins over the slew limit; sign-off has not run
-on it ([record](runs/top_route_13.rst)). The top
-has no sign-off on the current views. The open items are
-listed below.
+before the ECO. Its sign-off (`SIGNOFF OPEN`, 26 passed) is open on
+slack, clocks and electrical alone: setup -20.2 ps at SS, hold -54.0 ps at FF
+(174 endpoints), port skew 92.2 ps against 52.1 ps, clock-pin slew 85.5 ps at
+TT on 2 pins, and 6 pins over the slew limit; drc, lvs, the drop (1.70%),
+equivalence, gate-level simulation, bench, coverage and mutants pass
+([record](runs/top_route_13.rst)). The misses sit on nets that the ECO added
+and judged on their estimate, chiefly its clock-pin buffers at the far ends of
+long branch wires. The open items are listed below.
 
 The build folder has been lost five times with the machine that held it,
 and every level was built again from the committed files. The slice gave the
@@ -104,14 +107,14 @@ uncertainty, with scan flops and clock gates in; their records are in
 | slice clock-pin slew and port skew | 60 ps, 5% of the period | slew 47.8 ps at TT; port skew 24.7 ps at SS against 52.1 ps | `slice_route_3` |
 | setup and hold after routing, ticket unit | met | sign-off in func and shift, every scan link behind a clock gate timed: setup +21.3 ps at SS, hold +8.1 ps at FF in both modes ([record](runs/shift_clocks_1.rst)); 0 routing violations after the ECO and the routed-slew step (second attempt after DRT-1231) | `ticket_route_9` (commit 45e3bcb) |
 | ticket unit clock-pin slew, port skew, data slew | 60 ps, 5% of the period, the slew limit | clock-pin slew 59.2 ps at TT, port skew 26.2 ps against 52.1 ps; data slew 0.2961 ns at SS, 0 pins over (30 at 0.3344 ns in `ticket_route_5`, before the routed-slew step); whole run `SIGNOFF PASS`, 27 passed | `ticket_route_6` |
-| setup and hold after routing, top | met | `top_route_8` on the current views: setup -1.320 ns at SS, hold -1.152 ns at SS and -1.007 ns at FF, on nets that the timing ECO's route ran up to 13.7 times their pins' span; the ECO's own reading before its route was +4.2 ps and +0.1 ps. Earlier, sign-off: setup -79.8 ps at SS in func (51 endpoints) and -79.0 ps in shift, hold -46.7 ps at FF and -14.2 ps at TT; the timing ECO read +0.2 ps and +8.0 ps on estimated wires. 0 routing violations after 14 passes (1 h 27 min on 8 threads) and the ECO's one attempt. On the post-freeze RTL: global route -20.4 ps and +1.4 ps at the end of repair; routed clean after 22 passes (1 h 26 min); the ECO on extracted wires read -29.8 ps of setup at SS and -16.6 ps of hold at FF after repair, and its route did not clear, so no sign-off ran | `top_route_2`; `top_grt_4`, `top_route_3` |
-| top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | 270.8 ps at TT on 8 pins (one counter flop 70 um from its leaf), port skew 62.2 ps on 2 registers, sign-off clock skew 115.8 ps. On the post-freeze RTL the ECO read 154.2 ps at SS on the extracted wires and 65.8 ps after its leaf buffers (7 pins over 60 ps at SS) | `top_route_2`; `top_route_3` |
-| top DRC, LVS | clean | DRC and LVS pass (the kit has no LVS deck: metal and vias traced to the cells' pins) | `top_route_8` |
-| top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | drop 1.70% (11.9 mV) against 2% on the dense M8 and M9 mesh; power 158.6 mW; equivalence, crossings, structure, levels and gate-level simulation pass; 87 pins over the slew limit at SS, on the ECO's detoured nets (`top_route_2`: drop 6.72%, 250 pins) | `top_route_8` |
+| setup and hold after routing, top | met | sign-off of `top_route_13` on the current views, every scan link behind a clock gate timed: setup -20.2 ps at SS in func (6 endpoints; shift +63.6 ps), hold -35.4 ps at SS, -48.0 ps at TT and -54.0 ps at FF in both modes (174 endpoints at FF), on nets that the timing ECO added and judged on their estimate; 0 routing violations after the ECO's route. Earlier: `top_route_8` -1.320 ns of setup on detoured nets, `top_route_2` on the frozen RTL -79.8 ps and -46.7 ps | `top_route_13` (commit c80378e, sign-off at c0459b7) |
+| top clock-pin slew, port skew, clock skew | 60 ps, 5% of the period, 100 ps | clock-pin slew 85.5 ps at TT on 2 of 3,238 pins; port skew 92.2 ps at SS on 139 of 1,734 port registers; sign-off clock skew 171.5 ps | `top_route_13` |
+| top DRC, LVS | clean | DRC and LVS pass (the kit has no LVS deck: metal and vias traced to the cells' pins), 0 router violations | `top_route_13` |
+| top drop, power, equivalence, crossings, final gate-level simulation | as the requirements set them | drop 1.70% (11.9 mV) against 2% on the dense M8 and M9 mesh; power 158.3 mW; equivalence, crossings, structure, levels and gate-level simulation pass; 6 pins over the slew limit at SS (the worst a leaf clock buffer's input at 388.6 ps) | `top_route_13` |
 | slice cells (`PENDING_ENTRIES` = 38) | about 19,000 | 19,294 synthesized, 19,198 placed | `slice_place_4` |
 | ticket unit cells | about 22,000 | 25,091 synthesized, 23,893 placed (+9%) | `ticket_place_4` |
 | top's own cells | about 9,000 | 12,233 synthesized, 13,808 placed (+53%); post-freeze RTL 11,819 synthesized, 13,677 placed (+52%) | `top_place_6`; `top_grt_4` |
-| placed cells in all | about 107,000 | 104,159 in sign-off's count of all levels (-3%); about 114,500 placed in the earlier runs above | `top_route_8` (`all_levels_cells`) |
+| placed cells in all | about 107,000 | 104,159 in sign-off's count of all levels (-3%) | `top_route_13` (`all_levels_cells`) |
 | slice utilization | 52% | 52.0% placed; 56.4% routed, against 56% (57.5% in `slice_route_2`), with 1,282 hold buffers at the tree stage (1,779 before) | `slice_route_3` |
 | ticket unit utilization | 58% | 57.5% placed; 62.2% routed, against 62% (65.6% in `ticket_route_2`), with 167 hold buffers in all (4,049 before) now that its scan chains follow the word gates | `ticket_route_3` |
 | top outline | about 2:1 | 365.9 x 164.2 um (2.23:1) | `top_place_5` |
@@ -198,10 +201,10 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 ## Open items
 
 - The slice and the ticket unit are signed off; the top is not. Every miss below is a row in `signoff/pending`, with its figure.
-- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit in both revisions (`ticket_route_9` and `ticket_eco1g_4`, `SIGNOFF PASS`, their recorded figures unchanged), and both partitions' final databases pass the check. The top has not been built to a final database or timed on them in either revision: its global route on them (`top_grt_16`) gives `top_grt_14`'s figures, and its main detailed route ended clean (`top_route_12`), and its timing ECO routed clean and its final database was written (`top_route_13`: setup -20.2 ps at SS and hold -54.0 ps at FF in the flow's final report), but sign-off and the flat check have not run on it.
+- Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit in both revisions (`ticket_route_9` and `ticket_eco1g_4`, `SIGNOFF PASS`, their recorded figures unchanged), and both partitions' final databases pass the check. The top's final database of `top_route_13` passes the check too, read flat with both partitions under both revisions' constraints: 31,316 clock pins all clocked and all 31,053 gated scan inputs timed ([record](runs/shift_clocks_2.rst)). Its sign-off on those constraints is open on slack, clocks and electrical, with the same hold misses in shift as in func (-54.0 ps at FF); its 1.0 GHz round has not run.
 - The ticket unit is signed off (`ticket_route_6`). It took five attempts. Three went at one word's clock-pin slew (78.4 ps at TT): swapping its buffer to a BUFx16f in the ECO, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth drew in to 8 um, in the timing ECO, only the two leaves over 75 ps at SS (`ticket_route_5`). That cleared the clock-pin slew, but one data net that it changed read 14 ps over the slew limit once routed. The fifth splits such nets' far loads on the routed wires ([record](runs/ticket_route_6.rst)). Its clock arrival reads 340 ps at SS in sign-off (the plan: a mean of 330 ps within 30 ps). On `ticket_route_7` it spreads 72.2 ps at SS and 40.8 ps at FF, against the plan's 60 and 40 ps. The tree reaches every word gate within 2 ps of the same arrival, and the late registers are whole drain-copy words whose gate stands up to 15 um from the buffer that the tree stage put at the middle of their registers ([record](runs/ticket_clock_1.rst)). Placing each gate beside its buffer is the fix, and it was not made, since it would change the signed-off unit's tree.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
-- The top's last sign-off run is that of `top_route_8`, on the current RTL and views (`SIGNOFF FAIL`: the pending rows of its drop and levels are removed, since both now pass). Slack, clocks and electrical fail on the nets that the timing ECO's route detoured: setup -1.320 ns at SS, clock-pin slew 1631 ps at TT on 65 pins, port skew 1.046 ns, 87 pins over the slew limit. Every other check passes. Before it, `top_route_2` on the frozen RTL read setup -79.8 ps, hold -46.7 ps and a drop of 6.72% ([record](runs/top_route_2.rst)).
+- The top's last sign-off run is that of `top_route_13` (`SIGNOFF OPEN`, 26 passed; [record](runs/top_route_13.rst)): slack, clocks and electrical are open, every other check passes. Its timing ECO (`flow/top_eco.tcl`) reads the constraints before its extraction, so the register from which they count the port budgets is picked on estimated wires, 21.7 ps earlier than sign-off's on that database; its readings of the port paths are not sign-off's. Changing that would rerun the ECO and its 4 h route, which was not done; the routed-timing step that follows it reads the constraints after its extraction.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
 - The hand-off rules now name the ECO revision's views of the slice and the ticket unit (the last round's database, GDS, a netlist written from it, its extracted parasitics and the ECO's constraints). `make handoff-eco` builds those and then stops, since the top has no ECO round; `make handoff` has not been run on the top's final database of `top_route_13`, the first on the current views.
 - The top was built again on the current partition views ([record](runs/top_grt_14.rst)). In `top_grt_12`, a crossbar path missed setup by 55.5 ps at global route. The tree stage's slew repair had put four SLVT buffers into the register tree's long branches, and the leaf balance took one of them, which drove registers and nine leaves, for a leaf, so its delay stages delayed those leaves too. Keeping that repair off the clock nets (`top_grt_13`) left one branch slow. It raised the balance target from 655 to 809 ps, added 2,300 hold buffers, and overflowed global route. In `top_grt_14` the leaf balance counts only buffers that drive registers alone. Global route ends without overflow at setup +0.9 ps and hold -16.9 ps. Built again on the rebuilt partitions (`top_route_5`), global route gave the same figures and detailed route ended clean. The timing ECO on the extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and +4.2 ps and +0.1 ps after its repair, with 17 pins over the slew limit and 5 clock pins over 60 ps at SS still left. Its route did not end in that session. In this revision the ECO also mends, on the extracted wires and with the test pins free, every net over 290 ps of slew (41 stronger drivers, and BUFx6f repeaters on the scan inputs' 190 to 290 um wires), buffers clock pins over 65 ps, and resumes its detailed route from an attempt that ends with violations. It repaired to setup +4.2 ps and hold +0.1 ps on its own reading, with no slew violation, and routed clean on its third attempt after DRT-1231 twice at the same two pins as before ([record](runs/top_route_6.rst)). The final report then read setup -1,576.3 ps at SS: the nets that the ECO changed were routed far from their pins, 64 of them over 2.5 times their pins' span and up to 10.5 times (none over 3.3 before the ECO), on guides that spanned nearly the die's height. A full global route after the incremental one (`top_route_7`) and a reroute of those nets in the finishing stage on guides from a full global route in a session of its own (`top_route_8`, [record](runs/top_route_8.rst)) both left them detoured: 70 nets still over 2.5 times, setup -1,338.6 ps and 112 slew violations in the final report. A session on the slice's routed database then showed the cause: with 150 nets unrouted, `global_route` reported `Routed nets: 150`, so on a routed database it plans only the nets without wires, around the capacity that the other nets' wires take; at the top those nets all run in channels that the first route filled. The timing ECO then destroyed every net's wire after its edits and planned every guide with pin access, a full global route and antenna repair, as the flow's global route stage does (`flow/top_full_route.tcl` at commit 899e173); the finishing stage's reroute is gone, and the repair aims 20 ps above the setup that it reads. A rebuild on 12 threads (`top_route_9`) was stopped at 67 detailed-route violations at `u_slice1`'s north-east corner, where its pins meet the channel, after passes of 17 minutes; the rebuild on 8 threads (`top_route_10`) gave the same violations pass by pass, so that stop only cost time. In `top_route_11` the main route ended clean after 16 passes (1 h 59 min on 8 threads). The ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires, as in `top_route_5`, and +21.3 ps and +0.1 ps after its repair on its own reading. Its full global route planned all 21,414 nets without overflow, and its detailed route's first attempt ended at its limit of 20 passes with 7 violations, all within 0.2 um of `u_slice1`'s north-east corner, where the router's "guides tiles" passes ran on one thread for up to 33 minutes each. A second attempt was routing when that revision landed ([record](runs/top_route_11.rst)). Since commit c80378e the ECO keeps every unchanged net's wire and routes only the nets that it changed, on guides from a full global route with no wire in place; in `top_route_13` its route's first five passes read 6,644 to 86 violations against the main route's 14,035 to 95, all 86 at the same corner, and it routed clean at pass 21, with no net over 3.3 times its pins' span ([record](runs/top_route_13.rst)). So the top has no passing sign-off on the current views.
