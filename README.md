@@ -60,7 +60,12 @@ TT on 2 pins, and 6 pins over the slew limit; drc, lvs, the drop (1.70%),
 equivalence, gate-level simulation, bench, coverage and mutants pass
 ([record](runs/top_route_13.rst)). The misses sit on nets that the ECO added
 and judged on their estimate, chiefly its clock-pin buffers at the far ends of
-long branch wires. The open items are listed below.
+long branch wires. The finishing stage now first mends slew, setup and hold
+on the ECO's extracted wires, with the constraints read after the extraction
+as sign-off reads them (`flow/top_routed_timing.tcl`, commit d8f096d). On
+`top_route_13`'s ECO database it read setup +12.0 ps and hold +2.3 ps at FF
+on its own estimate before its route ([record](runs/top_route_14.rst)). The
+open items are listed below.
 
 The build folder has been lost five times with the machine that held it,
 and every level was built again from the committed files. The slice gave the
