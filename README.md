@@ -226,7 +226,12 @@ attempt's session of `flow/eco_route.tcl`, which the partitions' signed-off
 ECO stages and rounds hash; the top's 1.0 GHz constraints
 (`eco/rov_top/rov_top_eco.sdc`) are the base's with the periods changed, as
 the partitions' are; and the gating bench (`tb/rov_top_gating_tb.sv`) pairs
-by shape with the register block's local parameters.
+by shape with the register block's local parameters. The top's routed-timing
+step (`flow/top_routed_timing.tcl`) adds two: its wrapper of the detailed route
+repeats the top ECO's (`flow/top_eco.tcl`), and its collection of the loads
+over a slew threshold repeats the routed-slew step's (`flow/routed_slew.tcl`).
+A shared file would change the inputs of the top's ECO stage or of the ticket
+unit's finishing stage, and rerun them.
 
 ## RTL freeze
 
