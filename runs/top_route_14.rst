@@ -99,5 +99,32 @@ clock-pin buffer's 105 um net. Nor does it judge port skew.
 Detailed route
 --------------
 
-Attempt 0's first pass read 2,727 violations in 22 min 54 s, against 6,644
-in ``top_route_13``'s ECO route.
+Attempt 0 (``5_2_eco_route_0.log``) read::
+
+    pass:        0     1    2    3   4   5   6   7-10  11-14  15-16  17-31
+    violations:  2727  629  531  60  32  32  5   5-4   4-3    3-2    2
+
+Passes 0 to 6 took 22.9, 22.2, 9.7, 8.8, 16.7, 9.3 and 28.6 min.
+
+``top_route_13``'s ECO route read 6,644, 1,309, 1,051, 208 and 86 in its
+first five passes. The attempt ended at its limit of 32 passes, with 2
+violations after 3 h 22 min (cpu 17 h 48 min). Both were metal spacing on M2
+and M3, a few nm wide, between ``net4931`` and ``u_slice1``'s obstruction at
+(210.16, 133.8) um. That is the slice's north-east corner, where
+``top_route_13``'s ECO route spent its last passes too. ``net4931`` is one of
+the data nets whose far loads the step buffered: the buffer was placed at
+(207.5, 134.4) um, halfway to its loads, and legalized beside that corner.
+Passes 5 to 31 all worked on that one place.
+
+Attempt 1 started from attempt 0's database with three nets unrouted:
+``net4931``, ``net9794`` and ``u_crossbar.g_slice[1].u_output.xw_write[119]``.
+Early in its first pass it reported DRT-1231 at
+``u_crossbar.g_port[3].u_port.g_entry[0].entry_write[154]``'s SE. That is one
+of the two registers whose nets attempt 0 had already routed again from the
+start.
+
+Attempt 1 stopped there, and attempt 2 started from attempt 0's database
+with the nets of that register and the three nets unrouted
+(``5_2_eco_route_2.log``). Its first pass, over the whole die, read 456
+violations in 24 min. The revision landed while its second pass was running,
+so this run has no final database and no sign-off.
