@@ -126,5 +126,7 @@ start.
 Attempt 1 stopped there, and attempt 2 started from attempt 0's database
 with the nets of that register and the three nets unrouted
 (``5_2_eco_route_2.log``). Its first pass, over the whole die, read 456
-violations in 24 min. The revision landed while its second pass was running,
-so this run has no final database and no sign-off.
+violations in 24 min, and its second 310 in 34 min. The revision landed while
+its third pass was running, so this run has no final database and no
+sign-off. Since the route is still open, the step's readings above are its own
+estimate, not results.
