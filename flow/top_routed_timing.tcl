@@ -10,17 +10,23 @@
 # at the far end of a 427 um branch net. This step reads the ECO's routed database, extracts
 # it in a session of its own, as the final report does, and on those wires:
 #   1. gives the loads of each data net that read over ROUTED_TIMING_SLEW ps at a loaded
-#      corner, and of each clock net over ROUTED_TIMING_CLOCK_SLEW ps, a buffer of their own,
-#      halfway from the driver to their middle (a clock net's buffer is
-#      ROUTED_TIMING_CLOCK_BUFFER and its new net stays a clock net);
+#      corner, of each clock net over ROUTED_TIMING_CLOCK_SLEW ps, and register clock pins
+#      over ROUTED_TIMING_CLOCK_PIN_SLEW ps, a buffer of their own, halfway from the driver
+#      to their middle (a clock net's buffer is ROUTED_TIMING_CLOCK_BUFFER and its new net
+#      stays a clock net);
+#   1b. brings the clock arrivals of the registers on port paths within
+#      ROUTED_TIMING_PORT_SKEW ps of their mean, by faster Vt on late registers' clock paths
+#      and a buffer ahead of early ones;
 #   2. repairs setup by Vt swaps and sizing alone (ROUTED_TIMING_SETUP_MARGIN ps);
 #   3. repairs hold with the flow's hold buffers (HOLD_SLACK_MARGIN ps), and gives what that
 #      leaves delay cells ahead of the endpoint as far as its setup allows;
-# then routes the changed nets as the ECO does: on guides from a full global route with no
-# wire in place (flow/top_full_route.tcl), in attempts that resume from one that ends with
-# violations (flow/eco_route_resume.tcl). A cell that only took another Vt keeps its layout
-# and its nets keep their wires. The instances named in ROUTED_TIMING_UNROUTE_FIRST lose
-# their nets' wires ahead of the route, as a retry after DRT-1231 at their pins would.
+# New cells are legalized clear of the partitions' corners (ROUTED_TIMING_CORNER_KEEPOUT).
+# The step then routes the changed nets as the ECO does: on guides from a full global route
+# with no wire in place (flow/top_full_route.tcl), in attempts that resume from one that ends
+# with violations (flow/eco_route_resume.tcl). A cell that only took another Vt keeps its
+# layout and its nets keep their wires. The instances named in ROUTED_TIMING_UNROUTE_FIRST
+# lose their nets' wires ahead of the route and of each resuming attempt, as a retry after
+# DRT-1231 at their pins would.
 #
 # ECO_INPUT   the ECO's routed database (build/rov_top/eco.odb)
 # ECO_OUTPUT  database written after the route
@@ -35,6 +41,31 @@ proc eco_detailed_route {block route_args} {
   set retries [eco_detailed_route_resumed $block $route_args]
   top_detour_report $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_2_routed_timing_detours.txt 2.5
   return $retries
+}
+
+# An attempt that resumes from one that ended with violations unroutes the nets in the
+# router's report, and here also those of ROUTED_TIMING_UNROUTE_FIRST's instances. In
+# top_route_14 attempt 0, which took those nets again from the start, routed them with no
+# access failure; attempt 1 started from its wires and stopped on DRT-1231 at
+# entry_write[154]'s SE in its pin access, as the ECO's routes had at that pin.
+rename violation_nets violation_nets_reported
+proc violation_nets {block report} {
+  set nets [violation_nets_reported $block $report]
+  if {[env_var_exists_and_non_empty ROUTED_TIMING_UNROUTE_FIRST]} {
+    foreach name [lsearch -all -inline -not -exact [split $::env(ROUTED_TIMING_UNROUTE_FIRST)] {}] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 936 "no instance $name to unroute"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # The ECO's route logs keep their names; this step's route writes the same names
@@ -111,7 +142,33 @@ proc hold_report {label} {
     utl::info FLW 941 "$label $corner: $missed endpoints miss hold"
   }
 }
-# New cells keep a site free on each side, as in the ECO (flow/top_eco.tcl)
+# New cells keep a site free on each side, as in the ECO (flow/top_eco.tcl), and stay
+# ROUTED_TIMING_CORNER_KEEPOUT um from each partition's corners. In top_route_14 a buffer of
+# this step was legalized 0.54 um above u_slice1's north-east corner, and its net's wire ran
+# into the slice's obstruction and shorted two nets there (one of them a slice pin's), the
+# only violations that the route left from its 10th pass to its 32nd.
+# Each corner holds a hard placement blockage of that half-width while the new cells are
+# legalized; cells that were placed before stay where they are.
+proc corner_blockages {block} {
+  set keep [expr {round($::env(ROUTED_TIMING_CORNER_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+  set made {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+      foreach y [list [$box yMin] [$box yMax]] {
+        lappend made [odb::dbBlockage_create $block [expr {$x - $keep}] [expr {$y - $keep}] \
+          [expr {$x + $keep}] [expr {$y + $keep}]]
+      }
+    }
+  }
+  if {![llength $made]} {
+    utl::error FLW 939 "no partition found for the corner blockages"
+  }
+  return $made
+}
 proc legalize_padded {block} {
   set names {}
   foreach inst [$block getInsts] {
@@ -122,7 +179,58 @@ proc legalize_padded {block} {
   if {[llength $names]} {
     set_placement_padding -instances [get_cells $names] -left 1 -right 1
   }
-  legalize_new $block $::before_insts
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $::before_insts $name] 0] eq [inst_signature $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set blockages [corner_blockages $block]
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  corner_report $block $names
+}
+# New cells within the keep-out of a partition's corner; any stops the step
+proc corner_report {block names} {
+  set keep [expr {round($::env(ROUTED_TIMING_CORNER_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+  set corners {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      foreach x [list [$box xMin] [$box xMax]] {
+        foreach y [list [$box yMin] [$box yMax]] {
+          lappend corners [list $x $y]
+        }
+      }
+    }
+  }
+  set near {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach corner $corners {
+      lassign $corner x y
+      if {[$box xMax] > $x - $keep && [$box xMin] < $x + $keep && [$box yMax] > $y - $keep && [$box yMin] < $y + $keep} {
+        lappend near $name
+      }
+    }
+  }
+  if {[llength $near]} {
+    utl::error FLW 938 "[llength $near] new cells within $::env(ROUTED_TIMING_CORNER_KEEPOUT) um of a partition's corner: [join [lrange $near 0 9] {, }]"
+  }
+  utl::info FLW 937 "[llength $names] new cells, none within $::env(ROUTED_TIMING_CORNER_KEEPOUT) um of a partition's corner"
 }
 eco_report "extracted"
 electrical_report "extracted"
@@ -142,7 +250,8 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= min($::env(ROUTED_TIMING_SLEW), $::env(ROUTED_TIMING_CLOCK_SLEW))} {
+  if {$slew eq "" || $slew <= min($::env(ROUTED_TIMING_SLEW), $::env(ROUTED_TIMING_CLOCK_SLEW),
+                                   $::env(ROUTED_TIMING_CLOCK_PIN_SLEW))} {
     continue
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -151,7 +260,8 @@ foreach pin [get_pins -hierarchical *] {
   }
   set type [$net getSigType]
   if {($type eq "SIGNAL" && $slew > $::env(ROUTED_TIMING_SLEW))
-      || ($type eq "CLOCK" && $slew > $::env(ROUTED_TIMING_CLOCK_SLEW))} {
+      || ($type eq "CLOCK" && $slew > $::env(ROUTED_TIMING_CLOCK_SLEW))
+      || ([get_property $pin is_register_clock] && $slew > $::env(ROUTED_TIMING_CLOCK_PIN_SLEW))} {
     dict lappend far [$net getName] $pin
   }
 }
@@ -197,6 +307,207 @@ legalize_padded $block
 utl::info FLW 944 "[estimate_changed $block] changed nets estimated"
 eco_report "slew"
 electrical_report "slew"
+
+# 1b. Port skew
+# Sign-off holds the clock arrival at every register on a port path within 5% of the period
+# of their mean, at each corner. top_route_13 read 92.2 ps against 52.1 at SS: crossbar entry
+# registers two buffers below their clock gate came late, and those that hang on the first
+# buffer below it came early. In rounds, until every such register of clk lies within
+# ROUTED_TIMING_PORT_SKEW ps of the mean at both loaded corners (the max arrival at the slow
+# one, the min at the fast one), or ROUTED_TIMING_PORT_ROUNDS have run:
+#  - a late register's clock path takes a faster Vt, one cell a round, from the register up;
+#    a cell is swapped only if no port register that it clocks lies before the mean, and the
+#    walk ends at the first cell that clocks one;
+#  - the early registers on one clock net get a ROUTED_TIMING_PORT_DELAY_BUFFER of their own
+#    ahead of their clock pins, at their middle.
+proc port_registers {} {
+  set regs [dict create]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk aclk}} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 1e9] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+      dict set regs [get_full_name $cell] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 10 -slack_max 1e9] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne ""} {
+      dict set regs [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $regs] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+# Each port register's distance from the mean at the slow and the fast corner, in ps
+proc port_offsets {pins} {
+  set offsets [dict create]
+  foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
+    set sum 0.0
+    set arrivals [dict create]
+    foreach name $pins {
+      set arrival [get_property [get_pins $name] $property]
+      if {$arrival eq ""} {
+        utl::error FLW 935 "$name has no clock arrival at the $corner corner"
+      }
+      dict set arrivals $name $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / [llength $pins]}]
+    dict for {name arrival} $arrivals {
+      dict lappend offsets $name [expr {$arrival - $mean}]
+    }
+  }
+  return $offsets
+}
+proc port_skew_report {label offsets} {
+  foreach corner {slow fast} index {0 1} {
+    set early 0.0
+    set late 0.0
+    set out 0
+    dict for {name pair} $offsets {
+      set offset [lindex $pair $index]
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+      if {abs($offset) > $::env(ROUTED_TIMING_PORT_SKEW)} {
+        incr out
+      }
+    }
+    utl::info FLW 934 [format "%s %s: %d port registers of clk from %.1f to %+.1f ps of their mean, %d beyond %s ps" \
+      $label $corner [dict size $offsets] $early $late $out $::env(ROUTED_TIMING_PORT_SKEW)]
+  }
+}
+# The cell that drives a pin's net, and the clock input of a clock buffer or gate
+proc clock_driver {pin} {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+proc clock_input {cell} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+# Register clock pins below a clock cell, kept for the round
+proc clock_sinks {cell} {
+  set key [get_full_name $cell]
+  if {[dict exists $::sinks_cache $key]} {
+    return [dict get $::sinks_cache $key]
+  }
+  set sinks {}
+  foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction==input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks [get_full_name $pin]
+      } elseif {[get_property [get_cells -of_objects $pin] is_buffer] || [get_property $pin lib_pin_name] eq "CLK"} {
+        lappend sinks {*}[clock_sinks [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  dict set ::sinks_cache $key $sinks
+  return $sinks
+}
+proc faster_vt {master} {
+  foreach {from to} {_R _SL _L _SL} {
+    if {[string match *$from $master]} {
+      set faster [string range $master 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet $faster] ne ""} {
+        return $faster
+      }
+    }
+  }
+  return ""
+}
+set port_pins [port_registers]
+set port_swapped 0
+set port_buffers 0
+for {set round 0} {1} {incr round} {
+  set offsets [port_offsets $port_pins]
+  port_skew_report "port skew round $round" $offsets
+  set late {}
+  set early [dict create]
+  dict for {name pair} $offsets {
+    if {max([lindex $pair 0], [lindex $pair 1]) > $::env(ROUTED_TIMING_PORT_SKEW)} {
+      lappend late $name
+    } elseif {min([lindex $pair 0], [lindex $pair 1]) < -$::env(ROUTED_TIMING_PORT_SKEW)} {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+    }
+  }
+  if {(![llength $late] && ![dict size $early]) || $round >= $::env(ROUTED_TIMING_PORT_ROUNDS)} {
+    break
+  }
+  set swapped [dict create]
+  set ::sinks_cache [dict create]
+  foreach name $late {
+    set cell [clock_driver [get_pins $name]]
+    while {$cell ne ""} {
+      set cell_name [get_full_name $cell]
+      set faster [faster_vt [get_property $cell ref_name]]
+      set before_mean 0
+      foreach sink [clock_sinks $cell] {
+        if {[dict exists $offsets $sink] && min([lindex [dict get $offsets $sink] 0], [lindex [dict get $offsets $sink] 1]) < 0} {
+          set before_mean 1
+          break
+        }
+      }
+      if {$before_mean} {
+        break
+      }
+      if {$faster ne "" && ![dict exists $swapped $cell_name]} {
+        replace_cell $cell $faster
+        dict set swapped $cell_name $faster
+        break
+      }
+      set input [clock_input $cell]
+      set cell [expr {$input eq "" ? "" : [clock_driver $input]}]
+    }
+  }
+  dict for {net_name pins} $early {
+    set x 0.0
+    set y 0.0
+    foreach name $pins {
+      lassign [pin_center [get_pins $name]] px py
+      set x [expr {$x + $px / [llength $pins]}]
+      set y [expr {$y + $py / [llength $pins]}]
+    }
+    set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(ROUTED_TIMING_PORT_DELAY_BUFFER) \
+      -location [list $x $y] -buffer_name port_skew_buf -net_name port_skew_net]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    incr port_buffers
+  }
+  incr port_swapped [dict size $swapped]
+  utl::info FLW 933 "port skew round $round: [dict size $swapped] clock cells to a faster Vt, [dict size $early] clock nets' early registers behind a buffer"
+  if {![dict size $swapped] && ![dict size $early]} {
+    break
+  }
+  legalize_padded $block
+  utl::info FLW 944 "[estimate_changed $block] changed nets estimated"
+}
+utl::info FLW 932 "port skew: $port_swapped clock cells to a faster Vt, $port_buffers buffers ahead of early registers"
+eco_report "port skew"
+electrical_report "port skew"
 
 # 2. Setup, by Vt swaps and sizing only: no buffers on the routed wires
 set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]

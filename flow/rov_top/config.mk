@@ -133,6 +133,15 @@ export ROUTED_TIMING_SLEW = 300
 # branch read 210 to 215 ps at five loads, whose registers' late clock left a scan link into
 # them 54.0 ps short.
 export ROUTED_TIMING_CLOCK_SLEW = 200
+# A register's clock pin over 60 ps at SS gets a buffer too: sign-off allows 60 ps at TT, and
+# on top_route_13 read 85.5 ps there at slice_rst_n[2], 105 um from its driver
+export ROUTED_TIMING_CLOCK_PIN_SLEW = 60
+# Port registers of clk are brought within this many ps of their mean at SS and FF, against
+# the 52.1 ps (5% of the period) that sign-off allows at each corner, in at most this many
+# rounds; early ones get this buffer ahead of their clock pins
+export ROUTED_TIMING_PORT_SKEW = 40
+export ROUTED_TIMING_PORT_ROUNDS = 4
+export ROUTED_TIMING_PORT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export ROUTED_TIMING_BUFFER = BUFx10_ASAP7_75t_R
 export ROUTED_TIMING_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export ROUTED_TIMING_SETUP_MARGIN = 10
@@ -140,9 +149,14 @@ export ROUTED_TIMING_SETUP_MARGIN = 10
 # the longest of these that leaves the endpoint's setup at the margin
 export ROUTED_TIMING_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export ROUTED_TIMING_HOLD_STAGES = 4
+# New cells stay this far from each partition's corners, the macro placer's halo: in
+# top_route_14 a buffer legalized 0.54 um above u_slice1's north-east corner held the route's
+# last violations, all on that buffer's net, from its 10th pass to its 32nd
+export ROUTED_TIMING_CORNER_KEEPOUT = 2.16
 # The ECO's route stopped on DRT-1231 at these two pins, an entry register's SE and a status
 # counter's SI, in top_route_5, top_route_6 and top_route_13 (the second stop cost 51 min
-# there): this step's route takes both registers' nets again from the start
+# there): this step's route takes both registers' nets again from the start, and so does each
+# attempt that resumes from one that ended with violations
 export ROUTED_TIMING_UNROUTE_FIRST = u_crossbar.g_port\[3\].u_port.g_entry\[0\].entry_write\[154\]$$_DFF_P_ \
   u_status.g_slice\[3\].u_writes_out.count\[8\]$$_SDFF_PP0_
 # The partitions' own GDS goes into the top's
