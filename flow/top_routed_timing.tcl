@@ -552,9 +552,11 @@ proc undo_delay_cell {block buffer_name pin_name} {
   odb::dbNet_destroy $out_net
   estimate_pin_nets $pin_name ""
 }
-set hold_cells [lmap name $::env(ROUTED_TIMING_HOLD_CELLS) {get_lib_cells $name}]
+# Each loaded corner has its own copy of a cell: replace_cell takes the name, the dont-use
+# list every copy
+set hold_cells $::env(ROUTED_TIMING_HOLD_CELLS)
 foreach cell $hold_cells {
-  unset_dont_use $cell
+  unset_dont_use [get_lib_cells $cell]
 }
 set left {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -599,7 +601,7 @@ foreach name [lsort -unique $left] {
 }
 utl::info FLW 948 "[llength [lsort -unique $left]] endpoints left by the repair, $mended delay cells added"
 foreach cell $hold_cells {
-  set_dont_use $cell
+  set_dont_use [get_lib_cells $cell]
 }
 set_dont_use $hold_buffers
 legalize_padded $block
