@@ -211,3 +211,28 @@ Read again after the extraction, as sign-off reads them, the same session
 gave sign-off's figures at both corners. So the ECO's readings of the top's
 port paths are not sign-off's. ``top_route_14`` repairs on the routed
 database with the constraints read after the extraction.
+
+Own checks across the hierarchy
+-------------------------------
+
+``make check-flat-timing`` and ``make check-skew`` at commit a7eca5b (the
+checks' scripts unchanged since c0459b7), on the final databases of this run,
+``slice_route_8`` and ``ticket_route_9``, read flat with each level's own
+extracted parasitics. Both fail (``build/timing/final/*.log``; ps)::
+
+    flat timing   func  SS: setup -59.3 (TNS -375.8), hold -58.5    FF: setup +175.3, hold -54.0 (TNS -4,039.6)
+                  shift SS: setup +63.6, hold -58.5                 FF: setup +403.1, hold -54.0
+    clock skew    clk 265.4 at SS, 164.0 at FF (limit 100); aclk 74.3 and 65.5
+    root gates    enables' setup +227.6 at SS and +555.8 at FF, hold +401.0 and +227.7
+
+- The worst setup in func at SS ends at ``u_ticket/retire_row_q[6]``'s SI, a
+  scan input's path into the ticket unit, as in ``top_route_2``. Sign-off
+  does not time that path against the same budget and read -20.2 ps.
+- The worst hold at SS, in both modes, ends inside ``u_slice3``
+  (``u_l2fifo.read_ptr[0]``), behind the slice's clock pin whose ECO
+  clock-pin buffer reads 223.5 ps of input slew (see ``top_route_14``'s
+  record). At FF the worst is sign-off's scan link into
+  ``g_port[0].u_port.g_entry[0].entry_write[98]``.
+- In shift mode, 5 endpoints are unconstrained: the D pins of the four
+  ``slice_rst_n`` registers and of ``ticket_rst_n``, so that check fails on
+  its constraints item too.
