@@ -226,8 +226,9 @@ extracted parasitics. Both fail (``build/timing/final/*.log``; ps)::
     root gates    enables' setup +227.6 at SS and +555.8 at FF, hold +401.0 and +227.7
 
 - The worst setup in func at SS ends at ``u_ticket/retire_row_q[6]``'s SI, a
-  scan input's path into the ticket unit, as in ``top_route_2``. Sign-off
-  does not time that path against the same budget and read -20.2 ps.
+  scan input's path into the ticket unit, as in ``top_route_2``. Sign-off's
+  worst setup on the same databases is -20.2 ps, on a crossbar path; why the
+  two readings of that scan path differ was not examined.
 - The worst hold at SS, in both modes, ends inside ``u_slice3``
   (``u_l2fifo.read_ptr[0]``), behind the slice's clock pin whose ECO
   clock-pin buffer reads 223.5 ps of input slew (see ``top_route_14``'s
