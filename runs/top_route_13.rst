@@ -230,9 +230,10 @@ extracted parasitics. Both fail (``build/timing/final/*.log``; ps)::
   worst setup on the same databases is -20.2 ps, on a crossbar path; why the
   two readings of that scan path differ was not examined.
 - The worst hold at SS, in both modes, ends inside ``u_slice3``
-  (``u_l2fifo.read_ptr[0]``), behind the slice's clock pin whose ECO
-  clock-pin buffer reads 223.5 ps of input slew (see ``top_route_14``'s
-  record). At FF the worst is sign-off's scan link into
+  (``u_l2fifo.read_ptr[0]``, from ``l2b3_ready``). Its capturing clock
+  passes the ECO's clock-pin buffer ahead of ``u_slice3``'s clock pin
+  (``eco_leaf_buf10216``, 158.1 ps at SS; see ``top_route_14``'s record for
+  its input slew). At FF the worst is sign-off's scan link into
   ``g_port[0].u_port.g_entry[0].entry_write[98]``.
 - In shift mode, 5 endpoints are unconstrained: the D pins of the four
   ``slice_rst_n`` registers and of ``ticket_rst_n``, so that check fails on
