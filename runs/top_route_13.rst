@@ -238,3 +238,14 @@ extracted parasitics. Both fail (``build/timing/final/*.log``; ps)::
 - In shift mode, 5 endpoints are unconstrained: the D pins of the four
   ``slice_rst_n`` registers and of ``ticket_rst_n``, so that check fails on
   its constraints item too.
+
+``make check-scan-rov_top check-structure-rov_top`` and ``make check-idle-power``
+on the same databases pass:
+
+- scan shift: all 28 chains, 3,227 of the top's scan flops on them, 2,806
+  shift cycles through the top and its partitions in Icarus (535 s);
+- structure: SLVT 8.4% of the top's cells and 11.2% of the design's; 92.2%
+  of the top's own flops (2,987 of 3,238) and 99.2% of the design's behind a
+  clock gate; outline 2.23 to 1, widest channel 10.37 um;
+- idle standard-cell power 8.33% of the workload's (4.407 of 52.879 mW),
+  against 15%.

@@ -23,53 +23,19 @@ time every register behind a clock gate in shift mode). So does `rov_ticket`
 (`ticket_route_6`, `SIGNOFF PASS`,
 [record](runs/ticket_route_6.rst)): its finishing stage now splits the far
 loads of data nets that read over 300 ps on the timing ECO's routed wires.
-The top's last whole `signoff run` is that of `top_route_8`, on the current
-RTL and partition views (`SIGNOFF FAIL`, since two pending rows had nothing
-left to fail under them, and open on slack, clocks and electrical): its drop
-now passes at 1.70% against 2%, and so do levels, DRC, LVS, equivalence,
-crossings, gate-level simulation, bench, coverage and mutants, but its timing
-ECO's route ran the nets that it changed far from their pins, which costs
-1.32 ns of setup at SS ([record](runs/top_route_8.rst)). The cause is now
-known: on a routed database the global router plans only the nets without
-wires, around the capacity that every other net's wires take, and the top's
-channels were already full. Routing every net again on guides from a full
-global route ([record](runs/top_route_9.rst)) cured the detours but took the
-ECO's route longer than the main route (`top_route_11`, 20 passes in 3 h
-26 min, 7 violations left; [record](runs/top_route_11.rst)). The ECO now
-keeps every unchanged net's wire and routes only the nets that it changed, on
-guides from a full global route with no wire in place, planned in a session
-of its own (commit c80378e). Its route attempts take up to 32 passes (commit
-45e3bcb). A cut of half of M2 to M5 in
-a 6 um margin round each slice's north corners, made in the same commit to
-ease that route's last passes, overflowed the top's global route and is taken
-out again (`top_grt_15`, commit ef3d217). Without it the top over the rebuilt
-partitions gives `top_grt_14`'s global-route figures (`top_grt_16`,
-[record](runs/top_grt_15.rst)), and its main detailed route ended clean after
-16 passes (`top_route_12`). Its timing ECO (`top_route_13`, commit c80378e)
-repaired to setup +21.3 ps and hold +0.1 ps on its own reading and routed the
-664 nets that it changed around the kept wires: after two stops on DRT-1231 at
-the same two pins as in `top_route_5` and `top_route_6`, its third attempt
-went from 6,644 violations to 2 in ten passes: one crossbar output net's M6
-wire 4 nm too close to `u_slice1`'s obstruction at the slice's north-east
-corner. Pass 21 cleared them, 3 h 51 min after the attempt began. The routed
-database has 17 nets over 2.5 times their pins' span, the worst 3.3 times, as
-before the ECO. Its sign-off (`SIGNOFF OPEN`, 26 passed) is open on
-slack, clocks and electrical alone: setup -20.2 ps at SS, hold -54.0 ps at FF
-(174 endpoints), port skew 92.2 ps against 52.1 ps, clock-pin slew 85.5 ps at
-TT on 2 pins, and 6 pins over the slew limit; drc, lvs, the drop (1.70%),
-equivalence, gate-level simulation, bench, coverage and mutants pass
-([record](runs/top_route_13.rst)). The misses sit on nets that the ECO added
-and judged on their estimate, chiefly its clock-pin buffers at the far ends of
-long branch wires. The finishing stage now first mends slew, setup and hold
-on the ECO's extracted wires, with the constraints read after the extraction
-as sign-off reads them (`flow/top_routed_timing.tcl`, commit d8f096d). On
-`top_route_13`'s ECO database it read setup +12.0 ps and hold +2.3 ps at FF
-on its own estimate before its route ([record](runs/top_route_14.rst)). Its
-route's first attempt went from 2,727 violations to 2 and ended at its limit
-of 32 passes, both at `u_slice1`'s north-east corner, where one of the step's
-own buffers had been legalized. A later attempt was routing when this
-revision landed, so `top_route_14` has no final database or sign-off yet. The
-open items are listed below.
+The top's last whole `signoff run` is that of `top_route_13` (commit
+c80378e, sign-off at c0459b7; `SIGNOFF OPEN`, 26 passed,
+[record](runs/top_route_13.rst)). It is open on slack, clocks and electrical
+alone: setup -20.2 ps at SS, hold -54.0 ps at FF (174 endpoints), port skew
+92.2 ps against 52.1 ps, clock-pin slew 85.5 ps at TT on 2 pins, and 6 pins
+over the slew limit. DRC, LVS, the drop (1.70%), equivalence, gate-level
+simulation, bench, coverage, mutants and the rest pass. Those misses sit on
+nets that the timing ECO added and judged on their estimate. The top's
+finishing stage now mends them on the ECO's routed and extracted wires
+(`flow/top_routed_timing.tcl`): slew, clock-pin slew, port skew, setup and
+hold, with its new cells kept clear of the partitions' corners.
+TOP_ROUTE_15_STATUS
+The open items are listed below.
 
 The build folder has been lost five times with the machine that held it,
 and every level was built again from the committed files. The slice gave the
@@ -128,11 +94,11 @@ uncertainty, with scan flops and clock gates in; their records are in
 | ticket unit utilization | 58% | 57.5% placed; 62.2% routed, against 62% (65.6% in `ticket_route_2`), with 167 hold buffers in all (4,049 before) now that its scan chains follow the word gates | `ticket_route_3` |
 | top outline | about 2:1 | 365.9 x 164.2 um (2.23:1) | `top_place_5` |
 | channels between partitions | at most 12 um | 10.4 um | `top_place_5` |
-| SLVT share | at most 35% | routed: slice 13.2%, ticket unit 6.9% (`slice_route_3`, `ticket_route_3`); top 9.7%, design 10.6% (`top_route_2` with the partitions of `slice_route_2` and `ticket_route_2`) | `scripts/check_structure.py` and `make check-structure` |
-| flops behind clock gates | at least 90% | routed: top 92.4%, design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same run |
+| SLVT share | at most 35% | routed: slice 13.2%, ticket unit 6.9% (`slice_route_3`, `ticket_route_3`); top 8.4%, design 11.2% (`top_route_13` with the partitions of `slice_route_8` and `ticket_route_9`) | `scripts/check_structure.py` and `make check-structure` |
+| flops behind clock gates | at least 90% | routed: top 92.2% (2,987 of 3,238), design 99.2% (the slice's own gates alone 59.8%, the ticket unit's 93.1%) | same runs |
 | control outputs unknown after reset (four-state) | none | 0 of 17 | `make check-fourstate` |
-| scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,196 of its own flops, 2,806 shift cycles through the top and its partitions in Icarus (401 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the partitions' chains pass again with the same lengths on `slice_route_5` and `ticket_route_5` (`make check-scan-rov_slice check-scan-rov_ticket`) |
-| idle standard-cell power | at most 15% of workload | 3.41% on the final netlists with extracted parasitics (1.747 of 51.217 mW); 3.41% at global route as well. On the post-freeze RTL 7.93% at global route (3.952 of 49.823 mW), since a ready port's next entry now clocks in idle | `make check-idle-power` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route runs' records [1](runs/idle_power_grt_1.rst) and [2](runs/idle_power_grt_2.rst) (`top_grt_4`) |
+| scan chains shift end to end | every chain | slice 4 chains of 1,204 to 1,205 flops (1,403 shift cycles in 40 s), ticket unit 8 chains of 1,099 to 1,100 (1,403 cycles in 99 s), top 28 chains with all 3,227 of its own scan flops, 2,806 shift cycles through the top and its partitions in Icarus (535 s) | `make check-scan` on `slice_route_2`, `ticket_route_2`, `top_route_2`; the top's again on `top_route_13` with `slice_route_8` and `ticket_route_9` (`make check-scan-rov_top`); the partitions' chains pass again with the same lengths on `slice_route_5` and `ticket_route_5` (`make check-scan-rov_slice check-scan-rov_ticket`) |
+| idle standard-cell power | at most 15% of workload | 8.33% on the final netlists of the post-freeze RTL with extracted parasitics (4.407 of 52.879 mW), since a ready port's next entry clocks in idle; 7.93% at global route (3.952 of 49.823 mW); 3.41% on the frozen RTL's final netlists | `make check-idle-power` on `top_route_13`, `slice_route_8`, `ticket_route_9`; earlier on `slice_route_2`, `ticket_route_2`, `top_route_2`; the global-route runs' records [1](runs/idle_power_grt_1.rst) and [2](runs/idle_power_grt_2.rst) (`top_grt_4`) |
 | partitions' clock trees against the clock tree plan | mean 330 ps within 30 ps, spread 60 ps at SS and 40 ps at FF | slice 308.8 ps, spread 53.5 ps at SS and 45.6 ps at FF; ticket unit 339.6 ps, spread 72.2 ps at SS and 40.8 ps at FF (98% of its registers within 319.5 to 368.8 ps; 339.3 ps, 79.5 and 54.0 ps in `ticket_route_4`) | `slice_route_3`, `ticket_route_7` (sign-off figures and `make clock-report-LEVEL`) |
 | flat timing and clock skew across the hierarchy | met, 100 ps | flat, func at SS: setup -59.3 ps (a scan input into the ticket unit's `retire_row_q[6]` SI), hold -58.5 ps (-54.0 ps at FF, sign-off's worst scan link); clk spreads 265.4 ps over all registers at SS (164.0 ps at FF); root-gate enables keep 227.6 ps of setup; in shift, 5 reset registers' D pins are unconstrained | `make check-flat-timing check-skew` on `top_route_13`, `slice_route_8`, `ticket_route_9` ([record](runs/top_route_13.rst)) |
 
@@ -219,7 +185,7 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 - The top was built again on the current partition views ([record](runs/top_grt_14.rst)). In `top_grt_12`, a crossbar path missed setup by 55.5 ps at global route. The tree stage's slew repair had put four SLVT buffers into the register tree's long branches, and the leaf balance took one of them, which drove registers and nine leaves, for a leaf, so its delay stages delayed those leaves too. Keeping that repair off the clock nets (`top_grt_13`) left one branch slow. It raised the balance target from 655 to 809 ps, added 2,300 hold buffers, and overflowed global route. In `top_grt_14` the leaf balance counts only buffers that drive registers alone. Global route ends without overflow at setup +0.9 ps and hold -16.9 ps. Built again on the rebuilt partitions (`top_route_5`), global route gave the same figures and detailed route ended clean. The timing ECO on the extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and +4.2 ps and +0.1 ps after its repair, with 17 pins over the slew limit and 5 clock pins over 60 ps at SS still left. Its route did not end in that session. In this revision the ECO also mends, on the extracted wires and with the test pins free, every net over 290 ps of slew (41 stronger drivers, and BUFx6f repeaters on the scan inputs' 190 to 290 um wires), buffers clock pins over 65 ps, and resumes its detailed route from an attempt that ends with violations. It repaired to setup +4.2 ps and hold +0.1 ps on its own reading, with no slew violation, and routed clean on its third attempt after DRT-1231 twice at the same two pins as before ([record](runs/top_route_6.rst)). The final report then read setup -1,576.3 ps at SS: the nets that the ECO changed were routed far from their pins, 64 of them over 2.5 times their pins' span and up to 10.5 times (none over 3.3 before the ECO), on guides that spanned nearly the die's height. A full global route after the incremental one (`top_route_7`) and a reroute of those nets in the finishing stage on guides from a full global route in a session of its own (`top_route_8`, [record](runs/top_route_8.rst)) both left them detoured: 70 nets still over 2.5 times, setup -1,338.6 ps and 112 slew violations in the final report. A session on the slice's routed database then showed the cause: with 150 nets unrouted, `global_route` reported `Routed nets: 150`, so on a routed database it plans only the nets without wires, around the capacity that the other nets' wires take; at the top those nets all run in channels that the first route filled. The timing ECO then destroyed every net's wire after its edits and planned every guide with pin access, a full global route and antenna repair, as the flow's global route stage does (`flow/top_full_route.tcl` at commit 899e173); the finishing stage's reroute is gone, and the repair aims 20 ps above the setup that it reads. A rebuild on 12 threads (`top_route_9`) was stopped at 67 detailed-route violations at `u_slice1`'s north-east corner, where its pins meet the channel, after passes of 17 minutes; the rebuild on 8 threads (`top_route_10`) gave the same violations pass by pass, so that stop only cost time. In `top_route_11` the main route ended clean after 16 passes (1 h 59 min on 8 threads). The ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires, as in `top_route_5`, and +21.3 ps and +0.1 ps after its repair on its own reading. Its full global route planned all 21,414 nets without overflow, and its detailed route's first attempt ended at its limit of 20 passes with 7 violations, all within 0.2 um of `u_slice1`'s north-east corner, where the router's "guides tiles" passes ran on one thread for up to 33 minutes each. A second attempt was routing when that revision landed ([record](runs/top_route_11.rst)). Since commit c80378e the ECO keeps every unchanged net's wire and routes only the nets that it changed, on guides from a full global route with no wire in place; in `top_route_13` its route's first five passes read 6,644 to 86 violations against the main route's 14,035 to 95, all 86 at the same corner, and it routed clean at pass 21, with no net over 3.3 times its pins' span ([record](runs/top_route_13.rst)). So the top has no passing sign-off on the current views.
 - The timing ECO's detailed route stopped on DRT-1231 (a pin without access point) in every level it has run on, at pins that the ECO did not touch. A retry in the same session left 243 violations that no later pass removed; each attempt now runs in a session of its own, which routed the slice and the ticket unit clean (`slice_route_2`, `ticket_route_2`). The top's ECO routed clean on its first attempt (`top_route_2`).
 - Routed utilization is 56.4% for the slice and 62.2% for the ticket unit, against 52% and 58% within 4 points, which they met at placement (57.5% and 65.6% before the partitions' rebuild).
-- The project's own flat-timing and skew checks across the hierarchy last ran on the final databases of `top_route_13`, `slice_route_8` and `ticket_route_9`, and both fail with the figures in the table. The top's scan shift and idle power on final netlists last ran on `slice_route_2`, `ticket_route_2` and `top_route_2`. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
+- The project's own flat-timing and skew checks across the hierarchy last ran on the final databases of `top_route_13`, `slice_route_8` and `ticket_route_9`, and both fail with the figures in the table. The top's scan shift, structure and idle-power checks ran on the same databases and pass. On the rebuilt partitions scan shift, SLVT and gating pass and utilization fails.
 - With the bench of this revision (RTL unchanged since the freeze), `signoff run --only bench,mutants` catches every mutant of the ticket unit's draws (30 of 30, 20 of 20) and all but one of the slice's (29 of 30, 20 of 20). The guard run catches the ticket unit's former survivors, since each pair of quads now ends its tickets taking turns, so that every such retire reads its drain copy from the table, and two stamps wait on one full quad. The ordering run catches the slice's two successor-link survivors with links made at both ends of the tag table, where a stalled L2 bank pushes the waiting predecessor into each slot from `PENDING_ENTRIES` up. At the top, `--only bench,coverage,mutants` catches 29 of 30 and 20 of 20 with line and branch coverage at 99.2% and 99.0%. The two survivors left are the slice's retire FIFO read index and, at the top, `u_slice3`'s retire FIFO empty flag held at 1, and no stimulus at the ports reaches either. The FIFO holds a second event only while its ready is low, which at the top means the retire stage's skid entry is full. That entry fills only while a retire waits in the stage and the ticket unit's ready or clock enable is low. The ready is low only in the edges after a core reset, before any retire can exist, and the clock stops only when no ticket is outstanding, while every retire that shader dispatch may send carries an outstanding ticket. The skid entry's lines are the only ones that coverage finds unreached. So the FIFO holds one event for one cycle at most, the read index changes `rt_quad` only while `rt_valid` is low, and the empty flag counts only in a cycle in which `xw_credit` already holds `idle` low. The guard run also fills one position to the guard and then leaves each bank in turn as the only one at 255 tickets under two full stamps, so a bank that issues early on its own is no longer hidden by the other three. On a copy of the RTL whose verdict ignores bank 3's full flag, `signoff run --only bench` passed every run with the earlier bench and fails the guard run with this one. The three levels' figures above were read again with this bench and are unchanged.
 - The design review of the post-freeze changes notes that the default mutant draws do not reach the new lines of the retire stages. A mutant that holds the main-gate enable or an enable copy's AND at 1 still passes every run of the sign-off bench, since nothing at the ports shows it and that bench may not look inside the design. `make check-gating` runs the bench's idle and latency runs inside a wrapper that watches the top's gates by hierarchical reference. It fails a main gate that passes an edge with no retire to take or pass on, a retire ready that reaches a partition on an edge that its gate holds back, and any root or retire stage clock that runs in the idle run's quiet window. On copies of the RTL with the main-gate enable held at 1, with the ticket unit's or the slice's enable copy held at 1 in the AND with its ready, and with the copies loaded a cycle late, all twelve runs of the sign-off bench passed and both gating runs failed. `make check-gating-bad` repeats this on one copy with the first three and slice 2's root gate held open. The AND with the slice's enable copy in the stage's own take still passes both, because it differs only while a slice offers a retire with its gate closed, which no run reaches.
 - The ticket unit is 9% and the top's own logic 52% above their cell estimates. The top carries the two-entry input stages with their age matrix, the four credit counters and 13 gated event counters; nothing was added to reach a size.
