@@ -77,3 +77,30 @@ None of the new cells lies within 2.16 um of a partition corner. The guide
 session's global route of every net ended without overflow (16.8% of the
 resources used), and 593 nets without a wire were routed on its guides while
 21,088 kept theirs.
+
+Detailed route
+--------------
+
+Attempt 0 (``5_2_eco_route_0.log``) began at 21:39 and read, pass by pass::
+
+    pass:        0     1    2    3    4   5   6   7   8   9   10  11
+    violations:  4245  923  709  122  55  53  53  42  42  32  32  19
+    minutes:     20.3  19.5 9.9  10.7 5.3 31.7 34.6 12.6 19.0 14.4 15.4 16.7
+
+``top_route_14``'s attempt 0 read 2,727, 629, 531, 60, 32, 32 and 5 in its
+first seven passes, and ``top_route_13``'s ECO route 6,644, 1,309, 1,051, 208
+and 86 in its first five. The step now adds 267 cells and routes 593 nets
+without a wire, against 230 and 496 in ``top_route_14``.
+
+The corner keep-out held: no violation touches a cell of the step. Every
+violation in the router's reports after passes 5 and 10 still lies within
+about 4 um of ``u_slice1``'s north-east corner, at (206 to 211, 132 to 136)
+um. After pass 10 all 32 lay within 1.5 um of it, 11 of them against the
+slice's obstruction, on kept nets' wires (crossbar outputs to ``u_slice2``
+such as ``u_crossbar.g_slice[2].u_output.xw_write[199]``, and logic nets)
+and on the nets of hold buffers that the ECO and the step put near the
+slice's north-edge pins. The slice's 239 north-edge pins sit on M5 across its
+whole width, the last 0.84 um from its east edge, so the wires that leave
+those pins meet the wires that run north through the channel to its east at
+that corner. After pass 4 the router works on that one place, mostly on one
+thread, for 15 to 35 minutes a pass.
