@@ -92,15 +92,20 @@ first seven passes, and ``top_route_13``'s ECO route 6,644, 1,309, 1,051, 208
 and 86 in its first five. The step now adds 267 cells and routes 593 nets
 without a wire, against 230 and 496 in ``top_route_14``.
 
-The corner keep-out held: no violation touches a cell of the step. Every
-violation in the router's reports after passes 5 and 10 still lies within
-about 4 um of ``u_slice1``'s north-east corner, at (206 to 211, 132 to 136)
-um. After pass 10 all 32 lay within 1.5 um of it, 11 of them against the
-slice's obstruction, on kept nets' wires (crossbar outputs to ``u_slice2``
-such as ``u_crossbar.g_slice[2].u_output.xw_write[199]``, and logic nets)
-and on the nets of hold buffers that the ECO and the step put near the
-slice's north-edge pins. The slice's 239 north-edge pins sit on M5 across its
-whole width, the last 0.84 um from its east edge, so the wires that leave
-those pins meet the wires that run north through the channel to its east at
-that corner. After pass 4 the router works on that one place, mostly on one
-thread, for 15 to 35 minutes a pass.
+No new cell of the step lies within 2.16 um of a partition corner, yet the
+violations gather at ``u_slice1``'s north-east corner (210.38, 133.92) um all
+the same. After pass 5, 51 of the 53 lay within 4.8 um of it, four of them
+on nets that the step changed (``net4931`` and a step buffer's output net);
+the other two were 45 um east, on another step buffer's output net.
+After pass 10, all 32 lay within 2.6 um of the corner, 11 of them against the
+slice's obstruction, and none on a net that the step changed: they are on
+kept nets' wires, such as crossbar outputs to ``u_slice2``
+(``u_crossbar.g_slice[2].u_output.xw_write[199]``) and logic nets, and on
+hold buffers' nets near the slice's north-edge pins. After pass 4 the router
+works on that one place, mostly on one thread (its cpu time about equals its
+elapsed time in passes 5, 6, 8 and 10), for 5 to 35 minutes a pass.
+
+A likely cause, by reasoning and not tested: the slice's 239 north-edge pins
+sit on M5 across its whole width, the last 0.84 um from its east edge, so
+the wires that leave the pins nearest the corner meet, at the corner, the
+wires that run north through the 10.4 um channel to its east.
