@@ -85,3 +85,4 @@ ticket_eco1g_4,ef3d217,rov_ticket,"both 1.0 GHz rounds on ticket_route_9, on the
 top_route_12,ef3d217,rov_top,"the main detailed route from top_grt_16 on 8 threads: top_route_11's violations pass by pass (14035 to 67 after seven passes), clean after 16 passes in 5 h 12 min (1 h 59 min in top_route_11); stopped before the timing ECO, so no final database or sign-off (runs/top_grt_15.rst)",0.9,0.0,-16.9,0,0,
 top_route_13,c80378e,rov_top,"the timing ECO on top_route_12's routed database with every unchanged net's wire kept and the 664 changed nets routed on guides from a full global route with no wire in place: repaired to setup +21.3 ps and hold +0.1 ps on its own reading; two DRT-1231 stops at the pins of top_route_5 and top_route_6; the third attempt read 6644, 1309, 1051, 208, 86 and 86 violations in passes 0 to 5, all 86 at u_slice1's north-east corner, and 2 from pass 9 to pass 20 (one crossbar output's M6 wire against u_slice1's obstruction at that corner), clean at pass 21 after 3 h 51 min; 17 nets over 2.5 times their pins' span, the worst 3.3 times, as before the ECO; the final report then read setup -20.2 ps at SS (a crossbar port request into a slice output register), hold -35.4 ps at SS and -54.0 ps at FF (hold TNS -2655.9 ps at FF; a crossbar scan link), 6 pins over the slew limit; sign-off at commit c0459b7 SIGNOFF OPEN, 26 passed, open on slack (the same setup and hold in func, hold alike in shift), clocks (port skew 92.2 ps at SS, clock-pin slew 85.5 ps at TT) and electrical (the same 6 pins); drc, lvs, drop 1.70%, equivalence and the rest pass (runs/top_route_13.rst)",-20.2,-71.6,-54.0,0,0,
 top_route_14,d8f096d,rov_top,"the routed-timing step (flow/top_routed_timing.tcl) on top_route_13's ECO database, constraints read after the extraction: clock loads over 200 ps and data loads over 300 ps buffered (8 nets), 13 Vt swaps, 220 hold buffers; on its own reading setup +12.0 ps at SS and hold +8.4 ps at SS and +2.3 ps at FF, from sign-off's -20.2, -35.4 and -54.0 ps; 224 nets changed; the route's first attempt went from 2727 violations to 2 and ended at its 32-pass limit with both at u_slice1's north-east corner, beside one of the step's buffers; a third attempt was routing when the revision landed, so no final database or sign-off (runs/top_route_14.rst)",12.0,0.0,2.3,0,,
+top_route_15,8a29380,rov_top,"the routed-timing step with port skew (port registers within 40 ps of their mean at SS and FF: 20 clock cells to a faster Vt, 13 buffers ahead of early registers), clock pins over 60 ps at SS buffered and new cells 2.16 um clear of the partitions' corners, on top_route_13's ECO database: on its own reading setup +15.4 ps at SS and hold +5.6 ps at SS and +8.0 ps at FF, port registers -36.0 to +41.5 ps of their mean at SS and -24.2 to +44.3 ps at FF, no clock pin over 60 ps; 267 cells added, 32 Vt swaps, 593 nets routed on fresh guides; route attempt 0 went from 4245 violations to 19 by pass 11 and still had 19 after pass 15 (4 h 6 min), all at u_slice1's north-east corner, when the revision landed; no final database or sign-off (runs/top_route_15.rst)",15.4,0.0,5.6,0,,

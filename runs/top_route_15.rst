@@ -83,9 +83,15 @@ Detailed route
 
 Attempt 0 (``5_2_eco_route_0.log``) began at 21:39 and read, pass by pass::
 
-    pass:        0     1    2    3    4   5   6   7   8   9   10  11
-    violations:  4245  923  709  122  55  53  53  42  42  32  32  19
-    minutes:     20.3  19.5 9.9  10.7 5.3 31.7 34.6 12.6 19.0 14.4 15.4 16.7
+    pass:        0     1    2    3    4   5    6    7    8    9    10   11   12  13   14-15
+    violations:  4245  923  709  122  55  53   53   42   42   32   32   19   19  19   19
+    minutes:     20.3  19.5 9.9  10.7 5.3 31.7 34.6 12.6 19.0 14.4 15.4 16.7 6.4 15.9 about 20
+
+At 01:45, 4 h 6 min after it began, it was in pass 16 with the 19
+violations that it had held since pass 11. The revision landed while it was
+still running, and a stop ends every run: ``top_route_15`` has no final
+database and no sign-off,
+and the step's readings above are its own estimates, not results.
 
 ``top_route_14``'s attempt 0 read 2,727, 629, 531, 60, 32, 32 and 5 in its
 first seven passes, and ``top_route_13``'s ECO route 6,644, 1,309, 1,051, 208
@@ -109,3 +115,12 @@ A likely cause, by reasoning and not tested: the slice's 239 north-edge pins
 sit on M5 across its whole width, the last 0.84 um from its east edge, so
 the wires that leave the pins nearest the corner meet, at the corner, the
 wires that run north through the 10.4 um channel to its east.
+
+What the next run needs
+-----------------------
+
+Two ways that have not been tried, both for the router's work at that corner:
+unrouting, ahead of the route, every net whose wire passes within a few um of
+``u_slice1``'s north-east corner, so that the router plans them afresh with
+the changed nets on the full global route's guides; or keeping the
+partitions' pins off their corners, which rebuilds the partitions and the top.

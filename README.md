@@ -34,7 +34,11 @@ nets that the timing ECO added and judged on their estimate. The top's
 finishing stage now mends them on the ECO's routed and extracted wires
 (`flow/top_routed_timing.tcl`): slew, clock-pin slew, port skew, setup and
 hold, with its new cells kept clear of the partitions' corners.
-TOP_ROUTE_15_STATUS
+On `top_route_13`'s ECO database the step read setup +15.4 ps at SS and hold
++5.6 ps at SS and +8.0 ps at FF, with port skew and clock-pin slew inside
+their limits at SS and FF, on its own estimate before its route
+([record](runs/top_route_15.rst)). That route had not ended when this
+revision landed, so `top_route_15` has no final database or sign-off.
 The open items are listed below.
 
 The build folder has been lost five times with the machine that held it,
@@ -179,7 +183,7 @@ remove; that was a measurement with `ECO_MEASURE=1`, not a round.
 - Shift mode now times every register behind a clock gate: each level's constraints in both revisions hold the gates' `SE` pins at 0 for the timer (commit 77475c2), and `make check-shift-clocks` fails without that ([record](runs/shift_clocks_1.rst)). The slice is signed off on those constraints in both revisions (`slice_route_8`, `slice_eco1g_7`, commit 45e3bcb, the figures unchanged). So is the ticket unit in both revisions (`ticket_route_9` and `ticket_eco1g_4`, `SIGNOFF PASS`, their recorded figures unchanged), and both partitions' final databases pass the check. The top's final database of `top_route_13` passes the check too, read flat with both partitions under both revisions' constraints: 31,316 clock pins all clocked and all 31,053 gated scan inputs timed ([record](runs/shift_clocks_2.rst)). Its sign-off on those constraints is open on slack, clocks and electrical, with the same hold misses in shift as in func (-54.0 ps at FF); its 1.0 GHz round has not run.
 - The ticket unit is signed off (`ticket_route_6`). It took five attempts. Three went at one word's clock-pin slew (78.4 ps at TT): swapping its buffer to a BUFx16f in the ECO, drawing every word's registers in to 16 um of its buffer at the tree stage, and drawing them in to 8 um there, which overflowed global routing (`ticket_grt_5`). A fourth drew in to 8 um, in the timing ECO, only the two leaves over 75 ps at SS (`ticket_route_5`). That cleared the clock-pin slew, but one data net that it changed read 14 ps over the slew limit once routed. The fifth splits such nets' far loads on the routed wires ([record](runs/ticket_route_6.rst)). Its clock arrival reads 340 ps at SS in sign-off (the plan: a mean of 330 ps within 30 ps). On `ticket_route_7` it spreads 72.2 ps at SS and 40.8 ps at FF, against the plan's 60 and 40 ps. The tree reaches every word gate within 2 ps of the same arrival, and the late registers are whole drain-copy words whose gate stands up to 15 um from the buffer that the tree stage put at the middle of their registers ([record](runs/ticket_clock_1.rst)). Placing each gate beside its buffer is the fix, and it was not made, since it would change the signed-off unit's tree.
 - The slice (`slice_route_3`, `SIGNOFF PASS`) spreads 45.6 ps at FF against the plan's 40 ps, since its trees are balanced at SS only. Its ECO repairs setup to a margin of 45 ps because the final report read about 29 ps less than the ECO did, which is a workaround: the register that the constraints take for the mean clock arrival, and the SRAM leaves' clock wires, read apart between the two sessions, and that is not fixed.
-- The top's last sign-off run is that of `top_route_13` (`SIGNOFF OPEN`, 26 passed; [record](runs/top_route_13.rst)): slack, clocks and electrical are open, every other check passes. The routed-timing step (`top_route_14`) answers slack and electrical on its own estimate; it does not judge port skew (92.2 ps against 52.1 ps, on port registers behind slow clock branches) or the clock-pin slew at `slice_rst_n[2]` (85.5 ps at TT, at the end of an ECO clock-pin buffer's 105 um net), and no step of the flow mends those yet. The step places a buffer halfway to its loads with no regard for the partitions' corners: one landed at `u_slice1`'s north-east corner and held its route's first attempt there for 26 passes. Its timing ECO (`flow/top_eco.tcl`) reads the constraints before its extraction, so the register from which they count the port budgets is picked on estimated wires, 21.7 ps earlier than sign-off's on that database; its readings of the port paths are not sign-off's. Changing that would rerun the ECO and its 4 h route, which was not done; the routed-timing step that follows it reads the constraints after its extraction.
+- The top's last sign-off run is that of `top_route_13` (`SIGNOFF OPEN`, 26 passed; [record](runs/top_route_13.rst)): slack, clocks and electrical are open, every other check passes. The routed-timing step that follows the top's ECO now also brings the port registers of `clk` within 40 ps of their mean at SS and FF (faster Vt on late registers' clock paths, a buffer ahead of early ones), buffers register clock pins over 60 ps at SS, and legalizes its new cells 2.16 um clear of the partitions' corners (commits a7eca5b and 8a29380, `top_route_15`, [record](runs/top_route_15.rst)). On `top_route_13`'s ECO database, before its route and on its own estimate, it read setup +15.4 ps at SS, hold +5.6 ps at SS and +8.0 ps at FF, port registers from -36.0 to +41.5 ps of their mean at SS and -24.2 to +44.3 ps at FF, no clock pin over 60 ps and no slew violation; TT is not loaded there. Its route's first attempt was still running when this revision landed (19 violations from pass 11 to pass 15, 4 h 6 min after it began), with every violation within 2.6 um of `u_slice1`'s north-east corner, where the ECO's routes and `top_route_14`'s ended too; so `top_route_15` has no final database or sign-off, and its readings are estimates. The top's timing ECO (`flow/top_eco.tcl`) reads the constraints before its extraction, so the register from which they count the port budgets is picked on estimated wires, 21.7 ps earlier than sign-off's on that database; its readings of the port paths are not sign-off's. Changing that would rerun the ECO and its 4 h route, which was not done; the routed-timing step that follows it reads the constraints after its extraction.
 - The top on the post-freeze RTL and this revision's flow (`top_grt_4`, `top_route_3`) has no sign-off run. The crossbar's entry-gate enables and the register read path are gone from the worst paths, the tree stage buffers the test pins' nets, leaf clusters are held to 20 um, and the dense M8 and M9 mesh is in the layout. Detailed routing ended clean after 22 passes, but the timing ECO's route did not: the hold buffers that the ECO adds on the extracted wires land on the north edge, where the shader ports' inputs and their 4,903 hold buffers already crowd the route, and after five passes 6,939 violations were left there. Before that route the ECO read setup -29.8 ps at SS (an L2 bank's valid output) and hold -16.6 ps at FF (an L2 bank's ready into a slice pin). That hold miss comes from the clock plan across corners: the top balances each partition at SS, and the top's common chain of BUFx2 slows 2.3 times from FF to SS where the slices' trees slow about 1.8 times, so at FF the slices' registers come about 90 ps after the top's. The next top build needs the shader ports spread over more of the north edge and a balance that holds at both corners.
 - The hand-off rules now name the ECO revision's views of the slice and the ticket unit (the last round's database, GDS, a netlist written from it, its extracted parasitics and the ECO's constraints). `make handoff-eco` builds those and then stops, since the top has no ECO round; `make handoff` has not been run on the top's final database of `top_route_13`, the first on the current views.
 - The top was built again on the current partition views ([record](runs/top_grt_14.rst)). In `top_grt_12`, a crossbar path missed setup by 55.5 ps at global route. The tree stage's slew repair had put four SLVT buffers into the register tree's long branches, and the leaf balance took one of them, which drove registers and nine leaves, for a leaf, so its delay stages delayed those leaves too. Keeping that repair off the clock nets (`top_grt_13`) left one branch slow. It raised the balance target from 655 to 809 ps, added 2,300 hold buffers, and overflowed global route. In `top_grt_14` the leaf balance counts only buffers that drive registers alone. Global route ends without overflow at setup +0.9 ps and hold -16.9 ps. Built again on the rebuilt partitions (`top_route_5`), global route gave the same figures and detailed route ended clean. The timing ECO on the extracted wires read setup -42.6 ps at SS and hold -8.9 ps at FF, and +4.2 ps and +0.1 ps after its repair, with 17 pins over the slew limit and 5 clock pins over 60 ps at SS still left. Its route did not end in that session. In this revision the ECO also mends, on the extracted wires and with the test pins free, every net over 290 ps of slew (41 stronger drivers, and BUFx6f repeaters on the scan inputs' 190 to 290 um wires), buffers clock pins over 65 ps, and resumes its detailed route from an attempt that ends with violations. It repaired to setup +4.2 ps and hold +0.1 ps on its own reading, with no slew violation, and routed clean on its third attempt after DRT-1231 twice at the same two pins as before ([record](runs/top_route_6.rst)). The final report then read setup -1,576.3 ps at SS: the nets that the ECO changed were routed far from their pins, 64 of them over 2.5 times their pins' span and up to 10.5 times (none over 3.3 before the ECO), on guides that spanned nearly the die's height. A full global route after the incremental one (`top_route_7`) and a reroute of those nets in the finishing stage on guides from a full global route in a session of its own (`top_route_8`, [record](runs/top_route_8.rst)) both left them detoured: 70 nets still over 2.5 times, setup -1,338.6 ps and 112 slew violations in the final report. A session on the slice's routed database then showed the cause: with 150 nets unrouted, `global_route` reported `Routed nets: 150`, so on a routed database it plans only the nets without wires, around the capacity that the other nets' wires take; at the top those nets all run in channels that the first route filled. The timing ECO then destroyed every net's wire after its edits and planned every guide with pin access, a full global route and antenna repair, as the flow's global route stage does (`flow/top_full_route.tcl` at commit 899e173); the finishing stage's reroute is gone, and the repair aims 20 ps above the setup that it reads. A rebuild on 12 threads (`top_route_9`) was stopped at 67 detailed-route violations at `u_slice1`'s north-east corner, where its pins meet the channel, after passes of 17 minutes; the rebuild on 8 threads (`top_route_10`) gave the same violations pass by pass, so that stop only cost time. In `top_route_11` the main route ended clean after 16 passes (1 h 59 min on 8 threads). The ECO read setup -42.6 ps and hold -8.9 ps on the extracted wires, as in `top_route_5`, and +21.3 ps and +0.1 ps after its repair on its own reading. Its full global route planned all 21,414 nets without overflow, and its detailed route's first attempt ended at its limit of 20 passes with 7 violations, all within 0.2 um of `u_slice1`'s north-east corner, where the router's "guides tiles" passes ran on one thread for up to 33 minutes each. A second attempt was routing when that revision landed ([record](runs/top_route_11.rst)). Since commit c80378e the ECO keeps every unchanged net's wire and routes only the nets that it changed, on guides from a full global route with no wire in place; in `top_route_13` its route's first five passes read 6,644 to 86 violations against the main route's 14,035 to 95, all 86 at the same corner, and it routed clean at pass 21, with no net over 3.3 times its pins' span ([record](runs/top_route_13.rst)). So the top has no passing sign-off on the current views.
@@ -201,7 +205,11 @@ step (`flow/top_routed_timing.tcl`) adds two: its wrapper of the detailed route
 repeats the top ECO's (`flow/top_eco.tcl`), and its collection of the loads
 over a slew threshold repeats the routed-slew step's (`flow/routed_slew.tcl`).
 A shared file would change the inputs of the top's ECO stage or of the ticket
-unit's finishing stage, and rerun them.
+unit's finishing stage, and rerun them. Commit a7eca5b adds a third to that
+step: its list of a register's signal nets for a resuming route attempt has
+the shape of `unroute_instances` in `flow/eco_route_resume.tcl` and of the
+DRT-1231 retry in `flow/eco_route.tcl`, which the top's and the partitions'
+ECO stages hash.
 
 ## RTL freeze
 
