@@ -71,6 +71,10 @@ neighbours; the late ones sit on leaves two buffers below the gate. The four
 are among the 1,737 and so lie within those ranges at SS and FF. TT is not
 loaded in the step, so its port skew is first read at sign-off.
 
+The port-skew stage printed STA-0101 ("object 'NULL' not found") 9 times, 5
+in its first round and 2 in each later one; its counts match a probe of the
+same stages, but where the warning comes from was not traced.
+
 In all the step added 267 cells (14 slew buffers, 13 port-skew buffers, 239
 hold buffers and one delay cell), swapped 32 cells' Vt and changed 261 nets.
 None of the new cells lies within 2.16 um of a partition corner. The guide
